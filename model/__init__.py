@@ -1,0 +1,1 @@
+"""Elgafar-LPM reference model"""
