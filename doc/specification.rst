@@ -1,0 +1,1014 @@
+=========================
+Elgafar-LPM specification
+=========================
+
+Elgafar-LPM is the IPv4 longest-prefix-match engine of an eight-pipeline
+switch. It holds eight identical replicas of one routing table, one for each
+packet pipeline, and a top level that loads the table over APB, broadcasts
+every write to all replicas and collects their error reports. Each replica
+takes one 32-bit destination address per clock and returns the next hop of
+the longest matching route 13 cycles later, so the block answers 8 G lookups/s
+at 1.0 GHz. It is built in ASAP7 and signed off at the slow corner (SS,
+0.63 V, 100 C).
+
+The ports, the registers and the outcome of every boundary case are given in
+the Elgafar-LPM interface. This document describes how the block works and how
+it is laid out.
+
+Levels and names
+================
+
+The block has two levels, each hardened and signed off on its own. The
+replica is hardened once and placed eight times.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 16 44 28
+
+   * - Level
+     - Module
+     - Contents
+     - Sign-off configuration
+   * - replica
+     - ``lpm_replica``
+     - one lookup pipeline and its 11 SRAMs
+     - ``signoff/lpm_replica.toml``
+   * - top
+     - ``elgafar_lpm``
+     - APB registers, command FIFO, bubble sender and broadcast, error
+       collector, and the replicas ``u_replica0`` to ``u_replica7``
+     - ``signoff/elgafar_lpm.toml``
+
+The B0 stepping has a configuration of its own at each level. The clocks are
+``clk_core`` (1.0 GHz) and ``pclk`` (100 MHz, asynchronous to it). The resets
+are ``rst_core_n`` and ``presetn``, both active low. The modes are ``func``
+and ``shift`` (scan shift at 100 MHz on both clocks). SRAMs, clock gates,
+synchronizers and reset synchronizers stand behind wrappers (``lpm_sram_*``,
+``lpm_clock_gate``, ``lpm_sync`` and ``lpm_reset_sync``), one module each.
+Widths, target numbers, the codes and the hash matrices are defined once, in
+the package ``lpm_pkg``. The number of hash ways, ``lpm_pkg::HASH_WAYS``, is
+the block's size parameter (planned 4, accepted 3 to 5), and the figures
+below are for four ways.
+
+Lookup
+======
+
+The lookup follows the split routing lookup model of the paper "A
+memory-efficient parallel routing lookup model with fast updates" (sections 3
+and 4), with the split at bit 16. Routes of length 16 or less form the front
+table, which the front trie searches with key bits 31 to 16. A longer route is
+cut into its front half (bits 31 to 16) and its back part (length 1 to 16).
+The back trie holds the back parts and searches them with key bits 15 to 0,
+both tries at once. The leaf that the back trie finds names a group of long
+routes. A hash table keyed by the front half and the group tells which route
+of the group belongs to the key's front half. A hash hit is longer than any
+front route, so it wins, and without one the front result stands.
+
+Each trie has a root node in flops and three levels of stride 4, one SRAM per
+level. The tries are leaf-pushed. When the table software pushes one group
+into another, it merges them as the paper's section 4.3 describes, dropping
+an entry that is a prefix of a longer entry with the same front key. A pending
+entry (see `B0 stepping`_) counts as absent in that merge, so the route that
+it replaces stays in the group until it is committed.
+
+.. list-table:: Key nibbles
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - Node
+     - Front trie
+     - Back trie
+     - Memory
+   * - root
+     - key[31:28]
+     - key[15:12]
+     - flops
+   * - level 1
+     - key[27:24]
+     - key[11:8]
+     - 128 rows
+   * - level 2
+     - key[23:20]
+     - key[7:4]
+     - 256 rows
+   * - level 3
+     - key[19:16]
+     - key[3:0]
+     - 256 rows
+
+Walk
+----
+
+A node holds a child bitmap C, a leaf bitmap L, a child base CB and a leaf
+base LB. At each node the walk takes its nibble n and the index c carried
+down from the parent, which is 0 at the root, and computes its run index::
+
+    run = LB + popcount(L[n:0]) - 1    if L[n:0] != 0
+    run = c                            otherwise
+
+The run index wraps at 256 in the front trie and at 1024 in the back trie. At
+the root, level 1 and level 2, a set C[n] sends the walk on to the child row
+``CB + popcount(C[n-1:0])``, carrying ``run`` as the child's c. Level 1
+addresses use the low 7 bits. Any other slot ends the walk with ``run``, and
+level 3 ignores C. The front walk ends with the next-hop index F (8 bits) and
+the back walk with the group G (10 bits). Index 0 means no route, so next-hop
+row 0 and group 0 are reserved.
+
+A set leaf bit marks where a run of equal leaves starts, so one index serves
+every slot that one route covers, and a slot with no start at or below it
+takes the index of its parent. A run that no route covers but that follows a
+covered run needs a start of its own. In the back trie it points at a group
+with no hash entries. In the front trie it points at a next-hop row with its
+route bit clear, which the table builder allocates and may share.
+
+Example
+-------
+
+Load 10.1.0.0/16 with next hop 0x000101 and 10.1.128.0/17 with next hop
+0x000202 into an empty table. The /16 lies entirely in the front trie. The
+/17 has front half 0x0A01 and the back part "1", which covers back root slots
+8 to 15. One table that the builder can make is this:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Row
+     - Contents
+     - Codeword
+   * - front root
+     - C bit 0, CB 0
+     - 0x0E00_0000_0000_0001
+   * - front level 1 row 0
+     - C bit 10, CB 0
+     - 0x4600_0000_0000_0400
+   * - front level 2 row 0
+     - C bit 0, CB 0
+     - 0x0E00_0000_0000_0001
+   * - front level 3 row 0
+     - L bits 1 and 2, LB 1
+     - 0x7000_0100_0006_0000
+   * - back root
+     - L bit 8, LB 1
+     - 0xE800_0100_0100_0000
+   * - next-hop row 1
+     - route, 0x000101
+     - 0x8100_0101
+   * - next-hop row 2
+     - no route
+     - 0x0000_0000
+   * - next-hop row 3
+     - route, 0x000202
+     - 0xA900_0202
+   * - hash way 0, row 0x92, entry 0
+     - front key 0x0A01, group 1, back length 1, next-hop index 3
+     - row 0x5800_0000_0000_0000_0000_0001_8401_0A01
+
+Next-hop row 2 is the empty row that the initialization has already written,
+so the builder need not write it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 32 20 30
+
+   * - Key
+     - Walks
+     - Hash
+     - Result
+   * - 10.1.0.5
+     - front level 3 slot 1 gives F = 1. Back root slot 0 has no start at or
+       below it and takes c = 0, so G = 0.
+     - not read
+     - row 1, hit, 0x000101
+   * - 10.1.128.9
+     - F = 1. Back root slot 8 gives G = 1.
+     - way 0 hits, N = 3
+     - row 3, hit, 0x000202
+   * - 10.2.0.1
+     - front level 3 slot 2 starts the uncovered run, F = 2. G = 0.
+     - not read
+     - row 2, no hit
+   * - 11.1.128.9
+     - front level 1 slot 11 is empty, F = 0. G = 1.
+     - read, no entry matches
+     - N = 0, no hit
+
+The first key is the case that needs the carried index. With one index for
+every set leaf bit counted from the base alone, slot 0 of the back root would
+take the /17's group and return the /17's next hop.
+
+Hashing and the final index
+---------------------------
+
+When G is not 0, each hash way turns the 26-bit vector v = {key[31:16], G}
+(front half in bits 25 to 10, group in bits 9 to 0) into an 8-bit row. Bit j
+of way w's row is the parity of ``H[w][j] & v``. When G is 0 the ways are not
+read. The masks below are fixed in ``lpm_pkg``, and way 4 is used only with
+five ways.
+
+.. list-table:: Hash masks H[w][j], 26 bits, hexadecimal
+   :header-rows: 1
+   :widths: 8 11 11 11 11 11 11 11 11
+
+   * - Way
+     - j = 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+   * - 0
+     - 3a3bf14
+     - 116bdb2
+     - 07ac2fe
+     - 3629cac
+     - 1685798
+     - 1207762
+     - 16d81b0
+     - 243a7ae
+   * - 1
+     - 17a50ba
+     - 20ed6c8
+     - 2871774
+     - 1837d12
+     - 0ccf6e0
+     - 0ca185e
+     - 3565c6a
+     - 0ff81f8
+   * - 2
+     - 0031dbe
+     - 202d56c
+     - 12c57ca
+     - 26f5c58
+     - 1eba604
+     - 3525e70
+     - 152b19c
+     - 32c477a
+   * - 3
+     - 0a8ade8
+     - 0373aa6
+     - 23a9b32
+     - 132787e
+     - 25dce2c
+     - 23dde8a
+     - 04cd956
+     - 03af4e2
+   * - 4
+     - 2f190aa
+     - 1b98d76
+     - 0b557e4
+     - 3ca8e50
+     - 357554e
+     - 2ced768
+     - 0d278b2
+     - 2ef6c0a
+
+The example's entry hashes to rows 0x92, 0x6C, 0xBF and 0xEB in ways 0 to 3.
+An entry hits when its back length is not 0, G is not 0, and its front key and
+group equal the key's front half and G. The twelve entries are compared at
+once. The longest hit wins, and equal lengths go to the lower way, then to
+the lower entry. The final index N is the winner's next-hop index, or F when
+nothing hits. When N is 0 the next-hop table is not read.
+
+A lookup uses both roots, each level row that its walks read, every hash row
+when G is not 0, and next-hop row N when N is not 0. It reports an error when
+any row that it used was uncorrectable. How that sets the result ports is
+given in the interface.
+
+Memories and row formats
+========================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 26 12 34
+
+   * - Memory
+     - Macro
+     - Count
+     - Rows x bits
+   * - trie level 1
+     - ``fakeram7_128x64``
+     - 2
+     - 128 x 64
+   * - trie levels 2 and 3
+     - ``fakeram_256x64``
+     - 4
+     - 256 x 64
+   * - next-hop table
+     - ``fakeram7_256x32``
+     - 1
+     - 256 x 32
+   * - hash ways
+     - ``fakeram_256x128``
+     - 4
+     - 256 x 128
+
+The target number of each memory is listed in the interface. The macros have
+the pins ``clk``, ``ce_in``, ``we_in``, ``addr_in``, ``wd_in`` and ``rd_out``.
+The address is captured at a clock edge, and ``rd_out`` holds that row's data
+after the edge until the next edge with ``ce_in`` high. A write replaces the
+row. A macro is never read and written in one cycle, and ``ce_in`` is low in
+every cycle with neither. The kit has no simulation model of
+``fakeram7_128x64``, and its other models merge a write into the old row, so
+every simulation uses the project's own models of the four macros. The macros
+have a typical Liberty view only, so every SRAM timing figure in this document
+is an estimate.
+
+.. list-table:: Node row data (57 bits, roots and levels of both tries)
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Bits
+     - Field
+   * - [15:0]
+     - child bitmap C, bit n for slot n
+   * - [31:16]
+     - leaf bitmap L, bit n for slot n
+   * - [39:32]
+     - child base CB
+   * - [49:40]
+     - leaf base LB. The front trie uses [47:40] and writes [49:48] as 0,
+       which the walk ignores. The back trie uses all 10 bits.
+   * - [56:50]
+     - 0, ignored
+
+.. list-table:: Next-hop row data (26 bits)
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Bits
+     - Field
+   * - [23:0]
+     - next hop
+   * - [24]
+     - route, set when the row holds a route
+   * - [25]
+     - reserved, written 0
+
+.. list-table:: Hash entry (40 bits, entry e at row data bits [40e+39:40e])
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Bits
+     - Field
+   * - [15:0]
+     - front key, the route's address bits 31 to 16
+   * - [25:16]
+     - group
+   * - [30:26]
+     - back length, the prefix length minus 16 (1 to 16), 0 for an empty
+       entry
+   * - [38:31]
+     - next-hop index
+   * - [39]
+     - pending, carried to the compare and unused in A0
+
+A hash row holds three entries in data bits [119:0].
+
+SEC-DED codes
+=============
+
+Every row is protected by a Hsiao code that corrects one bit and detects two.
+The three codes are used at their exact capacity.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 14 16 20 20
+
+   * - Code
+     - Data bits
+     - Check bits
+     - Codeword
+     - Data in codeword
+     - Check in codeword
+   * - node
+     - 57
+     - 7
+     - 64
+     - [56:0]
+     - [63:57]
+   * - next-hop
+     - 26
+     - 6
+     - 32
+     - [25:0]
+     - [31:26]
+   * - hash
+     - 120
+     - 8
+     - 128
+     - [119:0]
+     - [127:120]
+
+The column of data bit i is the i-th r-bit value in this order: every value of
+weight 3 in increasing order, then every value of weight 5, then of weight 7.
+That gives 35 + 21 + 1 = 57 columns for r = 7, 20 + 6 = 26 for r = 6 and
+56 + 56 + 8 = 120 for r = 8. Check bit j is the XOR of the data bits whose
+column has bit j set. Data bit 0 has column 0x07 in every code, and the last
+data bit has 0x7F (node), 0x3E (next-hop) and 0xFE (hash). The all-zero
+codeword is valid and is the empty row.
+
+The decoder computes the syndrome as the stored check bits XOR the check bits
+of the stored data.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Syndrome
+     - Outcome
+   * - 0
+     - clean
+   * - equal to the column of data bit i
+     - data bit i is flipped, corrected
+   * - exactly one bit set
+     - a check bit is wrong and the data is good, corrected
+   * - any other value
+     - uncorrectable
+
+Replica pipeline
+================
+
+Every stage is one cycle and is registered at its end. Edge 0 takes the key.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Edge
+     - Work
+   * - 0
+     - key registered
+   * - 1
+     - both roots decoded and corrected, bitmap test, popcounts and add; the
+       level 1 address is captured by the SRAMs
+   * - 2
+     - level 1 read and SEC-DED correction, registered
+   * - 3
+     - level 2 address captured
+   * - 4
+     - level 2 read and correction
+   * - 5
+     - level 3 address captured
+   * - 6
+     - level 3 read and correction
+   * - 7
+     - F and G registered
+   * - 8
+     - hash rows computed and captured by the hash SRAMs
+   * - 9
+     - hash rows read and corrected, registered with the twelve pending bits
+   * - 10
+     - twelve comparisons registered
+   * - 11
+     - length-priority select, N chosen, next-hop address captured
+   * - 12
+     - next-hop read and correction
+   * - 13
+     - result register on the port
+
+Each trie level therefore has two cycles, one for the SRAM access and the
+correction and one for the bitmap test, popcount and add. The roots are held
+as their 64-bit codewords and decoded on every read.
+
+Write bubbles
+=============
+
+A write bubble carries a target, a row and a 128-bit row that the top has
+already encoded (node rows in bits [63:0], next-hop rows in [31:0], hash rows
+in [127:0]). The replica registers a bubble at edge b in one register and
+drops ``key_ready`` for one cycle, so edge s = b + 1 takes no key. That empty
+slot travels down the pipeline, and the bubble writes its target at the edge
+at which the slot would have used that memory.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Target
+     - Written at edge
+   * - roots and level 1
+     - s + 1
+   * - level 2
+     - s + 3
+   * - level 3
+     - s + 5
+   * - hash ways
+     - s + 8
+   * - next-hop table
+     - s + 11
+
+Every key taken before s therefore sees the old row and every key after s the
+new one, at every stage, and each SRAM is read or written by one stage only.
+The bubble register is free again after edge s + 11, so bubbles 16 cycles
+apart never overlap.
+
+Reset and initialization
+========================
+
+Each reset is synchronized into both clock domains by ``lpm_reset_sync``,
+which asserts at once and releases after two edges. In ``shift`` mode,
+``test_mode`` hands the raw reset past the synchronizers. The replica's
+``rst_core_n`` is the core reset synchronized into ``clk_core`` and delayed
+through the same three broadcast stages as the bubbles. Every functional flop
+of the replica uses it synchronously, so every flop outside the reset
+synchronizers can be a scan flop.
+
+While the replica's reset is low, every pipeline valid bit is cleared, both
+roots are set to the empty codeword, and ``key_ready`` and ``init_done`` are 0.
+After it rises, a row counter writes the empty codeword into row 0 to 255 of
+every SRAM at once (the 128-row SRAMs use the low 7 bits), and the replica then
+raises ``init_done`` and ``key_ready``. The table reads as empty, with no ECC
+error on any row.
+
+Each key port at the top is closed from the moment ``rst_core_n`` falls until
+the replica has seen the reset. The port is open only while the raw
+``rst_core_n``, the synchronizer's output and the three broadcast stages that
+carry the reset to the replica are all high. While it is closed, ``keyP_ready``
+is 0, ``keyP_valid`` does not reach the replica, and ``resultP_valid`` is held
+at 0. No key is therefore taken while the logic behind the port goes into
+reset, however short the pulse, and no result of a lookup that was in flight
+leaves after the fall of ``rst_core_n``. After the release the port opens
+again with ``key_ready`` still 0, and keys are taken once the replica has
+initialized.
+
+Either reset clears both sides of the command FIFO. Each side's reset is the
+AND of both raw resets, synchronized into its own clock, and the pointer flops
+clear synchronously while it is low. The ``clk_core`` side leaves reset about
+2 ns after the release, long before the ``pclk`` side has had the two edges
+that it needs, so it could read a write pointer from before the reset. To
+avoid that, the write side raises a flag while it is in reset, and the read
+side stays closed until it has seen that flag, through a synchronizer, rise
+and fall again. The write side in turn leaves reset only after two ``pclk``
+edges, by which time the read pointer has long been cleared and passed
+through its synchronizer. A pulse on one side alone can therefore neither
+replay old commands nor lose the pointers' step. This relies on ``clk_core``
+running while the FIFO is reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - Unit
+     - Core reset alone
+     - APB reset alone
+   * - replicas
+     - reset, then initialized, so the table is empty
+     - run on with the current table
+   * - command FIFO
+     - cleared
+     - cleared
+   * - bubble sender and broadcast
+     - reset, and a bubble on its way is lost with the table
+     - run on, so a command already sent still reaches every replica
+   * - APB registers, error counters, error location and their copies
+     - keep their values
+     - reset
+
+The error counters and the location sit in the ``clk_core`` domain but are
+reset by the APB reset synchronized into ``clk_core``, so that a core reset
+leaves what software reads unchanged.
+
+Error reporting
+===============
+
+Each memory has its own corrected and uncorrected flag, raised at its own
+fixed stage for each valid lookup that used one of its rows, so errors in the
+same cycle are all counted. The replica reports one location a cycle by a
+fixed priority, and ``err_dropped`` says that another location was lost. A
+corrected row is not written back.
+
+The flags return to the top through two register stages (column, then half).
+The error collector adds the flags of all replicas into two 32-bit counters
+and keeps the first uncorrected location since the last rearm, with the
+lowest pipeline first within a cycle. A toggle handshake copies the counters
+and the location into ``pclk`` registers continuously, and a rearm crosses
+back as a toggle. The registers that software reads are listed in the
+interface.
+
+Top units
+=========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 12 68
+
+   * - Unit
+     - Clock
+     - Job
+   * - APB registers
+     - ``pclk``
+     - control, status, error registers, command staging, and encoding of a
+       staged command into a bubble row, with a raw bypass
+   * - command FIFO
+     - both
+     - four commands of 140 bits (target 4, row 8, codeword 128), written in
+       ``pclk`` flops and read in ``clk_core`` under Gray pointers
+   * - bubble sender
+     - ``clk_core``
+     - pops a command when the FIFO is not empty, every replica has
+       ``init_done``, and at least 16 cycles have passed since the last bubble
+   * - broadcast
+     - ``clk_core``
+     - a balanced register tree, three stages to every replica: a root
+       register, one for each half (west and east), and one for each column,
+       which pipelines P and P + 4 share. The replica reset takes the same
+       stages.
+   * - error collector
+     - ``clk_core``
+     - counters and the first uncorrected location, copied to ``pclk``
+   * - synchronizers
+     - both
+     - ``lpm_sync`` (two flops with a synchronous reset) and
+       ``lpm_reset_sync``
+
+``init_done`` returns from the replicas through the same two stages as the
+error flags.
+
+Every crossing between the two clocks is listed below. Each is constrained by
+``set_max_delay -ignore_clock_latency`` of 1 ns (one ``clk_core`` period) and
+``set_false_path -hold``, one line for each crossing, so that the data always
+settles before the synchronized control that qualifies it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 18 56
+
+   * - Crossing
+     - Direction
+     - Why it is safe
+   * - FIFO write pointer
+     - ``pclk`` to ``clk_core``
+     - Gray code through ``lpm_sync``. One bit changes for each push, so the
+       reader sees the old or the new pointer.
+   * - FIFO read pointer
+     - ``clk_core`` to ``pclk``
+     - Gray code through ``lpm_sync``, for ``fifo_full`` and ``fifo_empty``
+   * - FIFO entries
+     - ``pclk`` to ``clk_core``
+     - An entry is written no later than the write pointer that marks it
+       and is not changed until the read pointer has passed it. The pointer
+       spends two ``clk_core`` edges in the synchronizer, longer than the
+       1 ns bound on the entry's path, so the entry is stable whenever it is
+       read.
+   * - replicas' ``init_done``
+     - ``clk_core`` to ``pclk``
+     - The AND of all eight, registered, then ``lpm_sync``. It is a level
+       that changes once for each core reset.
+   * - error counters and location
+     - ``clk_core`` to ``pclk``
+     - A toggle handshake. The data is held in a ``clk_core`` register from
+       the request toggle until the acknowledge returns.
+   * - error location rearm
+     - ``pclk`` to ``clk_core``
+     - A toggle through ``lpm_sync``, one event for each change
+   * - resets
+     - raw to both
+     - ``lpm_reset_sync`` in each domain, for each reset and for the FIFO's
+       combined reset. ``STATUS.core_reset`` is ``rst_core_n`` synchronized
+       into ``pclk`` this way.
+
+Floorplan
+=========
+
+The die is a rectangle of about 650 x 340 um. The replicas stand in two rows
+of four, pipelines 0 to 3 along the north edge from west to east and 4 to 7
+along the south edge, so pipelines P and P + 4 share a column. The south row
+is mirrored about the x axis, so every replica has its key and result pins
+on the die edge and its other pins on the spine edge. The channels between
+replicas are 10 um wide, within the 12 um limit. The spine between the rows
+is about 24 um high and holds the top's logic, with the APB block at its west
+end.
+
+.. list-table:: Top-level pins
+   :header-rows: 1
+   :widths: 14 66 20
+
+   * - Edge
+     - Pins
+     - Count
+   * - north
+     - key and result ports of pipelines 0 to 3, each group above its
+       replica
+     - 340
+   * - south
+     - key and result ports of pipelines 4 to 7
+     - 340
+   * - west
+     - APB ports, ``pclk`` and ``presetn``, with ``clk_core`` and
+       ``rst_core_n`` at the southwest corner
+     - 86
+   * - east
+     - ``scan_in``, ``scan_out``, ``scan_en`` and ``test_mode``
+     - 14
+
+A replica has 85 pins on its die edge (46 key, 39 result) and 192 on its spine
+edge (clock, reset, 141 bubble, 39 error, ``init_done``, ``scan_en`` and
+eight scan pins).
+
+Inside a replica (described for the north row), the front trie's three SRAMs
+stand in a column on the west side and the back trie's on the east side, level
+1 nearest the key pins, with their pins facing the logic between the columns.
+The four hash ways stand upright on the spine side as two back-to-back pairs,
+with their pins facing the comparators. The next-hop table stands near the
+result pins. No macro is rotated, so that its pins, which lie on one vertical
+edge on M4, stay reachable along the horizontal M4 tracks.
+
+Signals use M1 to M5 inside a replica and M1 to M7 at the top, whose M6 and M7
+wires run over the replicas. M8 and M9 carry only power.
+
+Clocking
+========
+
+``clk_core`` enters at the southwest corner and runs along a placed
+double-width trunk to the middle of the spine (about 495 um), then through a
+buffered H-tree to the eight replica clock pins (about 252 um to each), so
+that every replica pin has the same wire length. Each replica builds its own
+tree from its pin, and the eight copies are one layout. The top's own
+``clk_core`` flops take their clock from the same H-tree with a latency target
+equal to the replica pin's latency plus the replica's internal latency, so
+they are balanced with the replicas' flops and the broadcast needs no large
+hold repair. ``pclk`` has a small tree at the west end of the spine. Clock
+gates are ICG cells behind ``lpm_clock_gate``, with their test enable on
+``scan_en``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Budget at SS
+     - Value
+   * - top tree, port to each replica pin
+     - 290 ps, within 30 ps between replicas
+   * - replica tree, pin to every flop and SRAM
+     - 230 ps, skew 50 ps
+   * - top flops, latency target
+     - 520 ps
+   * - insertion, port to any sink
+     - 600 ps limit
+   * - skew across all replicas and the top's flops
+     - 100 ps limit
+
+The insertion is 290 + 230 = 520 ps, 546 ps with the 5% derate and about
+571 ps with the 25 ps of the port's driver, which leaves 29 ps against the
+limit. The skew is at most 30 ps between replica pins plus 50 ps inside a
+replica, 80 ps, which leaves 20 ps for the top's flops around their target.
+
+Power
+=====
+
+A replica has M1 and M2 rails along its rows and M5 straps, which are its
+power pins. The top has M6 and M7 straps and an M8 and M9 mesh, fed at bump
+sites on M9. The bumps are modelled as pad-sized sources on the M9 straps, and
+the top's M6 straps cross the replicas' M5 straps often enough that the drop
+along M5 between them stays small.
+
+The static IR-drop limit of 3% for each rail is shared between the levels,
+because their drops add. A replica's own analysis feeds every M5 strap as an
+ideal source and sees only the drop inside the replica, so the replica gets
+0.5% (3.2 mV at 0.63 V). The top carries the current of all eight replicas
+from the bumps to their straps and gets 2.5% (15.8 mV).
+
+The SRAM power assumed is 3 mW for each ``fakeram_256x128`` and 2 mW for each
+other SRAM, 4 x 3 + 7 x 2 = 26 mW a replica and 208 mW for the block, about
+41 mA a replica at 0.63 V. The logic's power is estimated from the activity of
+the sustained-workload testbench run.
+
+Timing budgets
+==============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Path or setting
+     - Top
+     - Replica
+   * - key inputs, input delay against the mean clock arrival
+     - 450 ps
+     - 500 ps
+   * - result outputs and key ready, output delay
+     - 500 ps
+     - 550 ps
+   * - APB inputs and outputs
+     - 4 ns
+     -
+   * - ``clk_core`` uncertainty, setup and hold
+     - 30 ps, 10 ps
+     - 30 ps, 10 ps
+   * - ``pclk`` uncertainty, setup and hold
+     - 300 ps, 300 ps
+     -
+   * - on-chip variation on cells and wires
+     - 5%
+     - 5%
+   * - ``shift`` mode, both clocks
+     - 10 ns, 30 ps and 10 ps
+     - 10 ns, 30 ps and 10 ps
+
+The top spends at most 50 ps on each key or result wire between its port and
+the replica's pin, which gives the replica's budgets. Hold is also checked at
+the fast corner. The paths from the raw ``rst_core_n`` through the key port's gate
+to ``keyP_ready``, ``resultP_valid`` and the replica's ``key_valid`` are
+bounded by a maximum delay and have no hold check, because the gate only
+closes the port at the fall, and the reset stages hold it closed at the
+release. The compare-select path keeps at
+least 40 ps of setup slack at SS for the B0 gate. Whether an SRAM access and its
+correction fit in one cycle rests on the typical-only SRAM model, so that
+margin is an estimate.
+
+Scan
+====
+
+Every flop outside the reset synchronizers is a scan flop. A replica has four
+chains, which never leave ``clk_core``. At the top, chains 0 to 3 run through
+chain k of replicas 3, 2, 1, 0, 4, 5, 6 and 7, chain 4 holds the top's own
+``clk_core`` flops and chain 5 its ``pclk`` flops, so no chain crosses a
+clock domain. The chains are stitched by location after the first placement.
+``scan_en`` is also the test enable of every clock gate. ``test_mode`` only
+bypasses the reset synchronizers, and the replica has no such input, because
+its flops use the reset synchronously.
+
+Spare cells
+===========
+
+Spare groups are placed by script after placement. A group holds a NAND2, a
+NOR2, two inverters, an AO22 and a scan flop. The kit has no 2:1 mux cell, so
+the AO22 with one inverter serves as the mux. With the kit's smallest cells
+(``NAND2xp5``, ``NOR2xp33``, ``INVx1``, ``AO22x1``, ``SDFHx1``) a group
+covers about 0.70 um2.
+
+The groups add up to 2% of the cell area at each level and stand on a grid
+that puts one within 25 um of every cell. A pitch of 25 um would do for the
+distance alone, but the area rule gives about 76 groups in a replica (2% of
+the estimated 2,650 um2) and so a pitch of about 17 um. A group that falls on
+a macro moves to the nearest free site. The top's groups, about 38, stand
+along the spine, and those in the APB block hold ``pclk`` flops. A spare flop
+has its data input tied, its clock on the nearest leaf of its domain's tree
+before the tree is built, and its scan input in a chain.
+
+B0 stepping
+===========
+
+A0 ships first, and B0 follows as a metal-only change. B0 makes two changes,
+each of at most 30 gates built from spares only. No cell is added, moved or
+resized, and every layer below M1 stays as in A0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 44 44
+
+   * - Level
+     - Change
+     - What A0 keeps for it
+   * - replica
+     - A pending entry never hits, which takes one gate for each of the
+       twelve entries on the compare-select path. This makes route moves
+       make-before-break, once the customer has approved the table software.
+     - the twelve corrected pending flops at edge 9 (``hash_pending_q``), and
+       40 ps of setup slack on the compare-select path
+   * - top
+     - ``STATUS[16]``, a sticky write-one-to-clear bit, is set when a push
+       finds the FIFO full. It takes one spare flop and a few gates.
+     - the nets ``push_while_full``, ``status_read_select`` and
+       ``status_write_strobe``, and ``STATUS[31:10]`` reading 0
+
+The kept flops and nets carry keep attributes through synthesis and layout.
+Each change is a script on the routed A0 database, with its RTL as a patch
+that is applied to a copy. The changed netlist is proved equal to the B0 RTL
+and signed off to the A0 limits with the base layers frozen. The hand-off
+includes a layout XOR of A0 and B0, which must show no difference below M1.
+
+Sizes and margins
+=================
+
+The replica outline is set by 54% utilization, counted as cells, taps and
+macros over the core. The macros' Liberty areas are 2 x 343.985 + 4 x 687.971
++ 343.985 + 4 x 1375.941 = 9,288 um2, and their LEF outlines, which placement
+counts, cover 9,500 um2. The planned cells and taps come to about 2,650 um2
+(24,000 cells at about 0.11 um2), and each hash way adds about 130 um2 of
+logic. With four ways, (9,500 + 2,650) / 0.54 = 22,500 um2, which is a core of
+150 x 150 um.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - Hash ways
+     - Macro outlines
+     - Cells (estimate)
+     - Replica side
+   * - 3
+     - 8,096 um2
+     - 2,520 um2
+     - about 140 um
+   * - 4
+     - 9,500 um2
+     - 2,650 um2
+     - about 150 um
+   * - 5
+     - 10,905 um2
+     - 2,780 um2
+     - about 159 um
+
+The die width is 4 x 150 + 3 x 10 = 630 um and its height 2 x 150 + 24 =
+324 um, and margins at the edges for the pins bring the die to about 650 x
+340 um. The spine offers about 15,000 um2, of which the top's cells (12,000 at
+about 0.11 um2) take under a tenth, leaving room for the broadcast's
+buffering. The clock and IR-drop margins are derived in `Clocking`_ and
+`Power`_.
+
+Each hash way holds 256 rows of three entries, 768 entries in all, which
+bounds the long routes that a way can hold. The reference model's capacity
+estimate (``python3 -m model.capacity``, generator seed 7, long routes only,
+400 front keys in 12 /8 regions) fills the ways until a placement fails:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Long-route mix
+     - 3 ways
+     - 4 ways
+     - 5 ways
+   * - /24 only
+     - 766 a way
+     - 767 a way
+     - 767 a way
+   * - switch (/24 mostly, some /23, /27, /30, /32)
+     - 423 a way
+     - 392 a way
+     - 361 a way
+   * - spread from /17 to /32, mostly /24 and /32
+     - 87 a way
+     - 85 a way
+     - 80 a way
+
+The ways are 97% to 100% full in every case. The planned figure of about 770
+long routes a way holds only when every long route has the same length. A
+shorter long route is copied into every group that a longer route splits off
+below it, and a run that returns to its parent's group after a covered run
+needs a group of its own with a copy of that group's entries, so a /32 under
+busy /24s costs about 13 entries.
+
+The next-hop table's 255 usable rows serve the front runs, the rows without a
+route and the next hops of long routes together. With short routes alone the
+model fits 220, 198 and 187 routes of /16 or shorter with 16, 64 and 256
+different next hops, and the next-hop table is always the first to fill. These
+figures are estimates from the model and are the table software's limits as
+well as the hardware's.
+
+Estimates
+=========
+
+The figures below are planned estimates until they are measured. Each
+measured figure is entered with the run that made it. The number of hash ways
+is set between 3 and 5 at the first placement to bring the placed cell count
+nearest the planned size, and if it is still far from it, the planned size is
+corrected here.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 24 20 16
+
+   * - Figure
+     - Planned estimate
+     - Measured
+     - Run
+   * - cells a replica (synthesis, then first placement)
+     - 24,000
+     - not yet measured
+     -
+   * - cells at the top
+     - 12,000
+     - not yet measured
+     -
+   * - placed cells in all
+     - 204,000
+     - not yet measured
+     -
+   * - long routes a hash way (the model's capacity estimate)
+     - about 770
+     - 767 (/24 only), 392 (switch mix), 85 (spread mix)
+     - ``python3 -m model.capacity``, seed 7
+   * - long routes a replica with four ways
+     - about 3,000
+     - 3,071 (/24 only), 1,571 (switch mix), 341 (spread mix)
+     - ``python3 -m model.capacity``, seed 7
+   * - replica outline at 54% utilization
+     - 150 x 150 um
+     - not yet measured
+     -
+   * - clock insertion, port to any sink
+     - about 571 ps
+     - not yet measured
+     -
+   * - compare-select setup slack at SS
+     - at least 40 ps
+     - not yet measured
+     -
+
+Every timing figure that involves an SRAM rests on a typical-only model and
+stays an estimate after it is measured.
