@@ -1,0 +1,141 @@
+# Tool command lines
+
+SHELL := /bin/bash
+.SECONDEXPANSION:
+
+BUILD ?= build
+export BUILD
+THREADS ?= 6
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+LIB_DIR = $(PLATFORM_DIR)/lib/NLDM
+
+SYNTH = gatesyn
+PNR = laypnr -exit -no_init -no_splash -threads $(THREADS)
+EQCHECK = eqcheck
+
+# Kit views
+# ASAP7_VT names the flavors that synthesis and repair may use (R, L, SL).
+ASAP7_VT ?= R L
+export ASAP7_VT
+export TECH_LEF = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+export CELL_LEFS = $(foreach vt,$(ASAP7_VT),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+corner_libs = $(foreach vt,$(ASAP7_VT),\
+  $(LIB_DIR)/asap7sc7p5t_AO_$(vt)VT_$(1)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)VT_$(1)_nldm_220122.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_OA_$(vt)VT_$(1)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)VT_$(1)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)VT_$(1)_nldm_220123.lib)
+export SS_LIBS = $(call corner_libs,SS)
+export TT_LIBS = $(call corner_libs,TT)
+export FF_LIBS = $(call corner_libs,FF)
+export SETRC_TCL = $(PLATFORM_DIR)/setRC.tcl
+export TRACKS_TCL = $(PLATFORM_DIR)/openRoad/make_tracks.tcl
+
+# Cells that no step may place
+# DFFHQx4 has no scan twin, scan flops come only from the layout scripts, and the
+# fractional sizes crowd the pins.
+DONT_USE ?= *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4*
+export DONT_USE
+
+# Synthesis
+# A level's settings give TOP, RTL_FILES, SDC_FUNC, MACRO_LIBS, MACRO_LEFS, BLACKBOXES,
+# KEEP_NAMES and RESET.
+$(BUILD)/%/1_synth.v: $$(RTL_FILES) $$(SDC_FUNC) $$(SDC_FILES) $$(MACRO_LIBS) tools/synth.tcl
+	mkdir -p $(@D)
+	set -o pipefail; \
+	SYNTH_TOP="$(TOP)" SYNTH_FILES="$(RTL_FILES)" SYNTH_SDC="$(SDC_FUNC)" SYNTH_OUT="$(@D)" \
+	SYNTH_LIBS="$(SS_LIBS)" SYNTH_MACRO_LIBS="$(MACRO_LIBS)" SYNTH_LEFS="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" \
+	SYNTH_BLACKBOXES="$(BLACKBOXES)" SYNTH_KEEP="$(KEEP_NAMES)" SYNTH_RESET="$(RESET)" \
+	SYNTH_DONT_USE="$(DONT_USE)" SYNTH_THREADS=$(THREADS) SYNTH_EFFORT=$(or $(SYNTH_EFFORT),high) \
+	$(SYNTH) --run-record $(@D)/1_synth_record.json tools/synth.tcl 2>&1 | tee $(@D)/1_synth.log
+
+# Equivalence of the synthesized netlist
+# The checker refuses inputs through a link and in its working folder, so it works in the
+# real build folder with its inputs one folder below.
+$(BUILD)/%/1_synth.eq: $(BUILD)/%/1_synth.v
+	rm -rf $(@D)/eqcheck_synth && mkdir -p $(@D)/eqcheck_synth/in
+	cp $(@D)/1_synth_ref.v $(@D)/1_synth_ref.v.boxes $(@D)/1_synth.v $(@D)/eqcheck_synth/in/
+	cp -r $(@D)/1_synth_stages $(@D)/eqcheck_synth/in/stages
+	{ echo "input_paths:"; \
+	  echo "  - ['in/1_synth_ref.v', 'in/1_synth_ref.v.boxes']"; \
+	  echo "  - ['in/1_synth.v', 'in/1_synth_ref.v.boxes']"; \
+	  echo "verilog_design1_top: '$(TOP)'"; \
+	  echo "verilog_design2_top: '$(TOP)'"; \
+	  echo "liberty_files: [$(subst $() $(),$(comma) ,$(strip $(SS_LIBS) $(MACRO_LIBS)))]"; \
+	  echo "mode: replace"; \
+	  echo "golden_x: free"; \
+	  echo "coarse_cells: true"; \
+	  echo "clock: [$(subst $() $(),$(comma) ,$(strip $(CLOCKS)))]"; \
+	  $(if $(word 2,$(CLOCKS)),echo "control_rule: off";) \
+	  echo "hints: ['in/stages']"; \
+	  echo "report_json: report.json"; \
+	  echo "budget_wall_s: 3600"; \
+	  echo "threads: $(THREADS)"; } > $(@D)/eqcheck_synth/job.yaml
+	set -o pipefail; cd $$(realpath $(@D)/eqcheck_synth) && $(EQCHECK) --config job.yaml 2>&1 | tee eqcheck.log
+	touch $@
+
+comma := ,
+
+# Equivalence of the placed netlist
+# Scan is held off, and the scan outputs are taken off both designs, because the chains
+# that layout stitched have no counterpart in the RTL.
+$(BUILD)/%/3_place.eq: $(BUILD)/%/3_place.odb
+	rm -rf $(@D)/eqcheck_place && mkdir -p $(@D)/eqcheck_place/in
+	$(SYNTH) ref --top $(TOP) $(foreach box,$(BLACKBOXES),--blackbox $(box)) --remove-port scan_out \
+	  $(foreach lib,$(SS_LIBS) $(MACRO_LIBS),--lib $(lib)) -o $(@D)/eqcheck_place/in/ref.v $(RTL_FILES)
+	perl -0pe 's/,\s*scan_out\s*\)\s*;/);/; s/\boutput(\s*\[\d+:\d+\])?\s+scan_out\s*;/wire$$1 scan_out;/' \
+	  $(@D)/3_place.v > $(@D)/eqcheck_place/in/net.v
+	{ echo "input_paths:"; \
+	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
+	  echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
+	  echo "verilog_design1_top: '$(TOP)'"; \
+	  echo "verilog_design2_top: '$(TOP)'"; \
+	  echo "liberty_files: [$(subst $() $(),$(comma) ,$(strip $(SS_LIBS) $(MACRO_LIBS)))]"; \
+	  echo "mode: replace"; \
+	  echo "golden_x: free"; \
+	  echo "coarse_cells: true"; \
+	  echo "clock: [$(subst $() $(),$(comma) ,$(strip $(CLOCKS)))]"; \
+	  $(if $(word 2,$(CLOCKS)),echo "control_rule: off";) \
+	  echo "constants: {scan_en: 0}"; \
+	  echo "report_json: report.json"; \
+	  echo "budget_wall_s: 3600"; \
+	  echo "threads: $(THREADS)"; } > $(@D)/eqcheck_place/job.yaml
+	set -o pipefail; cd $$(realpath $(@D)/eqcheck_place) && $(EQCHECK) --config job.yaml 2>&1 | tee eqcheck.log
+	touch $@
+
+# Layout stages
+# Each stage script lives in flow/LEVEL/ and reads the previous stage's database.
+PNR_DEPENDS = $$(SDC_FUNC) $$(SDC_FILES) flow/$$*/settings.mk flow/$$*/read_design.tcl
+
+$(BUILD)/%/2_floorplan.odb: $(BUILD)/%/1_synth.v flow/%/floorplan.tcl $$(wildcard flow/$$*/scan_replace.tcl) $(PNR_DEPENDS)
+	set -o pipefail; LEVEL=$* $(PNR) flow/$*/floorplan.tcl 2>&1 | tee $(@D)/2_floorplan.log
+
+$(BUILD)/%/3_1_global_place.odb: $(BUILD)/%/2_floorplan.odb flow/%/global_place.tcl $$(wildcard flow/$$*/scan_stitch.tcl flow/$$*/spares.tcl) $(PNR_DEPENDS)
+	set -o pipefail; LEVEL=$* $(PNR) flow/$*/global_place.tcl 2>&1 | tee $(@D)/3_1_global_place.log
+
+$(BUILD)/%/3_place.odb: $(BUILD)/%/3_1_global_place.odb flow/%/place.tcl $(PNR_DEPENDS)
+	set -o pipefail; LEVEL=$* $(PNR) flow/$*/place.tcl 2>&1 | tee $(@D)/3_place.log
+
+# Floorplan and scan targets
+$(BUILD)/%/3_place.checked: $(BUILD)/%/3_place.odb flow/check_floorplan.tcl
+	set -o pipefail; LEVEL=$* CHECK_DB=$< $(PNR) flow/check_floorplan.tcl 2>&1 | tee $(@D)/3_place_check.log
+	touch $@
+
+# Abstract and timing views, one session a corner
+VIEW_SOURCE ?= 3_place
+$(BUILD)/%/views/views.done: $(BUILD)/%/$$(VIEW_SOURCE).odb flow/%/views.tcl $(PNR_DEPENDS)
+	mkdir -p $(@D)
+	set -o pipefail; for corner in SS TT FF; do \
+	  LEVEL=$* VIEW_DB=$< VIEW_CORNER=$$corner $(PNR) flow/$*/views.tcl 2>&1 | tee $(@D)/views_$$corner.log || exit 1; \
+	done
+	touch $@
+
+# Tool versions
+versions:
+	@$(SYNTH) --version | head -1
+	@laypnr -version
+	@poppy --version
+	@$(EQCHECK) --version
+
+.PHONY: versions
+.PRECIOUS: $(BUILD)/%/1_synth.v $(BUILD)/%/2_floorplan.odb $(BUILD)/%/3_1_global_place.odb $(BUILD)/%/3_place.odb
