@@ -1,0 +1,114 @@
+# Replica placement
+
+source flow/lpm_replica/read_design.tcl
+read_stage 3_1_global_place
+set_routing_layers -signal [setting MIN_ROUTING_LAYER]-[setting MAX_ROUTING_LAYER]
+set block [ord::get_db_block]
+
+# Refuse gaps in the constraints
+# Every endpoint must be timed, every register clocked and every port given a delay.
+with_output_to_variable gaps {
+  check_setup -verbose -unconstrained_endpoints -no_clock -no_input_delay -no_output_delay \
+    -multiple_clock -loops -generated_clocks
+}
+if {[string trim $gaps] ne ""} {
+  puts $gaps
+  error "the constraints leave gaps"
+}
+
+# Refuse an illegal macro placement
+# Every macro lies inside the core, on the placement grid, and apart from the others.
+set core [$block getCoreArea]
+set row [lindex [$block getRows] 0]
+set site_width [$row getSpacing]
+set row_height [[$row getSite] getHeight]
+set macros [lmap inst [$block getInsts] { expr {[[$inst getMaster] isBlock] ? $inst : [continue]} }]
+foreach inst $macros {
+  set box [$inst getBBox]
+  set name [$inst getName]
+  if {![$inst isPlaced] || ![$inst isFixed] && [$inst getPlacementStatus] ne "FIRM"} {
+    error "macro $name is not placed and held"
+  }
+  if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+    error "macro $name lies outside the core"
+  }
+  if {([$box xMin] - [$core xMin]) % $site_width || ([$box yMin] - [$core yMin]) % $row_height} {
+    error "macro $name is off the placement grid"
+  }
+  foreach other $macros {
+    set against [$other getBBox]
+    if {$inst ne $other && [$box xMin] < [$against xMax] && [$against xMin] < [$box xMax] &&
+        [$box yMin] < [$against yMax] && [$against yMin] < [$box yMax]} {
+      error "macros $name and [$other getName] overlap"
+    }
+  }
+}
+puts "place: [llength $macros] macros legal"
+
+# Repair slew, capacitance and fanout, then setup
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -setup_margin 0
+
+# Legalize
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# Refuse an unconnected supply
+global_connect
+set open 0
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+      puts "unconnected supply pin [$inst getName]/[[$iterm getMTerm] getName]"
+      incr open
+    }
+  }
+}
+if {$open} {
+  error "$open supply pins are unconnected"
+}
+foreach net {VDD VSS} {
+  check_power_grid -net $net
+}
+
+# Count cells and utilization
+set cells 0
+set cell_area 0.0
+set taps 0
+set tap_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } elseif {[$master getType] in {CORE_WELLTAP ENDCAP ENDCAP_PRE}} {
+    incr taps
+    set tap_area [expr {$tap_area + $area}]
+  } else {
+    incr cells
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
+set utilization [expr {100.0 * ($cell_area + $tap_area + $macro_area) / $core_area}]
+set summary [open $results/3_place_count.txt w]
+puts $summary [format "cells %d\ncell_area_um2 %.1f\ntaps %d\ntap_area_um2 %.1f\nmacros %d\nmacro_area_um2 %.1f\ncore_area_um2 %.1f\nutilization_pct %.1f" \
+  $cells $cell_area $taps $tap_area [llength $macros] $macro_area $core_area $utilization]
+close $summary
+puts [format "place: %d cells (%.1f um2), %d taps, utilization %.1f%%" $cells $cell_area $taps $utilization]
+
+# Report timing at SS
+estimate_parasitics -placement
+report_checks -path_delay max -group_path_count 10 -format full_clock_expanded -fields {slew cap fanout} -digits 1 > $results/3_place_setup.rpt
+report_checks -path_delay min -group_path_count 10 -digits 1 > $results/3_place_hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $results/3_place_electrical.rpt
+report_worst_slack -max -digits 1
+report_wns -digits 1
+report_tns -digits 1
+report_worst_slack -min -digits 1
+
+write_stage 3_place
+write_verilog -remove_cells [setting TAP_CELL] $results/3_place.v

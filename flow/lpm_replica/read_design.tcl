@@ -1,0 +1,74 @@
+# Design loading for the layout stages
+
+proc setting {name} {
+  if {![info exists ::env($name)] || [string trim $::env($name)] eq ""} {
+    error "the flow setting $name is not given"
+  }
+  return [string trim $::env($name)]
+}
+
+set level [setting LEVEL]
+set results [file join [setting BUILD] $level]
+
+proc microns {dbu} {
+  expr {double($dbu) / [[ord::get_db_tech] getDbUnitsPerMicron]}
+}
+
+proc dbu {microns} {
+  expr {round($microns * [[ord::get_db_tech] getDbUnitsPerMicron])}
+}
+
+# Read the cells of one corner, and the macros' views of that corner where a level has them
+proc read_libraries {{corner SS}} {
+  set macros MACRO_LIBS
+  if {[info exists ::env(MACRO_LIBS_$corner)]} {
+    set macros MACRO_LIBS_$corner
+  }
+  foreach file [concat [setting ${corner}_LIBS] [setting $macros]] {
+    read_liberty $file
+  }
+}
+
+# Read the functional constraints
+# A name in them that matches nothing stops the flow. The flow times the chains in this mode
+# too, so that their hold is repaired.
+proc read_constraints {} {
+  set queries {get_ports get_pins get_cells get_nets get_clocks get_lib_cells}
+  foreach query $queries {
+    rename ::$query ::flow_$query
+    proc ::$query {args} [string map [list QUERY $query] {
+      set found [::flow_QUERY {*}$args]
+      if {[llength $found] == 0 && "-quiet" ni $args} {
+        error "the constraint's QUERY $args matches nothing"
+      }
+      return $found
+    }]
+  }
+  set ::sdc_scan_en_free 1
+  set failed [catch {read_sdc [setting SDC_FUNC]} message]
+  foreach query $queries {
+    rename ::$query {}
+    rename ::flow_$query ::$query
+  }
+  if {$failed} {
+    error $message
+  }
+  source [setting SETRC_TCL]
+  set_dont_use [setting DONT_USE]
+  foreach pattern [setting KEEP_NAMES] {
+    set_dont_touch [get_nets -quiet $pattern]
+  }
+}
+
+proc read_stage {name} {
+  puts "read $::results/$name.odb"
+  read_libraries
+  read_db $::results/$name.odb
+  read_constraints
+}
+
+proc write_stage {name} {
+  write_db $::results/$name.odb
+  write_def $::results/$name.def
+  puts "wrote $::results/$name.odb and .def"
+}

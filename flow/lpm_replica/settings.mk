@@ -1,0 +1,60 @@
+# Replica flow settings
+
+replica := $(BUILD)/lpm_replica/%
+
+# Design
+$(replica): export TOP = lpm_replica
+$(replica): export RTL_FILES = rtl/lpm_pkg.sv $(filter-out rtl/lpm_pkg.sv rtl/elgafar_lpm.sv rtl/lpm_top_% rtl/lpm_sync.sv rtl/lpm_reset_sync.sv,$(sort $(wildcard rtl/*.sv)))
+$(replica): export CLOCKS = clk_core
+$(replica): export RESET = rst_core_n
+$(replica): export SDC_FUNC = flow/sdc/lpm_replica_func.sdc
+$(replica): export SDC_SHIFT = flow/sdc/lpm_replica_shift.sdc
+$(replica): export SDC_FILES = flow/sdc/lpm_replica_ports.sdc
+$(replica): export MACROS = fakeram7_128x64 fakeram_256x64 fakeram7_256x32 fakeram_256x128
+$(replica): export MACRO_LIBS = $(foreach macro,$(MACROS),$(LIB_DIR)/$(macro).lib)
+$(replica): export MACRO_LEFS = $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+
+# Synthesis
+# The corrected pending bits carry the B0 change and have no reader in A0.
+$(replica): export KEEP_NAMES = *hash_pending_q*
+
+# Floorplan
+# The die is set from the first placement for 54% of the core in cells, taps and macros.
+$(replica): export DIE_WIDTH = 148
+$(replica): export DIE_HEIGHT = 148
+$(replica): export CORE_MARGIN = 1.08
+$(replica): export UTILIZATION_TARGET = 54
+$(replica): export UTILIZATION_TOLERANCE = 3
+$(replica): export MACRO_GAP = 2.16
+$(replica): export MACRO_HALO_X = 2.16
+$(replica): export MACRO_HALO_Y = 1.08
+$(replica): export FRONT_TRIE_MACROS = *front*level1* *front*level2* *front*level3*
+$(replica): export BACK_TRIE_MACROS = *back*level1* *back*level2* *back*level3*
+$(replica): export HASH_MACROS = *hash*
+$(replica): export NEXT_HOP_MACROS = *next_hop*
+$(replica): export NORTH_PINS = key_* result_*
+$(replica): export SOUTH_PINS = clk_core rst_core_n bubble_* err_* init_done scan_*
+$(replica): export PIN_LAYERS = M4 M5
+$(replica): export TAP_CELL = TAPCELL_ASAP7_75t_R
+$(replica): export TAP_DISTANCE = 25
+
+# Power grid
+# The M5 straps are the replica's power pins, which the top reaches from M6.
+$(replica): export RAIL_WIDTH = 0.018
+$(replica): export STRAP_WIDTH = 0.216
+$(replica): export STRAP_SPACING = 0.264
+$(replica): export STRAP_PITCH = 10.8
+$(replica): export STRAP_OFFSET = 2.7
+
+# Scan
+$(replica): export SCAN_CHAINS = 4
+$(replica): export SCAN_FLOP = SDFHx1_ASAP7_75t_R
+
+# Placement
+$(replica): export MIN_ROUTING_LAYER = M2
+$(replica): export MAX_ROUTING_LAYER = M5
+$(replica): export PLACE_DENSITY = 0.62
+$(replica): export SPARE_SHARE = 2
+$(replica): export SPARE_REACH = 25
+$(replica): export SPARE_CELLS = NAND2x1_ASAP7_75t_R NOR2x1_ASAP7_75t_R INVx1_ASAP7_75t_R INVx1_ASAP7_75t_R AO22x1_ASAP7_75t_R SDFHx1_ASAP7_75t_R
+$(replica): export TIE_LOW = TIELOx1_ASAP7_75t_R

@@ -1,0 +1,30 @@
+# Replica abstract and timing views
+
+source flow/lpm_replica/read_design.tcl
+set corner [setting VIEW_CORNER]
+set database [setting VIEW_DB]
+set views $results/views
+file mkdir $views
+
+# Read the design at one corner
+# Each corner has a session of its own, because with several corners loaded every view
+# would take the slow corner's clock-to-output. The port drivers are left out, or the clock
+# port's driver would count into every arc.
+set ::sdc_without_drivers 1
+read_libraries $corner
+read_db $database
+read_constraints
+
+# Time with the clock tree once it is built
+if {![regexp {/[123]_[^/]*\.odb$} $database]} {
+  set_propagated_clock [all_clocks]
+}
+estimate_parasitics -placement
+
+# Write the views
+write_timing_model -library_name lpm_replica_$corner -cell_name [setting TOP] $views/[setting TOP]_$corner.lib
+puts "views: wrote $views/[setting TOP]_$corner.lib from $database"
+if {$corner eq "SS"} {
+  write_abstract_lef -bloat_occupied_layers $views/[setting TOP].lef
+  puts "views: wrote $views/[setting TOP].lef"
+}

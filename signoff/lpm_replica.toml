@@ -1,0 +1,48 @@
+include = "signoff/lpm_replica.limits.toml"
+design = "designs/lpm_replica.json"
+
+[files]
+synth = "build/lpm_replica/1_synth.v"
+def = "build/lpm_replica/6_final.def"
+gds = "build/lpm_replica/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["flow/sdc/lpm_replica_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/sdc/lpm_replica_shift.sdc"]
+
+# Replica port budgets, from the top's key and result budgets less 50 ps of top wire
+[[timing.port]]
+name = ["key_valid", "key_addr", "key_tag"]
+modes = ["func"]
+input_ns = [0.0, 0.500]
+
+[[timing.port]]
+name = ["key_ready", "result_*"]
+modes = ["func"]
+output_ns = [0.0, 0.550]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["tb/models/fakeram7_128x64.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["tb/models/fakeram7_256x32.sv"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are put in after the floorplan and stitched after global placement"
