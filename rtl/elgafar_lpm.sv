@@ -124,6 +124,7 @@ module elgafar_lpm
   logic [7:0] replica_rst_n;
   logic [7:0] replica_open;
   logic [7:0] key_open;
+  logic [7:0] key_reset_n;
   logic [7:0] key_valid;
   logic [7:0] result_valid;
   logic [7:0] bubble_valid;
@@ -540,10 +541,21 @@ module elgafar_lpm
   );
 
   // Refuse keys from the moment the core reset falls
-  // Close every key port from the moment rst_core_n falls until the replica has seen the reset.
+  // Close every key port from the moment rst_core_n falls until the replica has seen the reset
   // The replica takes its reset through the synchronizer and three broadcast stages, so a key taken
   // in between would be dropped without a result, and a result leaving then would follow the reset.
-  assign key_open = {8{rst_core_n}} & replica_open;
+  // Each port has a reset synchronizer of its own beside the replica, which closes it as the reset
+  // asserts, and the broadcast's open flag keeps it closed until the replica is in reset.
+  for (genvar p = 0; p < 8; p++) begin : g_key_reset
+    lpm_reset_sync u_key_reset (
+      .clk(clk_core),
+      .rst_in_n(rst_core_n),
+      .test_mode(test_mode),
+      .rst_out_n(key_reset_n[p])
+    );
+  end
+
+  assign key_open = key_reset_n & replica_open;
 
   assign key_valid[0] = key0_valid & key_open[0];
   assign key_valid[1] = key1_valid & key_open[1];

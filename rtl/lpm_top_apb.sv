@@ -61,6 +61,7 @@ module lpm_top_apb
   logic [1:0] irq_enable;
   logic [1:0] sticky;
   logic [31:0] read_value;
+  logic ready_q;
 
   (* keep *) logic push_while_full;
   (* keep *) logic status_read_select;
@@ -72,9 +73,13 @@ module lpm_top_apb
   assign write = access && pwrite;
 
   // Answer every access in one cycle once out of reset
+  // The synchronized reset asserts at once, so pready falls with presetn rather than at the
+  // next edge, at which the registers are already being cleared.
   always_ff @(posedge pclk) begin
-    pready <= rst_n;
+    ready_q <= rst_n;
   end
+
+  assign pready = ready_q & rst_n;
 
   // Stage the command words
   for (genvar i = 0; i < 4; i++) begin : g_data

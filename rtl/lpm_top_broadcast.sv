@@ -86,10 +86,17 @@ module lpm_top_broadcast
     end
   end
 
+  // Open each pipeline's key port only once every reset stage on its way is high
+  // The register sits beside the replica, so the port gates see a short wire. The
+  // first cycles of a reset are covered by the key port's own reset synchronizer.
+  always_ff @(posedge clk_core) begin
+    for (int p = 0; p < 8; p++)
+      replica_open[p] <= root_rst_n & half_rst_n[(p % 4) / 2] & column_rst_n[p % 4];
+  end
+
   always_comb begin
     for (int p = 0; p < 8; p++) begin
       replica_rst_n[p] = column_rst_n[p % 4];
-      replica_open[p] = rst_n & root_rst_n & half_rst_n[(p % 4) / 2] & column_rst_n[p % 4];
       bubble_valid[p] = column_valid[p % 4];
       {bubble_target[p], bubble_row[p], bubble_data[p]} = column_word[p % 4];
     end
