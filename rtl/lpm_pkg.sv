@@ -3,7 +3,7 @@
 package lpm_pkg;
 
   // Sizes
-  localparam int HASH_WAYS = 4;
+  localparam int HASH_WAYS = 5;
   localparam int MEMORIES = 9 + HASH_WAYS;
   localparam int ENTRIES = 3 * HASH_WAYS;
 

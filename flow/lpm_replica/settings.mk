@@ -20,8 +20,8 @@ $(replica): export KEEP_NAMES = *hash_pending_q*
 
 # Floorplan
 # The die is set from the first placement for 54% of the core in cells, taps and macros.
-$(replica): export DIE_WIDTH = 148
-$(replica): export DIE_HEIGHT = 148
+$(replica): export DIE_WIDTH = 159
+$(replica): export DIE_HEIGHT = 159
 $(replica): export CORE_MARGIN = 1.08
 $(replica): export UTILIZATION_TARGET = 54
 $(replica): export UTILIZATION_TOLERANCE = 3
