@@ -1,0 +1,46 @@
+# Testbench runs in Verilator
+
+# Runs, one plusargs entry each, with commas between plusargs
+BENCH_RUNS := test=workload test=updates test=updates,seed=2 test=core_reset test=core_reset,seed=2 \
+  test=apb_reset test=apb_reset,seed=2 test=empty test=routes test=ecc test=fifo test=registers
+BENCH_PERIOD_NS := 1
+
+BENCH_TOP := elgafar_lpm_tb
+BENCH_RTL := rtl/lpm_pkg.sv $(filter-out rtl/lpm_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+BENCH_MODELS := $(sort $(wildcard tb/models/*.sv))
+BENCH_TB := tb/lpm_tb_code.sv tb/lpm_tb_table.sv tb/elgafar_lpm_tb.sv
+BENCH_FILES := $(BENCH_RTL) $(BENCH_MODELS) $(BENCH_TB)
+
+BENCH_DIR := build/bench
+BENCH_BIN := $(BENCH_DIR)/V$(BENCH_TOP)
+
+# Judge a log by its last line before the simulator's closing lines, and by any failure it shows
+define bench_verdict
+last=$$(grep -v -e '^- ' -e '^FIGURE ' -e '^[[:space:]]*$$' $$log | tail -n 1); \
+if [ $$code -eq 0 ] && [ "$$last" = "BENCH PASS" ] \
+  && ! grep -q -e 'BENCH FAIL' -e '%Error' -e '%Fatal' -e 'Assertion failed' $$log; then verdict=PASS; \
+else verdict=FAIL; status=1; fi
+endef
+
+.PHONY: bench-verilator bench-verilator-build
+
+bench-verilator-build: $(BENCH_BIN)
+
+$(BENCH_BIN): $(BENCH_FILES) tb/bench.mk
+	@mkdir -p $(BENCH_DIR)
+	verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style \
+	  --top-module $(BENCH_TOP) -Mdir $(BENCH_DIR) -o V$(BENCH_TOP) $(BENCH_FILES) > $(BENCH_DIR)/build.log 2>&1 \
+	  || { tail -n 30 $(BENCH_DIR)/build.log; exit 1; }
+
+bench-verilator: $(BENCH_BIN)
+	@status=0; \
+	for run in $(BENCH_RUNS); do \
+	  args="+$$(echo $$run | sed 's/,/ +/g')"; \
+	  log=$(BENCH_DIR)/$$(echo $$run | tr '=,' '-_').log; \
+	  start=$$(date +%s%N); \
+	  ./$(BENCH_BIN) $$args +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1; code=$$?; \
+	  seconds=$$(awk "BEGIN { print ($$(date +%s%N) - $$start) / 1e9 }"); \
+	  $(bench_verdict); \
+	  printf '%-24s %s %6.1f s   %s\n' "$$run" $$verdict $$seconds "$$(grep '^FIGURE' $$log | tr '\n' ' ')"; \
+	done; \
+	exit $$status

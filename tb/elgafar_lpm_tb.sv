@@ -1,0 +1,1975 @@
+// Elgafar-LPM top-level testbench
+
+`timescale 1ns/1ps
+
+module elgafar_lpm_tb;
+
+  import lpm_tb_code::*;
+  import lpm_tb_table::*;
+
+  localparam int PIPELINES = 8;
+  localparam int LATENCY = 13;
+  localparam int QUEUE = 64;
+  localparam int COMMANDS = 1024;
+  localparam int MAX_ROWS = 8192;
+  localparam int MAX_WORDS = 8192;
+  localparam int MAX_POOL = 16384;
+  localparam int MAX_ERRORS = 20;
+  localparam real PCLK_PERIOD = 10.0;
+
+  // Register offsets
+  localparam logic [11:0] INFO = 12'h000;
+  localparam logic [11:0] STATUS = 12'h004;
+  localparam logic [11:0] IRQ_ENABLE = 12'h008;
+  localparam logic [11:0] CMD_DATA0 = 12'h010;
+  localparam logic [11:0] CMD_TARGET = 12'h020;
+  localparam logic [11:0] CMD_PUSH = 12'h024;
+  localparam logic [11:0] CORRECTED_COUNT = 12'h030;
+  localparam logic [11:0] UNCORRECTED_COUNT = 12'h034;
+  localparam logic [11:0] ERR_LOCATION = 12'h038;
+
+  // Vector end markers and buffer fill
+  // The buffers are filled before each read with a word that no file holds, so a missing marker is found.
+  localparam logic [139:0] ROWS_END = '1;
+  localparam logic [63:0] WORDS_END = '1;
+  localparam logic [139:0] ROWS_FILL = {4'hd, 8'h5a, {4{32'hdeadbeef}}};
+  localparam logic [63:0] WORDS_FILL = 64'h0123_4567_dead_beef;
+
+  // Expected result and queued command
+  typedef struct packed {
+    logic [31:0] cycle;
+    logic [31:0] address;
+    logic [11:0] tag;
+    logic hit;
+    logic error;
+    logic [23:0] next_hop;
+    logic reference;
+    logic reference_hit;
+    logic [23:0] reference_next_hop;
+  } expect_t;
+
+  typedef struct packed {
+    logic [3:0] target;
+    logic [7:0] row;
+    logic [127:0] word;
+    logic optional;
+  } command_t;
+
+  // Clocks, resets and ports
+  logic clk_core;
+  logic pclk;
+  logic rst_core_n;
+  logic presetn;
+
+  logic [7:0] key_valid;
+  wire [7:0] key_ready;
+  logic [7:0][31:0] key_addr;
+  logic [7:0][11:0] key_tag;
+  wire [7:0] result_valid;
+  wire [7:0][11:0] result_tag;
+  wire [7:0] result_hit;
+  wire [7:0] result_error;
+  wire [7:0][23:0] result_next_hop;
+
+  logic [11:0] paddr;
+  logic psel;
+  logic penable;
+  logic pwrite;
+  logic [31:0] pwdata;
+  wire [31:0] prdata;
+  wire pready;
+  wire pslverr;
+  wire irq;
+
+  logic scan_en;
+  logic test_mode;
+  logic [5:0] scan_in;
+  wire [5:0] scan_out;
+
+  elgafar_lpm dut (
+    .clk_core(clk_core),
+    .rst_core_n(rst_core_n),
+    .pclk(pclk),
+    .presetn(presetn),
+    .key0_valid(key_valid[0]), .key0_ready(key_ready[0]), .key0_addr(key_addr[0]), .key0_tag(key_tag[0]),
+    .result0_valid(result_valid[0]), .result0_tag(result_tag[0]), .result0_hit(result_hit[0]),
+    .result0_error(result_error[0]), .result0_next_hop(result_next_hop[0]),
+    .key1_valid(key_valid[1]), .key1_ready(key_ready[1]), .key1_addr(key_addr[1]), .key1_tag(key_tag[1]),
+    .result1_valid(result_valid[1]), .result1_tag(result_tag[1]), .result1_hit(result_hit[1]),
+    .result1_error(result_error[1]), .result1_next_hop(result_next_hop[1]),
+    .key2_valid(key_valid[2]), .key2_ready(key_ready[2]), .key2_addr(key_addr[2]), .key2_tag(key_tag[2]),
+    .result2_valid(result_valid[2]), .result2_tag(result_tag[2]), .result2_hit(result_hit[2]),
+    .result2_error(result_error[2]), .result2_next_hop(result_next_hop[2]),
+    .key3_valid(key_valid[3]), .key3_ready(key_ready[3]), .key3_addr(key_addr[3]), .key3_tag(key_tag[3]),
+    .result3_valid(result_valid[3]), .result3_tag(result_tag[3]), .result3_hit(result_hit[3]),
+    .result3_error(result_error[3]), .result3_next_hop(result_next_hop[3]),
+    .key4_valid(key_valid[4]), .key4_ready(key_ready[4]), .key4_addr(key_addr[4]), .key4_tag(key_tag[4]),
+    .result4_valid(result_valid[4]), .result4_tag(result_tag[4]), .result4_hit(result_hit[4]),
+    .result4_error(result_error[4]), .result4_next_hop(result_next_hop[4]),
+    .key5_valid(key_valid[5]), .key5_ready(key_ready[5]), .key5_addr(key_addr[5]), .key5_tag(key_tag[5]),
+    .result5_valid(result_valid[5]), .result5_tag(result_tag[5]), .result5_hit(result_hit[5]),
+    .result5_error(result_error[5]), .result5_next_hop(result_next_hop[5]),
+    .key6_valid(key_valid[6]), .key6_ready(key_ready[6]), .key6_addr(key_addr[6]), .key6_tag(key_tag[6]),
+    .result6_valid(result_valid[6]), .result6_tag(result_tag[6]), .result6_hit(result_hit[6]),
+    .result6_error(result_error[6]), .result6_next_hop(result_next_hop[6]),
+    .key7_valid(key_valid[7]), .key7_ready(key_ready[7]), .key7_addr(key_addr[7]), .key7_tag(key_tag[7]),
+    .result7_valid(result_valid[7]), .result7_tag(result_tag[7]), .result7_hit(result_hit[7]),
+    .result7_error(result_error[7]), .result7_next_hop(result_next_hop[7]),
+    .paddr(paddr),
+    .psel(psel),
+    .penable(penable),
+    .pwrite(pwrite),
+    .pwdata(pwdata),
+    .prdata(prdata),
+    .pready(pready),
+    .pslverr(pslverr),
+    .irq(irq),
+    .scan_en(scan_en),
+    .test_mode(test_mode),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // Run state
+  string test_name;
+  int seed;
+  real core_period;
+  real pclk_phase;
+  int cycle;
+  int errors;
+  bit finished;
+  bit test_started;
+  int test_id;
+  bit test_finished;
+  real watchdog_ns;
+
+  logic [31:0] traffic_random;
+  logic [31:0] sequence_random;
+
+  // Monitor state
+  bit monitor_on;
+  bit core_in_reset;
+  bit running;
+  bit init_reported;
+  int release_cycle;
+  bit ready_was_low;
+  int last_slot;
+  int slots_seen;
+  int max_latency;
+  int results_seen;
+  bit reset_request;
+  bit reset_falling;
+  bit reset_done;
+  bit reset_released;
+  int reset_pulse_cycles;
+  realtime apb_reset_time;
+  real apb_reset_length;
+  bit irq_must_stay_low;
+
+  // Throughput window
+  int window_first;
+  int window_last;
+  int window_results;
+
+  expect_t expected [PIPELINES][QUEUE];
+  int expect_head [PIPELINES];
+  int expect_tail [PIPELINES];
+
+  command_t commands [COMMANDS];
+  int command_head;
+  int command_tail;
+
+  // Error collector model
+  logic [15:0] event_corrected [32][PIPELINES];
+  logic [15:0] event_uncorrected [32][PIPELINES];
+  logic [15:0][7:0] event_rows [32][PIPELINES];
+  logic [31:0] model_corrected;
+  logic [31:0] model_uncorrected;
+  bit location_valid;
+  bit location_dropped;
+  bit location_cleared;
+  logic [2:0] location_pipeline;
+  logic [3:0] location_target;
+  logic [7:0] location_row;
+  bit sticky_corrected;
+  bit sticky_uncorrected;
+
+  // APB register model
+  logic [31:0] staged_data [4];
+  logic [31:0] staged_target;
+  logic [31:0] irq_enable;
+  realtime apb_edge_time;
+  int apb_requested;
+  int apb_served;
+  bit job_write;
+  logic [11:0] job_address;
+  logic [31:0] job_data;
+  int job_follow_up;
+  bit job_check;
+  logic [31:0] job_value;
+  logic [31:0] job_mask;
+  string job_what;
+  logic [31:0] job_read_data;
+  logic job_error;
+  int push_requested;
+  int push_served;
+  int push_target;
+  int push_row;
+  logic [127:0] push_payload;
+  bit push_raw;
+  int push_follow_up;
+  bit push_flip_shadow;
+  int check_requested;
+  int check_served;
+  string check_where;
+  logic push_error;
+
+  // Traffic
+  bit traffic_on;
+  logic [7:0] traffic_pipes;
+  int traffic_percent;
+  int random_percent;
+  bit use_reference;
+  logic [7:0] directed_pending;
+  logic [31:0] directed_address [PIPELINES];
+  int pool_position [PIPELINES];
+  bit pool_held [PIPELINES];
+  bit held_reference [PIPELINES];
+  logic [24:0] held_expect [PIPELINES];
+  logic [11:0] next_tag [PIPELINES];
+
+  int pool_size;
+  logic [31:0] pool_address [MAX_POOL];
+  bit pool_reference [MAX_POOL];
+  logic [24:0] pool_expect [MAX_POOL];
+
+  // Vectors
+  logic [139:0] row_words [MAX_ROWS];
+  logic [63:0] words [MAX_WORDS];
+  int row_count;
+  int word_count;
+  int route_count;
+  logic [31:0] route_prefix [MAX_WORDS];
+  int route_length [MAX_WORDS];
+  logic [23:0] route_next_hop [MAX_WORDS];
+
+  // Report a failure
+  function automatic void fail(string message);
+    errors++;
+    if (errors <= MAX_ERRORS)
+      $display("BENCH FAIL %s cycle %0d (%0t): %s", test_name, cycle, $realtime, message);
+  endfunction
+
+  function automatic logic [31:0] next_random(inout logic [31:0] state);
+    state ^= state << 13;
+    state ^= state >> 17;
+    state ^= state << 5;
+    return state;
+  endfunction
+
+  function automatic logic [31:0] sequence_word();
+    return next_random(sequence_random);
+  endfunction
+
+  function automatic int lowest_bit(logic [15:0] bits);
+    for (int i = 0; i < 16; i++)
+      if (bits[i])
+        return i;
+    return -1;
+  endfunction
+
+  // Clocks
+  initial begin
+    clk_core = 1'b0;
+    if (!$value$plusargs("period_ns=%f", core_period))
+      core_period = 1.0;
+    forever #(core_period / 2.0) clk_core = ~clk_core;
+  end
+
+  initial begin
+    pclk = 1'b0;
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    pclk_phase = (seed % 2 == 0) ? 0.8 : 0.3;
+    #(pclk_phase);
+    forever #(PCLK_PERIOD / 2.0) pclk = ~pclk;
+  end
+
+  always @(posedge clk_core)
+    cycle <= cycle + 1;
+
+  // Watchdog
+  initial begin
+    #1;
+    while ($realtime < watchdog_ns && errors < MAX_ERRORS)
+      #(1000);
+    if (errors < MAX_ERRORS)
+      fail($sformatf("watchdog expired at %0.0f ns", watchdog_ns));
+    finish_run();
+  end
+
+  task automatic finish_run();
+    if (finished)
+      return;
+    finished = 1;
+    $display("FIGURE latency_cycles %0d", max_latency);
+    if (test_name == "workload") begin
+      if (window_last > window_first)
+        $display("FIGURE lookups_per_cycle %0.3f", real'(window_results) / real'(window_last - window_first + 1));
+      else
+        fail("no steady window was measured");
+    end
+    $display("[%s] %0d results checked, %0d bubble slots, %0d errors", test_name, results_seen, slots_seen, errors);
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL %s: %0d errors", test_name, errors);
+    $finish;
+  endtask
+
+  // Check and drive keys
+  // Outputs are sampled at the falling edge and inputs change there, so nothing races the rising edge.
+  always @(negedge clk_core) begin
+    if (monitor_on) begin
+      check_known();
+      check_results();
+      collect_errors();
+      track_ready();
+    end
+    drive_keys();
+  end
+
+  // Pulse the core reset
+  // rst_core_n falls a quarter period after a falling edge, so the keys driven at that edge must not be taken.
+  initial begin
+    forever begin
+      wait (reset_falling);
+      reset_falling = 0;
+      #(core_period / 4.0);
+      rst_core_n = 1'b0;
+      core_in_reset = 1;
+      running = 0;
+      init_reported = 0;
+
+      // Drop the lookups in flight and the queued commands
+      for (int p = 0; p < PIPELINES; p++)
+        expect_head[p] = expect_tail[p];
+      command_head = command_tail;
+      clear_events();
+      lpm_tb_table::clear();
+      #(core_period / 100.0);
+      if (key_ready !== 8'h00)
+        fail($sformatf("key_ready %b right after rst_core_n fell", key_ready));
+      reset_done = 1;
+      if (reset_pulse_cycles > 0) begin
+        #(reset_pulse_cycles * core_period - core_period / 100.0);
+        rst_core_n = 1'b1;
+        core_in_reset = 0;
+        release_cycle = cycle;
+        reset_released = 1;
+      end
+    end
+  end
+
+  function automatic void check_known();
+    if ($isunknown(key_ready) || $isunknown(result_valid))
+      fail($sformatf("key_ready %b or result_valid %b unknown", key_ready, result_valid));
+    for (int p = 0; p < PIPELINES; p++)
+      if (result_valid[p] === 1'b1
+          && $isunknown({result_tag[p], result_hit[p], result_error[p], result_next_hop[p]}))
+        fail($sformatf("pipeline %0d result fields unknown", p));
+  endfunction
+
+  function automatic void check_results();
+    expect_t entry;
+    int latency;
+    for (int p = 0; p < PIPELINES; p++) begin
+      if (result_valid[p] === 1'b1) begin
+        if (cycle >= window_first && cycle <= window_last)
+          window_results++;
+        if (expect_head[p] == expect_tail[p]) begin
+          fail($sformatf("pipeline %0d unexpected result tag %03h", p, result_tag[p]));
+          continue;
+        end
+        entry = expected[p][expect_head[p] % QUEUE];
+        expect_head[p]++;
+        results_seen++;
+        latency = cycle - int'(entry.cycle);
+        if (latency > max_latency)
+          max_latency = latency;
+        if (latency != LATENCY)
+          fail($sformatf("pipeline %0d tag %03h latency %0d, expected %0d", p, entry.tag, latency, LATENCY));
+        if (result_tag[p] !== entry.tag || result_hit[p] !== entry.hit || result_error[p] !== entry.error
+            || result_next_hop[p] !== entry.next_hop)
+          fail($sformatf({"pipeline %0d key %08h: got tag %03h hit %b error %b next hop %06h, ",
+                          "expected tag %03h hit %b error %b next hop %06h"},
+                         p, entry.address, result_tag[p], result_hit[p], result_error[p], result_next_hop[p],
+                         entry.tag, entry.hit, entry.error, entry.next_hop));
+        else if (entry.reference && (result_hit[p] !== entry.reference_hit || result_error[p] !== 1'b0
+                                     || result_next_hop[p] !== entry.reference_next_hop))
+          fail($sformatf("pipeline %0d key %08h: got hit %b next hop %06h, reference expects hit %b next hop %06h",
+                         p, entry.address, result_hit[p], result_next_hop[p], entry.reference_hit,
+                         entry.reference_next_hop));
+      end
+      else begin
+        while (expect_head[p] != expect_tail[p]
+               && int'(expected[p][expect_head[p] % QUEUE].cycle) + LATENCY <= cycle) begin
+          entry = expected[p][expect_head[p] % QUEUE];
+          fail($sformatf("pipeline %0d missing result for key %08h tag %03h taken at cycle %0d",
+                         p, entry.address, entry.tag, entry.cycle));
+          expect_head[p]++;
+        end
+      end
+    end
+  endfunction
+
+  // Model the error collector
+  function automatic void collect_errors();
+    int slot;
+    int pipes;
+    bit dropped;
+    int first;
+    int target;
+    slot = cycle % 32;
+    pipes = 0;
+    dropped = 0;
+    first = -1;
+    for (int p = 0; p < PIPELINES; p++) begin
+      if (event_corrected[slot][p] != 0) begin
+        model_corrected += $countones(event_corrected[slot][p]);
+        sticky_corrected = 1;
+      end
+      if (event_uncorrected[slot][p] != 0) begin
+        model_uncorrected += $countones(event_uncorrected[slot][p]);
+        sticky_uncorrected = 1;
+        pipes++;
+        if (first < 0)
+          first = p;
+        if ($countones(event_corrected[slot][p]) + $countones(event_uncorrected[slot][p]) > 1)
+          dropped = 1;
+      end
+    end
+    if (pipes > 0) begin
+      if (location_valid)
+        location_dropped = 1;
+      else begin
+        target = lowest_bit(event_uncorrected[slot][first]);
+        location_valid = 1;
+        location_pipeline = 3'(first);
+        location_target = 4'(target);
+        location_row = event_rows[slot][first][target];
+        location_dropped = location_dropped | dropped | (pipes > 1);
+      end
+    end
+    for (int p = 0; p < PIPELINES; p++) begin
+      event_corrected[slot][p] = '0;
+      event_uncorrected[slot][p] = '0;
+    end
+  endfunction
+
+  function automatic void clear_events();
+    for (int s = 0; s < 32; s++)
+      for (int p = 0; p < PIPELINES; p++) begin
+        event_corrected[s][p] = '0;
+        event_uncorrected[s][p] = '0;
+        event_rows[s][p] = '0;
+      end
+  endfunction
+
+  // Track key_ready and bubble slots
+  function automatic void track_ready();
+    command_t command;
+    if (key_ready != 8'h00 && key_ready != 8'hff)
+      fail($sformatf("key_ready differs between pipelines: %b", key_ready));
+    if (rst_core_n !== 1'b1 || core_in_reset) begin
+      if (key_ready != 8'h00)
+        fail($sformatf("key_ready %b while the core reset is asserted", key_ready));
+      return;
+    end
+    if (!running) begin
+      if (key_ready == 8'hff) begin
+        if (cycle - release_cycle < 256 || cycle - release_cycle > 300)
+          fail($sformatf("key_ready rose %0d cycles after the core reset ended, expected 256 to 300",
+                         cycle - release_cycle));
+        $display("[%s] key_ready rose %0d cycles after the core reset ended", test_name, cycle - release_cycle);
+        running = 1;
+        ready_was_low = 0;
+        last_slot = -1000;
+      end
+      else if (cycle - release_cycle > 300 && !init_reported) begin
+        fail("key_ready still low 300 cycles after the core reset ended");
+        init_reported = 1;
+      end
+      return;
+    end
+    if (key_ready == 8'h00) begin
+      if (ready_was_low)
+        fail("key_ready low for more than one cycle outside reset");
+      if (cycle + 1 - last_slot < 16)
+        fail($sformatf("bubble slots %0d cycles apart, expected at least 16", cycle + 1 - last_slot));
+      last_slot = cycle + 1;
+      slots_seen++;
+      if (command_head == command_tail)
+        fail("bubble slot with no command pushed");
+      else begin
+        command = commands[command_head % COMMANDS];
+        command_head++;
+        lpm_tb_table::write(command.target, command.row, command.word);
+      end
+      ready_was_low = 1;
+    end
+    else
+      ready_was_low = 0;
+  endfunction
+
+  function automatic void schedule_events(int p, int take_cycle, walk_t walk_result);
+    int slot;
+    for (int m = 0; m < 16; m++) begin
+      if (walk_result.corrected[m] || walk_result.uncorrected[m]) begin
+        slot = (take_cycle + MEMORY_STAGE[m]) % 32;
+        event_corrected[slot][p][m] = walk_result.corrected[m];
+        event_uncorrected[slot][p][m] = walk_result.uncorrected[m];
+        event_rows[slot][p][m] = walk_result.rows[m];
+      end
+    end
+  endfunction
+
+  function automatic void choose_key(int p);
+    int index;
+    logic [31:0] draw;
+    draw = next_random(traffic_random);
+    if (int'(draw % 100) >= traffic_percent) begin
+      key_valid[p] = 1'b0;
+      return;
+    end
+    key_valid[p] = 1'b1;
+    draw = next_random(traffic_random);
+    if (pool_size == 0 || int'(draw % 100) < random_percent) begin
+      key_addr[p] = next_random(traffic_random);
+      held_reference[p] = 0;
+      return;
+    end
+    index = pool_position[p] % pool_size;
+    pool_position[p]++;
+    key_addr[p] = pool_address[index];
+    held_reference[p] = pool_reference[index] && use_reference;
+    held_expect[p] = pool_expect[index];
+  endfunction
+
+  // Drive keys and note those taken
+  function automatic void drive_keys();
+    bit take;
+    walk_t walk_result;
+    expect_t entry;
+    bit skip;
+    skip = reset_request;
+    if (reset_request) begin
+      reset_request = 0;
+      reset_falling = 1;
+    end
+    for (int p = 0; p < PIPELINES; p++) begin
+      if (directed_pending[p]) begin
+        key_valid[p] = 1'b1;
+        key_addr[p] = directed_address[p];
+        held_reference[p] = 0;
+      end
+      else if (traffic_on && traffic_pipes[p]) begin
+        if (!pool_held[p])
+          choose_key(p);
+      end
+      else
+        key_valid[p] = 1'b0;
+      key_tag[p] = next_tag[p];
+      take = key_valid[p] && key_ready[p] === 1'b1 && rst_core_n === 1'b1 && !skip && running;
+      pool_held[p] = key_valid[p] && !take && !directed_pending[p];
+      if (take) begin
+        walk_result = walk(key_addr[p]);
+        entry.cycle = cycle + 1;
+        entry.address = key_addr[p];
+        entry.tag = key_tag[p];
+        entry.hit = walk_result.hit;
+        entry.error = walk_result.error;
+        entry.next_hop = walk_result.next_hop;
+        entry.reference = held_reference[p];
+        entry.reference_hit = held_expect[p][24];
+        entry.reference_next_hop = held_expect[p][23:0];
+        if (expect_tail[p] - expect_head[p] >= QUEUE)
+          fail($sformatf("pipeline %0d has too many results outstanding", p));
+        expected[p][expect_tail[p] % QUEUE] = entry;
+        expect_tail[p]++;
+        schedule_events(p, cycle + 1, walk_result);
+        next_tag[p] = next_tag[p] + 12'd1;
+        directed_pending[p] = 1'b0;
+      end
+    end
+  endfunction
+
+  // Check pready and irq
+  always @(negedge pclk) begin
+    if (monitor_on && presetn === 1'b1) begin
+      if ($isunknown({pready, irq}))
+        fail($sformatf("pready %b or irq %b unknown", pready, irq));
+      if (irq_must_stay_low && irq !== 1'b0)
+        fail("irq asserted with no error expected");
+    end
+  end
+
+  // Run APB transfers in one process
+  // Each call then only posts a request, which keeps the compiled bench small.
+  initial begin
+    apb_requested = 0;
+    apb_served = 0;
+    forever begin
+      wait (apb_served != apb_requested);
+      apb_transfer();
+      apb_served++;
+    end
+  end
+
+  // A transfer starts at a falling pclk edge and returns at the falling edge after it
+  task automatic apb_transfer();
+    int waits;
+    if ($realtime != apb_edge_time)
+      @(negedge pclk);
+    psel = 1'b1;
+    penable = 1'b0;
+    pwrite = job_write;
+    paddr = job_address;
+    pwdata = job_data;
+    @(negedge pclk);
+    penable = 1'b1;
+    waits = 0;
+    #1;
+    while (pready !== 1'b1) begin
+      if (pready !== 1'b0)
+        fail($sformatf("pready %b during an access to %03h", pready, job_address));
+      waits++;
+      if (waits > 16) begin
+        fail($sformatf("no pready within 16 cycles at %03h", job_address));
+        break;
+      end
+      @(negedge pclk);
+      #1;
+    end
+    job_read_data = prdata;
+    job_error = pslverr;
+    if ($isunknown(job_error) || (!job_write && $isunknown(job_read_data)))
+      fail($sformatf("unknown pslverr %b or prdata %h at %03h", job_error, job_read_data, job_address));
+    if (job_check && (job_error !== 1'b0 || (job_read_data & job_mask) !== (job_value & job_mask)))
+      fail($sformatf("%s: register %03h reads %08h with pslverr %b, expected %08h under mask %08h", job_what,
+                     job_address, job_read_data, job_error, job_value, job_mask));
+
+    // A reset right behind the transfer finds its command still in the FIFO
+    @(posedge pclk);
+    if (job_follow_up == 1)
+      request_core_reset();
+    if (job_follow_up == 2) begin
+      #(0.9);
+      apb_reset_fall();
+      if (apb_reset_length < PCLK_PERIOD / 2.0) begin
+        #(apb_reset_length);
+        presetn = 1'b1;
+      end
+    end
+    @(negedge pclk);
+    apb_edge_time = $realtime;
+    psel = 1'b0;
+    penable = 1'b0;
+    if (job_write)
+      note_write(job_address & 12'hffc, job_data);
+  endtask
+
+  task automatic apb_access(input bit write, input logic [11:0] address, input logic [31:0] data,
+                            output logic [31:0] read_data, output logic error, input int follow_up = 0);
+    job_write = write;
+    job_address = address;
+    job_data = data;
+    job_follow_up = follow_up;
+    job_check = 0;
+    apb_requested++;
+    wait (apb_served == apb_requested);
+    read_data = job_read_data;
+    error = job_error;
+  endtask
+
+  function automatic void note_write(logic [11:0] address, logic [31:0] data);
+    case (address)
+      IRQ_ENABLE: irq_enable = data & 32'h300;
+      CMD_DATA0, CMD_DATA0 + 4, CMD_DATA0 + 8, CMD_DATA0 + 12: staged_data[(address - CMD_DATA0) / 4] = data;
+      CMD_TARGET: staged_target = data & 32'h8000_ff0f;
+      default: ;
+    endcase
+  endfunction
+
+  task automatic apb_write(input logic [11:0] address, input logic [31:0] data);
+    logic [31:0] ignored;
+    logic error;
+    apb_access(1'b1, address, data, ignored, error);
+    if (error !== 1'b0)
+      fail($sformatf("pslverr on a write of %08h to %03h", data, address));
+  endtask
+
+  task automatic apb_read(input logic [11:0] address, output logic [31:0] data);
+    logic error;
+    apb_access(1'b0, address, 32'h0, data, error);
+    if (error !== 1'b0)
+      fail($sformatf("pslverr on a read of %03h", address));
+  endtask
+
+  task automatic expect_register(input logic [11:0] address, input logic [31:0] value, input logic [31:0] mask,
+                                 input string what);
+    job_write = 0;
+    job_address = address;
+    job_data = '0;
+    job_follow_up = 0;
+    job_check = 1;
+    job_value = value;
+    job_mask = mask;
+    job_what = what;
+    apb_requested++;
+    wait (apb_served == apb_requested);
+  endtask
+
+  // Push commands in one process
+  initial begin
+    push_requested = 0;
+    push_served = 0;
+    forever begin
+      wait (push_served != push_requested);
+      stage_and_push();
+      push_served++;
+    end
+  end
+
+  // Stage a command, push it and queue what its bubble will write
+  task automatic stage_and_push();
+    logic [31:0] target_word;
+    logic [31:0] ignored;
+    int words_needed;
+    int code;
+    command_t command;
+    code = code_of(push_target, hash_ways);
+    if (push_flip_shadow)
+      push_payload = encode(code, lpm_tb_table::data[push_target][push_row]) ^ push_payload;
+    words_needed = (code == CODE_NEXT_HOP) ? 1 : (code == CODE_HASH || code == CODE_NONE) ? 4 : 2;
+    for (int i = 0; i < words_needed; i++)
+      if (staged_data[i] !== push_payload[32 * i +: 32])
+        apb_write(CMD_DATA0 + 12'(4 * i), push_payload[32 * i +: 32]);
+    target_word = {push_raw, 15'b0, 8'(push_row), 4'b0, 4'(push_target)};
+    if (staged_target !== target_word)
+      apb_write(CMD_TARGET, target_word);
+    apb_access(1'b1, CMD_PUSH, 32'h0, ignored, push_error, push_follow_up);
+
+    // A core reset right behind the push clears it before the core side can see it
+    if (push_error === 1'b0 && push_follow_up != 1) begin
+      command.target = 4'(push_target);
+      command.row = 8'(push_row);
+      command.word = push_raw ? push_payload : encode(code, push_payload[119:0]);
+      command.optional = push_follow_up == 2;
+      commands[command_tail % COMMANDS] = command;
+      command_tail++;
+    end
+  endtask
+
+  task automatic push_command(input int target, input int row, input logic [127:0] payload, input bit raw,
+                              output logic error, input int follow_up = 0);
+    push_target = target;
+    push_row = row;
+    push_payload = payload;
+    push_raw = raw;
+    push_follow_up = follow_up;
+    push_flip_shadow = 0;
+    push_requested++;
+    wait (push_served == push_requested);
+    error = push_error;
+  endtask
+
+  task automatic push(input int target, input int row, input logic [127:0] payload, input bit raw);
+    logic error;
+    push_command(target, row, payload, raw, error);
+    if (error !== 1'b0)
+      fail($sformatf("pslverr on a push to target %0d row %0d", target, row));
+  endtask
+
+  task automatic wait_cycles(input int count);
+    repeat (count) @(posedge clk_core);
+  endtask
+
+  task automatic wait_commands(input int limit);
+    int waited;
+    waited = 0;
+    while (command_head != command_tail && waited < limit) begin
+      @(posedge clk_core);
+      waited++;
+    end
+    if (command_head != command_tail)
+      fail($sformatf("%0d commands not applied after %0d cycles", command_tail - command_head, limit));
+  endtask
+
+  task automatic drain_results();
+    int waited;
+    bit busy;
+    waited = 0;
+    busy = 1;
+    while (busy && waited < 200) begin
+      busy = directed_pending != 0;
+      for (int p = 0; p < PIPELINES; p++)
+        if (expect_head[p] != expect_tail[p])
+          busy = 1;
+      @(posedge clk_core);
+      waited++;
+    end
+    if (busy)
+      fail("results still outstanding 200 cycles after traffic stopped");
+    wait_cycles(4);
+  endtask
+
+  // Send one key on chosen pipelines
+  task automatic lookup(input logic [7:0] pipes, input logic [31:0] address);
+    for (int p = 0; p < PIPELINES; p++)
+      directed_address[p] = address;
+    directed_pending = pipes;
+    for (int waited = 0; directed_pending != 0 && waited < 1000; waited++)
+      @(posedge clk_core);
+    if (directed_pending != 0)
+      fail($sformatf("key %08h not taken within 1000 cycles", address));
+    directed_pending = '0;
+    drain_results();
+  endtask
+
+  // Traffic from the key pool
+  task automatic run_traffic(input int count, input int percent, input int random_share);
+    traffic_percent = percent;
+    random_percent = random_share;
+    traffic_pipes = 8'hff;
+    traffic_on = 1;
+    wait_cycles(count);
+    traffic_on = 0;
+    drain_results();
+  endtask
+
+  task automatic start_traffic(input int percent, input int random_share);
+    traffic_percent = percent;
+    random_percent = random_share;
+    traffic_pipes = 8'hff;
+    traffic_on = 1;
+  endtask
+
+  task automatic stop_traffic();
+    traffic_on = 0;
+    drain_results();
+  endtask
+
+  function automatic void clear_pool();
+    pool_size = 0;
+    for (int p = 0; p < PIPELINES; p++)
+      pool_position[p] = 0;
+  endfunction
+
+  function automatic void add_pool(logic [31:0] address, bit reference, logic [24:0] reference_result);
+    if (pool_size >= MAX_POOL)
+      return;
+    pool_address[pool_size] = address;
+    pool_reference[pool_size] = reference;
+    pool_expect[pool_size] = reference_result;
+    pool_size++;
+  endfunction
+
+  // Spread pipelines over the pool
+  function automatic void spread_pool();
+    for (int p = 0; p < PIPELINES; p++)
+      pool_position[p] = p * pool_size / PIPELINES;
+  endfunction
+
+  // Vector files
+  task automatic load_rows(input string name);
+    string path;
+    path = {"tests/cases/", name, ".rows"};
+    for (int i = 0; i < MAX_ROWS; i++)
+      row_words[i] = ROWS_FILL;
+    $readmemh(path, row_words);
+    row_count = -1;
+    for (int i = 0; i < MAX_ROWS; i++) begin
+      if (row_words[i] === ROWS_END) begin
+        row_count = i;
+        break;
+      end
+      if (row_words[i] === ROWS_FILL || $isunknown(row_words[i]))
+        break;
+    end
+    if (row_count < 0) begin
+      fail($sformatf("%s has no end marker", path));
+      row_count = 0;
+    end
+    $display("[%s] %s: %0d rows", test_name, path, row_count);
+  endtask
+
+  task automatic load_words(input string path);
+    for (int i = 0; i < MAX_WORDS; i++)
+      words[i] = WORDS_FILL;
+    $readmemh(path, words);
+    word_count = -1;
+    for (int i = 0; i < MAX_WORDS; i++) begin
+      if (words[i] === WORDS_END) begin
+        word_count = i;
+        break;
+      end
+      if (words[i] === WORDS_FILL || $isunknown(words[i]))
+        break;
+    end
+    if (word_count < 0) begin
+      fail($sformatf("%s has no end marker", path));
+      word_count = 0;
+    end
+  endtask
+
+  // Add a key file to the pool
+  task automatic load_keys(input string name);
+    string path;
+    path = {"tests/cases/", name, ".keys"};
+    load_words(path);
+    for (int i = 0; i < word_count; i++)
+      add_pool(words[i][63:32], 1, words[i][24:0]);
+    $display("[%s] %s: %0d keys", test_name, path, word_count);
+  endtask
+
+  task automatic load_routes(input string name);
+    string path;
+    path = {"tests/cases/", name, ".routes"};
+    load_words(path);
+    route_count = word_count;
+    for (int i = 0; i < route_count; i++) begin
+      route_prefix[i] = words[i][63:32];
+      route_length[i] = int'(words[i][29:24]);
+      route_next_hop[i] = words[i][23:0];
+      if (words[i][31:30] != 0 || route_length[i] > 32)
+        fail($sformatf("%s line %0d is not a route", path, i + 2));
+    end
+    $display("[%s] %s: %0d routes", test_name, path, route_count);
+  endtask
+
+  // Longest-prefix match over the route list
+  function automatic logic [24:0] match_routes(logic [31:0] address);
+    int best;
+    logic [23:0] next_hop;
+    logic [31:0] mask;
+    best = -1;
+    next_hop = '0;
+    for (int i = 0; i < route_count; i++) begin
+      mask = (route_length[i] == 0) ? 32'h0 : ~32'h0 << (32 - route_length[i]);
+      if (((address ^ route_prefix[i]) & mask) == 0 && route_length[i] > best) begin
+        best = route_length[i];
+        next_hop = route_next_hop[i];
+      end
+    end
+    return (best >= 0) ? {1'b1, next_hop} : 25'd0;
+  endfunction
+
+  // Check key files against routes
+  function automatic void check_keys_with_routes(int first, int count, string name);
+    logic [24:0] matched;
+    int mismatches;
+    mismatches = 0;
+    for (int i = first; i < first + count && i < pool_size; i++) begin
+      matched = match_routes(pool_address[i]);
+      if (pool_reference[i] && matched !== pool_expect[i]) begin
+        mismatches++;
+        if (mismatches <= 4)
+          fail($sformatf("%s key %08h: key file expects %07h, route list gives %07h", name, pool_address[i],
+                         pool_expect[i], matched));
+      end
+    end
+    $display("[%s] %s: %0d keys matched against the route list, %0d differ", test_name, name, count, mismatches);
+  endfunction
+
+  // Check key files against the walk
+  function automatic void check_keys_with_walk(int first, int count, string name);
+    walk_t walk_result;
+    int mismatches;
+    mismatches = 0;
+    for (int i = first; i < first + count && i < pool_size; i++) begin
+      walk_result = walk(pool_address[i]);
+      if (pool_reference[i] && ({walk_result.hit, walk_result.next_hop} !== pool_expect[i] || walk_result.error)) begin
+        mismatches++;
+        if (mismatches <= 4)
+          fail($sformatf("%s key %08h: key file expects %07h, walk over the rows gives %07h (error %b)", name,
+                         pool_address[i], pool_expect[i], {walk_result.hit, walk_result.next_hop},
+                         walk_result.error));
+      end
+    end
+    $display("[%s] %s: %0d keys walked over the shadow rows, %0d differ", test_name, name, count, mismatches);
+  endfunction
+
+  // Bits the encoder must ignore
+  function automatic logic [127:0] spare_bits(int code);
+    case (code)
+      CODE_NODE: return {64'h0, 7'h7f, 57'h0};
+      CODE_NEXT_HOP: return {96'h0, 6'h3f, 26'h0};
+      default: return {8'hff, 120'h0};
+    endcase
+  endfunction
+
+  // Push rows of a rows file
+  task automatic push_rows(input int first, input int count, input bit garbage);
+    logic [139:0] word;
+    logic [127:0] payload;
+    int code;
+    for (int i = first; i < first + count && i < row_count; i++) begin
+      word = row_words[i];
+      payload = word[127:0];
+      code = code_of(int'(word[139:136]), hash_ways);
+      if (garbage && code != CODE_NONE)
+        payload = payload | (spare_bits(code) & {4{sequence_word()}});
+      push(int'(word[139:136]), int'(word[135:128]), payload, 1'b0);
+      if ((i + 1) % 500 == 0)
+        $display("[%s] %0d rows pushed", test_name, i + 1);
+    end
+  endtask
+
+  // Request a core reset
+  function automatic void request_core_reset();
+    reset_done = 0;
+    reset_released = 0;
+    reset_request = 1;
+  endfunction
+
+  // Hold the core reset until core_reset_rise
+  task automatic core_reset_fall();
+    reset_pulse_cycles = 0;
+    request_core_reset();
+    wait (reset_done);
+  endtask
+
+  task automatic core_reset_pulse(input int cycles);
+    reset_pulse_cycles = cycles;
+    request_core_reset();
+    wait (reset_released);
+  endtask
+
+  task automatic core_reset_rise();
+    @(posedge clk_core);
+    #(core_period / 4.0);
+    rst_core_n = 1'b1;
+    core_in_reset = 0;
+    release_cycle = cycle;
+  endtask
+
+  task automatic wait_running(input int limit);
+    int waited;
+    waited = 0;
+    while (!running && waited < limit) begin
+      @(posedge clk_core);
+      waited++;
+    end
+    if (!running)
+      fail("the replicas did not finish their init");
+  endtask
+
+  // Clear the APB side of the model
+  // Commands still queued become optional, because the core side may have taken them already.
+  function automatic void apb_reset_fall();
+    presetn = 1'b0;
+    apb_reset_time = $realtime;
+    for (int i = 0; i < 4; i++)
+      staged_data[i] = '0;
+    staged_target = '0;
+    irq_enable = '0;
+    for (int i = command_head; i < command_tail; i++)
+      commands[i % COMMANDS].optional = 1;
+    model_corrected = '0;
+    model_uncorrected = '0;
+    location_valid = 0;
+    location_dropped = 0;
+    location_cleared = 1;
+    sticky_corrected = 0;
+    sticky_uncorrected = 0;
+  endfunction
+
+  // Release presetn
+  // A pulse shorter than half a pclk period has already ended in the APB driver.
+  task automatic apb_reset_release();
+    if (presetn === 1'b0) begin
+      if (pready !== 1'b0)
+        fail($sformatf("pready %b for the pclk edge %0.1f ns after presetn fell, so a transfer would end in reset",
+                       pready, $realtime - apb_reset_time + PCLK_PERIOD / 2.0));
+      #(apb_reset_time + apb_reset_length - $realtime);
+      presetn = 1'b1;
+    end
+    apb_edge_time = -1;
+  endtask
+
+  // Forget commands that an APB reset may have cleared from the FIFO
+  function automatic void drop_optional_commands();
+    while (command_head != command_tail && commands[command_head % COMMANDS].optional) begin
+      $display("[%s] a command queued at the APB reset was cleared", test_name);
+      command_head++;
+    end
+  endfunction
+
+  // Compare the error registers
+  task automatic compare_error_state();
+    logic [31:0] location;
+    logic [31:0] mask;
+    repeat (16) @(negedge pclk);
+    apb_edge_time = $realtime;
+    expect_register(CORRECTED_COUNT, model_corrected, '1, {check_where, ", corrected count"});
+    expect_register(UNCORRECTED_COUNT, model_uncorrected, '1, {check_where, ", uncorrected count"});
+    location = {location_valid, location_dropped, 15'b0, location_pipeline, location_target, location_row};
+    mask = (location_valid || location_cleared) ? '1 : 32'hc000_0000;
+    expect_register(ERR_LOCATION, location, mask, {check_where, ", error location"});
+    expect_register(STATUS, {22'b0, sticky_uncorrected, sticky_corrected, 8'b0}, 32'hffff_ff00,
+                    {check_where, ", status"});
+    if (irq !== ((sticky_corrected && irq_enable[8]) || (sticky_uncorrected && irq_enable[9])))
+      fail($sformatf("%s: irq %b with sticky bits %b%b and enable %03h", check_where, irq, sticky_uncorrected,
+                     sticky_corrected, irq_enable));
+  endtask
+
+  // Run error checks in one process
+  initial begin
+    check_requested = 0;
+    check_served = 0;
+    forever begin
+      wait (check_served != check_requested);
+      compare_error_state();
+      check_served++;
+    end
+  end
+
+  task automatic check_error_state(input string where);
+    check_where = where;
+    check_requested++;
+    wait (check_served == check_requested);
+  endtask
+
+  task automatic clear_sticky(input logic [31:0] bits);
+    apb_write(STATUS, bits);
+    if (bits[8])
+      sticky_corrected = 0;
+    if (bits[9])
+      sticky_uncorrected = 0;
+  endtask
+
+  task automatic rearm_location();
+    apb_write(ERR_LOCATION, 32'h0);
+    location_valid = 0;
+    location_dropped = 0;
+    location_cleared = 0;
+  endtask
+
+  task automatic check_apb_registers(input string where);
+    for (int i = 0; i < 4; i++)
+      expect_register(CMD_DATA0 + 12'(4 * i), staged_data[i], '1, {where, ", staged data"});
+    expect_register(CMD_TARGET, staged_target, '1, {where, ", staged target"});
+    expect_register(IRQ_ENABLE, irq_enable, '1, {where, ", irq enable"});
+  endtask
+
+  // Reset and wait for init
+  task automatic start_up();
+    logic [31:0] info;
+    $display("[%s] reset", test_name);
+    wait_cycles(12);
+    monitor_on = 1;
+    wait_cycles(30);
+    #(0.1);
+    presetn = 1'b1;
+    wait_cycles(20);
+    core_reset_rise();
+    apb_read(INFO, info);
+    if (info[31:4] !== 28'h0000_080 || info[3:0] < 3 || info[3:0] > 5)
+      fail($sformatf("INFO reads %08h, expected 8 pipelines and 3 to 5 hash ways", info));
+    else
+      lpm_tb_table::hash_ways = int'(info[3:0]);
+    wait_running(400);
+    repeat (4) @(negedge pclk);
+    $display("[%s] init done, %0d hash ways", test_name, lpm_tb_table::hash_ways);
+  endtask
+
+  // Load a table image
+  task automatic load_table(input string name, input int percent, input bit garbage);
+    load_rows(name);
+    $display("[%s] loading %s", test_name, name);
+    if (percent > 0)
+      start_traffic(percent, 20);
+    push_rows(0, row_count, garbage);
+    wait_commands(2000);
+    if (percent > 0)
+      stop_traffic();
+    $display("[%s] %s loaded", test_name, name);
+  endtask
+
+  // Find a key by its walk
+  function automatic int find_key(bit both_levels, bit group_needed, bit hit_needed, bit group_zero);
+    walk_t walk_result;
+    for (int i = 0; i < pool_size; i++) begin
+      walk_result = walk(pool_address[i]);
+      if (both_levels && !(walk_result.used[2] && walk_result.used[5]))
+        continue;
+      if (group_needed && walk_result.group == 0)
+        continue;
+      if (group_zero && walk_result.group != 0)
+        continue;
+      if (hit_needed && !(walk_result.hit && walk_result.final_index != 0))
+        continue;
+      return i;
+    end
+    return -1;
+  endfunction
+
+  // Rewrite a row through the bypass
+  task automatic write_raw(input int target, input int row, input logic [127:0] flips);
+    push_target = target;
+    push_row = row;
+    push_payload = flips;
+    push_raw = 1;
+    push_follow_up = 0;
+    push_flip_shadow = 1;
+    push_requested++;
+    wait (push_served == push_requested);
+    if (push_error !== 1'b0)
+      fail($sformatf("pslverr on a raw push to target %0d row %0d", target, row));
+    wait_commands(200);
+  endtask
+
+  task automatic restore_row(input int target, input int row, input logic [119:0] clean);
+    push(target, row, {8'h0, clean}, 1'b0);
+    wait_commands(200);
+  endtask
+
+  // Tests
+
+  task automatic test_workload();
+    int window;
+    clear_pool();
+    load_keys("large");
+    load_routes("large");
+    check_keys_with_routes(0, pool_size, "large");
+    load_table("large", 0, 1'b0);
+    check_keys_with_walk(0, pool_size, "large");
+    use_reference = 1;
+    spread_pool();
+    $display("[%s] every pipeline looks up all %0d keys", test_name, pool_size);
+    run_traffic(pool_size, 100, 0);
+
+    // Measure the steady window
+    window = 2000;
+    start_traffic(100, 0);
+    wait_cycles(LATENCY + 2);
+    window_first = cycle + 1;
+    window_last = cycle + window;
+    $display("FIGURE steady_start_ns %0.0f", $realtime);
+    wait_cycles(window);
+    $display("FIGURE steady_end_ns %0.0f", $realtime);
+    stop_traffic();
+    if (window_results != PIPELINES * window)
+      fail($sformatf("%0d results in a %0d-cycle window, expected %0d", window_results, window,
+                     PIPELINES * window));
+    check_error_state("after the workload");
+  endtask
+
+  task automatic test_updates();
+    int keys_a;
+    bit garbage;
+    garbage = seed != 1;
+    clear_pool();
+    load_keys("update_a");
+    keys_a = pool_size;
+    load_keys("update_b");
+    load_routes("update_a");
+    check_keys_with_routes(0, keys_a, "update_a");
+    load_routes("update_b");
+    check_keys_with_routes(keys_a, pool_size - keys_a, "update_b");
+
+    // Load table A under traffic
+    use_reference = 0;
+    load_table("update_a", (seed == 1) ? 50 : 80, garbage);
+    check_keys_with_walk(0, keys_a, "update_a");
+    for (int i = keys_a; i < pool_size; i++)
+      pool_reference[i] = 0;
+    use_reference = 1;
+    spread_pool();
+    run_traffic(pool_size, 100, 0);
+
+    // Update to table B in full traffic
+    load_rows("update");
+    use_reference = 0;
+    start_traffic((seed == 1) ? 100 : 90, (seed == 1) ? 0 : 10);
+    push_rows(0, row_count / 2, garbage);
+    for (int target = 9 + hash_ways; target < 16; target++)
+      push(target, int'(sequence_word() % 256), {sequence_word(), sequence_word(), sequence_word(), sequence_word()},
+           target[0]);
+    push_rows(row_count / 2, row_count - row_count / 2, garbage);
+    wait_commands(2000);
+    stop_traffic();
+    $display("[%s] update applied", test_name);
+
+    // Check table B
+    clear_pool();
+    load_keys("update_b");
+    check_keys_with_walk(0, pool_size, "update_b");
+    use_reference = 1;
+    spread_pool();
+    run_traffic(pool_size, 100, 0);
+    check_error_state("after the update");
+  endtask
+
+  task automatic test_empty();
+    clear_pool();
+    load_keys("basic");
+    for (int i = 0; i < pool_size; i++)
+      pool_reference[i] = 0;
+    apb_write(IRQ_ENABLE, 32'h300);
+    irq_must_stay_low = 1;
+    expect_register(STATUS, 32'h9, '1, "status after init");
+    $display("[%s] lookups on the empty table", test_name);
+    spread_pool();
+    run_traffic(1500, 100, 50);
+    check_error_state("empty table");
+    expect_register(STATUS, 32'h9, '1, "status after the lookups");
+  endtask
+
+  // Build a pool with route edges
+  task automatic route_pool(input string name);
+    int base;
+    logic [31:0] mask;
+    logic [31:0] last;
+    logic [31:0] near [5];
+    clear_pool();
+    load_keys(name);
+    load_routes(name);
+    check_keys_with_routes(0, pool_size, name);
+    base = pool_size;
+    for (int r = 0; r < route_count; r++) begin
+      mask = (route_length[r] == 0) ? 32'h0 : ~32'h0 << (32 - route_length[r]);
+      last = route_prefix[r] | ~mask;
+      near = '{route_prefix[r], last, route_prefix[r] - 1, last + 1, route_prefix[r] ^ 32'h0000_0005};
+      foreach (near[i])
+        add_pool(near[i], 1, match_routes(near[i]));
+    end
+    $display("[%s] %0d keys at route edges", test_name, pool_size - base);
+  endtask
+
+  task automatic test_routes();
+    int lengths [5];
+    bit found [5];
+    lengths = '{0, 16, 17, 24, 32};
+    found = '{0, 0, 0, 0, 0};
+
+    // Run both basic sets
+    for (int set = 0; set < 2; set++) begin
+      string name;
+      name = (set == 0) ? "basic" : "basic_default";
+      if (set == 1) begin
+        $display("[%s] core reset before the next set", test_name);
+        core_reset_pulse(20);
+        wait_running(400);
+      end
+      route_pool(name);
+      foreach (lengths[i])
+        for (int r = 0; r < route_count; r++)
+          if (route_length[r] == lengths[i])
+            found[i] = 1;
+      load_table(name, 0, 1'b0);
+      check_keys_with_walk(0, pool_size, name);
+      use_reference = 1;
+      spread_pool();
+      run_traffic(pool_size, 100, 0);
+      check_error_state({name, " table"});
+    end
+    foreach (lengths[i])
+      if (!found[i])
+        fail($sformatf("no /%0d route in the basic sets", lengths[i]));
+  endtask
+
+  task automatic test_core_reset();
+    logic error;
+    logic [127:0] payload;
+    clear_pool();
+    load_keys("basic");
+    load_table("basic", 50, 1'b0);
+    check_keys_with_walk(0, pool_size, "basic");
+    apb_write(IRQ_ENABLE, 32'h100);
+    apb_write(CMD_DATA0 + 12'h8, 32'h1357_9bdf);
+    irq_must_stay_low = 1;
+    use_reference = 0;
+    spread_pool();
+    start_traffic(100, 10);
+    wait_cycles(100);
+
+    // Queue a command, then pulse the reset before the core side can see it
+    $display("[%s] 3-cycle core reset with a command queued", test_name);
+    payload = 128'h0100_0000 | 128'(sequence_word() & 32'hff_ffff);
+    reset_pulse_cycles = 3;
+    push_command(TARGET_NEXT_HOP, 255, payload, 1'b0, error, 1);
+    if (error !== 1'b0)
+      fail("pslverr on the push before the core reset");
+    wait (reset_released);
+
+    // Push again right after the reset
+    // The push may be refused, or applied after init.
+    push_command(TARGET_NEXT_HOP, 255, payload, 1'b0, error);
+    $display("[%s] push right after the core reset: pslverr %b", test_name, error);
+    expect_register(STATUS, 32'h0, 32'h1, "init_done during init");
+    wait_running(400);
+    wait_cycles(300);
+    stop_traffic();
+    wait_commands(200);
+    check_apb_registers("after the core reset");
+    check_error_state("after the core reset");
+    expect_register(STATUS, 32'h9, '1, "status after the core reset");
+
+    // Reload the table
+    load_table("basic", 100, 1'b0);
+    check_keys_with_walk(0, pool_size, "basic");
+    use_reference = 1;
+    spread_pool();
+    run_traffic(pool_size, 100, 0);
+    check_error_state("after the reload");
+  endtask
+
+  task automatic test_apb_reset();
+    int key_index;
+    walk_t walk_result;
+    logic [31:0] address;
+    int hop_row;
+    int kept;
+    logic [119:0] clean;
+    logic error;
+    clear_pool();
+    load_keys("basic");
+    load_table("basic", 0, 1'b0);
+    check_keys_with_walk(0, pool_size, "basic");
+
+    // Corrupt one next-hop row
+    key_index = find_key(0, 0, 1, 0);
+    if (key_index < 0) begin
+      fail("no basic key hits a next-hop row");
+      return;
+    end
+    address = pool_address[key_index];
+    walk_result = walk(address);
+    hop_row = walk_result.final_index;
+    clean = lpm_tb_table::data[TARGET_NEXT_HOP][hop_row];
+    write_raw(TARGET_NEXT_HOP, hop_row, 128'h1 << 7);
+    kept = 0;
+    for (int i = 0; i < pool_size; i++) begin
+      walk_result = walk(pool_address[i]);
+      if (walk_result.corrected == 0 && walk_result.uncorrected == 0) begin
+        pool_address[kept] = pool_address[i];
+        pool_reference[kept] = pool_reference[i];
+        pool_expect[kept] = pool_expect[i];
+        kept++;
+      end
+    end
+    pool_size = kept;
+    apb_write(IRQ_ENABLE, 32'h300);
+    lookup(8'h08, address);
+    check_error_state("before the APB reset");
+
+    // Queue a command and pulse presetn for one pclk cycle in full traffic
+    use_reference = 1;
+    spread_pool();
+    start_traffic(100, 10);
+    wait_cycles(50);
+    apb_reset_length = (seed == 1) ? PCLK_PERIOD : 3.0;
+    $display("[%s] %0.0f ns APB reset with a command queued", test_name, apb_reset_length);
+    push_command(TARGET_NEXT_HOP, hop_row, {8'h0, clean}, 1'b0, error, 2);
+    apb_reset_release();
+
+    // Access right after the reset
+    expect_register(CMD_TARGET, 32'h0, '1, "staged target right after the APB reset");
+    check_apb_registers("after the APB reset");
+    repeat (4) @(negedge pclk);
+    apb_edge_time = $realtime;
+    expect_register(STATUS, 32'h9, '1, "status after the APB reset");
+    check_error_state("after the APB reset");
+    wait_cycles(100);
+    drop_optional_commands();
+
+    // Push new commands
+    use_reference = 0;
+    write_raw(TARGET_NEXT_HOP, hop_row, 128'h1 << 7);
+    load_rows("basic");
+    push_rows(0, (row_count < 24) ? row_count : 24, 1'b0);
+    wait_commands(500);
+    stop_traffic();
+    lookup(8'h40, address);
+    apb_write(IRQ_ENABLE, 32'h100);
+    check_error_state("after a corrected error following the APB reset");
+    restore_row(TARGET_NEXT_HOP, hop_row, clean);
+    clear_sticky(32'h300);
+    check_error_state("after clearing the sticky bits");
+  endtask
+
+  task automatic test_ecc();
+    int key_index;
+    int zero_index;
+    int way;
+    int last_way;
+    logic [31:0] address;
+    walk_t walk_result;
+    logic [119:0] clean [16];
+    int rows [16];
+    int hop_row;
+    int unread_row;
+    logic [119:0] unread_clean;
+    clear_pool();
+    load_keys("basic");
+    load_table("basic", 0, 1'b0);
+    check_keys_with_walk(0, pool_size, "basic");
+    key_index = find_key(1, 1, 1, 0);
+    if (key_index < 0) begin
+      fail("no basic key walks both level 1 rows into a hash group and a next hop");
+      return;
+    end
+    address = pool_address[key_index];
+    walk_result = walk(address);
+    for (int m = 0; m < 16; m++) begin
+      rows[m] = walk_result.rows[m];
+      clean[m] = lpm_tb_table::data[m][rows[m]];
+    end
+    hop_row = walk_result.final_index;
+    $display("[%s] key %08h: level 1 rows %0d and %0d, group %0d, next-hop row %0d", test_name, address, rows[2],
+             rows[5], walk_result.group, hop_row);
+    apb_write(IRQ_ENABLE, 32'h300);
+
+    // Write clean rows through the bypass
+    $display("[%s] rows with the bench's check bits", test_name);
+    for (int m = 0; m < 9 + hash_ways; m++)
+      if (walk_result.used[m])
+        write_raw(m, rows[m], '0);
+    lookup(8'hff, address);
+    check_error_state("clean rows through the encoder bypass");
+
+    // Flip every single bit
+    $display("[%s] single-bit errors", test_name);
+    for (int b = 0; b < 64; b++) begin
+      write_raw(TARGET_FRONT_ROOT, 0, 128'h1 << b);
+      lookup(8'h01 << (b % 8), address);
+    end
+    write_raw(TARGET_FRONT_ROOT, 0, '0);
+    for (int b = 0; b < 32; b++) begin
+      write_raw(TARGET_NEXT_HOP, hop_row, 128'h1 << b);
+      lookup(8'h01 << (b % 8), address);
+    end
+    write_raw(TARGET_NEXT_HOP, hop_row, '0);
+    last_way = 0;
+    for (int b = 0; b < 128; b++) begin
+      way = b * hash_ways / 128;
+      if (way != last_way)
+        write_raw(TARGET_HASH + last_way, rows[TARGET_HASH + last_way], '0);
+      last_way = way;
+      write_raw(TARGET_HASH + way, rows[TARGET_HASH + way], 128'h1 << b);
+      lookup(8'h01 << (b % 8), address);
+    end
+    write_raw(TARGET_HASH + last_way, rows[TARGET_HASH + last_way], '0);
+    check_error_state("single-bit errors");
+    apb_write(IRQ_ENABLE, 32'h200);
+    check_error_state("corrected irq disabled");
+    apb_write(IRQ_ENABLE, 32'h300);
+    clear_sticky(32'h100);
+    check_error_state("corrected sticky bit cleared");
+
+    // Read one uncorrectable row
+    $display("[%s] uncorrectable errors", test_name);
+    write_raw(5, rows[5], 128'h3 << 57);
+    lookup(8'h20, address);
+    check_error_state("back level 1 uncorrectable on pipeline 5");
+    rearm_location();
+    check_error_state("location rearmed");
+
+    // Add a corrected error in the same cycle
+    write_raw(2, rows[2], 128'h1 << 20);
+    lookup(8'hff, address);
+    check_error_state("front level 1 corrected and back level 1 uncorrectable on every pipeline");
+    write_raw(2, rows[2], '0);
+    write_raw(5, rows[5], '0);
+
+    // Corrupt two hash ways
+    rearm_location();
+    write_raw(TARGET_HASH + 1, rows[TARGET_HASH + 1], 128'h3 << 120);
+    write_raw(TARGET_HASH + hash_ways - 1, rows[TARGET_HASH + hash_ways - 1], 128'h5 << 30);
+    lookup(8'h04, address);
+    check_error_state("two hash ways uncorrectable on pipeline 2");
+    restore_row(TARGET_HASH + 1, rows[TARGET_HASH + 1], clean[TARGET_HASH + 1]);
+    restore_row(TARGET_HASH + hash_ways - 1, rows[TARGET_HASH + hash_ways - 1], clean[TARGET_HASH + hash_ways - 1]);
+
+    // Corrupt the root and a next-hop row
+    // The root is read first, so it is reported and the next-hop row is dropped.
+    rearm_location();
+    write_raw(TARGET_BACK_ROOT, 0, 128'h3 << 60);
+    write_raw(TARGET_NEXT_HOP, hop_row, 128'h3 << 26);
+    lookup(8'h80, address);
+    check_error_state("back root and next-hop row uncorrectable on pipeline 7");
+    write_raw(TARGET_BACK_ROOT, 0, '0);
+    write_raw(TARGET_NEXT_HOP, hop_row, '0);
+
+    // Corrupt a row that is not read
+    zero_index = find_key(0, 0, 0, 1);
+    if (zero_index < 0)
+      fail("no basic key ends in group 0");
+    else begin
+      logic [31:0] zero_address;
+      zero_address = pool_address[zero_index];
+      unread_row = hash_row(0, zero_address[31:16], 10'd0);
+      $display("[%s] key %08h has group 0, so its way 0 row %0d is not read", test_name, zero_address, unread_row);
+      unread_clean = lpm_tb_table::data[TARGET_HASH][unread_row];
+      write_raw(TARGET_HASH, unread_row, 128'h3 << 4);
+      lookup(8'hff, zero_address);
+      check_error_state("uncorrectable row in a way that group 0 does not read");
+      restore_row(TARGET_HASH, unread_row, unread_clean);
+    end
+
+    // Restore every row and run the basic keys
+    for (int m = 0; m < 9 + hash_ways; m++)
+      if (walk_result.used[m])
+        restore_row(m, rows[m], clean[m]);
+    clear_sticky(32'h300);
+    use_reference = 1;
+    spread_pool();
+    run_traffic(pool_size, 100, 0);
+    rearm_location();
+    check_error_state("after the rows were restored");
+  endtask
+
+  task automatic test_fifo();
+    logic error;
+    int tries;
+    clear_pool();
+    load_keys("basic");
+    load_table("basic", 0, 1'b0);
+    use_reference = 0;
+    apb_write(IRQ_ENABLE, 32'h300);
+
+    // Push during the core reset
+    $display("[%s] pushes during the core reset", test_name);
+    core_reset_fall();
+    repeat (4) @(negedge pclk);
+    apb_edge_time = $realtime;
+    expect_register(STATUS, 32'h2, 32'h3, "status during the core reset");
+    push_command(TARGET_NEXT_HOP, 3, 128'h0100_0003, 1'b0, error);
+    if (error !== 1'b1)
+      fail("push during the core reset was not refused with pslverr");
+
+    // Stage a raw root row
+    // Each command of the fill then changes one word, which keeps the fill inside the init window.
+    push_command(TARGET_FRONT_ROOT, 0, 128'h0, 1'b1, error);
+    if (error !== 1'b1)
+      fail("second push during the core reset was not refused with pslverr");
+    spread_pool();
+    start_traffic(100, 30);
+    core_reset_rise();
+
+    // Fill the FIFO while the replicas initialize, so the fifth push finds it full
+    $display("[%s] filling the FIFO during init", test_name);
+    tries = 0;
+    error = 1'b1;
+    while (error !== 1'b0 && tries < 6) begin
+      push_command(TARGET_FRONT_ROOT, 0, 128'h0, 1'b1, error);
+      tries++;
+    end
+    if (error !== 1'b0)
+      fail("pushes still refused 6 transfers after the core reset ended");
+    push(TARGET_FRONT_ROOT, 0, 128'h1 << 3, 1'b1);
+    push(TARGET_FRONT_ROOT, 0, 128'h3 << 3, 1'b1);
+    push(TARGET_FRONT_ROOT, 0, 128'h0, 1'b1);
+    push_command(TARGET_FRONT_ROOT, 0, 128'h3 << 20, 1'b1, error);
+    if (error !== 1'b1)
+      fail("push to a full FIFO was not refused with pslverr");
+    $display("[%s] fifth push refused %0d cycles after the core reset ended", test_name, cycle - release_cycle);
+    expect_register(STATUS, 32'h4, 32'hf, "status with the FIFO full during init");
+    wait_running(400);
+    wait_commands(400);
+    wait_cycles(40);
+    stop_traffic();
+    expect_register(STATUS, 32'h9, 32'hf, "status after the FIFO drained");
+    check_error_state("after the FIFO drained");
+
+    // Reload the table
+    load_table("basic", 100, 1'b0);
+    check_keys_with_walk(0, pool_size, "basic");
+    use_reference = 1;
+    spread_pool();
+    run_traffic(pool_size, 100, 0);
+    clear_sticky(32'h300);
+    rearm_location();
+    check_error_state("after the reload");
+  endtask
+
+  task automatic test_registers();
+    logic [31:0] data;
+    logic [31:0] info;
+    logic error;
+    logic [31:0] patterns [4];
+    logic [11:0] mapped [12];
+    logic [11:0] unmapped [$];
+    patterns = '{32'hffff_ffff, 32'h0000_0000, 32'ha5a5_a5a5, 32'h5a5a_5a5a};
+    mapped = '{12'h000, 12'h004, 12'h008, 12'h010, 12'h014, 12'h018, 12'h01c, 12'h020, 12'h024, 12'h030, 12'h034,
+               12'h038};
+
+    // Check reset values
+    $display("[%s] reset values", test_name);
+    wait_cycles(12);
+    monitor_on = 1;
+    irq_must_stay_low = 1;
+    if (pready !== 1'b0)
+      fail($sformatf("pready %b during the APB reset", pready));
+    wait_cycles(30);
+    #(0.1);
+    presetn = 1'b1;
+    expect_register(INFO, 32'h0000_0805, '1, "INFO");
+    expect_register(STATUS, 32'h0000_0002, 32'hffff_fff3, "STATUS with the core in reset");
+    expect_register(IRQ_ENABLE, 32'h0, '1, "IRQ_ENABLE");
+    for (int i = 0; i < 4; i++)
+      expect_register(CMD_DATA0 + 12'(4 * i), 32'h0, '1, "CMD_DATA");
+    expect_register(CMD_TARGET, 32'h0, '1, "CMD_TARGET");
+    expect_register(CMD_PUSH, 32'h0, '1, "CMD_PUSH");
+    expect_register(CORRECTED_COUNT, 32'h0, '1, "CORRECTED_COUNT");
+    expect_register(UNCORRECTED_COUNT, 32'h0, '1, "UNCORRECTED_COUNT");
+    expect_register(ERR_LOCATION, 32'h0, '1, "ERR_LOCATION");
+    core_reset_rise();
+    apb_read(INFO, info);
+    if (info[3:0] >= 3 && info[3:0] <= 5)
+      lpm_tb_table::hash_ways = int'(info[3:0]);
+    repeat (4) @(negedge pclk);
+    apb_edge_time = $realtime;
+    expect_register(STATUS, 32'h0000_0008, 32'hffff_ffff, "STATUS during init");
+    wait_running(400);
+    repeat (4) @(negedge pclk);
+    expect_register(STATUS, 32'h9, '1, "STATUS after init");
+
+    // Read and write
+    $display("[%s] read and write", test_name);
+    foreach (patterns[i]) begin
+      apb_write(IRQ_ENABLE, patterns[i]);
+      for (int w = 0; w < 4; w++)
+        apb_write(CMD_DATA0 + 12'(4 * w), patterns[i] ^ (32'h1111_1111 << w));
+      apb_write(CMD_TARGET, ~patterns[i]);
+      check_apb_registers($sformatf("pattern %08h", patterns[i]));
+    end
+
+    // Ignore the byte offset
+    expect_register(INFO | 12'h3, 32'h0000_0805, '1, "INFO at byte offset 3");
+    apb_write(IRQ_ENABLE | 12'h2, 32'h0000_0100);
+    apb_write(CMD_DATA0 | 12'h1, 32'h0bad_cafe);
+    check_apb_registers("after writes at byte offsets");
+
+    // Write read-only registers
+    apb_write(INFO, 32'hffff_ffff);
+    apb_write(CORRECTED_COUNT, 32'hffff_ffff);
+    apb_write(UNCORRECTED_COUNT, 32'hffff_ffff);
+    apb_write(STATUS, 32'hffff_ffff);
+    expect_register(INFO, 32'h0000_0805, '1, "INFO after a write");
+    expect_register(STATUS, 32'h9, '1, "STATUS after a write");
+    expect_register(CORRECTED_COUNT, 32'h0, '1, "CORRECTED_COUNT after a write");
+    expect_register(UNCORRECTED_COUNT, 32'h0, '1, "UNCORRECTED_COUNT after a write");
+    rearm_location();
+    expect_register(ERR_LOCATION, 32'h0, '1, "ERR_LOCATION after a rearm");
+    expect_register(CMD_PUSH, 32'h0, '1, "CMD_PUSH");
+
+    // Access unmapped offsets
+    $display("[%s] unmapped offsets", test_name);
+    unmapped = '{12'h00c, 12'h028, 12'h02c, 12'h03c};
+    for (int offset = 12'h040; offset < 12'h100; offset += 4)
+      unmapped.push_back(12'(offset));
+    foreach (mapped[i])
+      for (int b = 8; b < 12; b++)
+        unmapped.push_back(mapped[i] | (12'h1 << b));
+    apb_write(IRQ_ENABLE, 32'h0);
+    foreach (unmapped[i]) begin
+      apb_access(1'b1, unmapped[i], 32'hffff_ffff, data, error);
+      if (error !== 1'b0)
+        fail($sformatf("pslverr on a write to unmapped offset %03h", unmapped[i]));
+      apb_access(1'b0, unmapped[i], 32'h0, data, error);
+      if (error !== 1'b0 || data !== 32'h0)
+        fail($sformatf("unmapped offset %03h reads %08h with pslverr %b", unmapped[i], data, error));
+    end
+    check_apb_registers("after writes to unmapped offsets");
+    expect_register(STATUS, 32'h9, '1, "STATUS after writes to unmapped offsets");
+    expect_register(ERR_LOCATION, 32'h0, '1, "ERR_LOCATION after writes to unmapped offsets");
+
+    // Push to unused targets
+    $display("[%s] pushes to unused targets and a few lookups", test_name);
+    start_traffic(100, 100);
+    for (int target = 9 + lpm_tb_table::hash_ways; target < 16; target++)
+      push(target, target * 17, {4{32'h0100_0001 * target}}, 1'b0);
+    push(TARGET_FRONT_ROOT, 0, {72'h0, 8'h01, 8'h00, 16'hffff, 16'h0000}, 1'b0);
+    push(TARGET_NEXT_HOP, 1, 128'h0100_abcd, 1'b0);
+    push(TARGET_NEXT_HOP, 3, 128'h0100_1234, 1'b0);
+    wait_commands(400);
+    wait_cycles(200);
+    stop_traffic();
+    check_error_state("after the lookups");
+  endtask
+
+  // Main sequence
+  initial begin
+    rst_core_n = 1'b0;
+    presetn = 1'b0;
+    key_valid = '0;
+    key_addr = '0;
+    key_tag = '0;
+    paddr = '0;
+    psel = 1'b0;
+    penable = 1'b0;
+    pwrite = 1'b0;
+    pwdata = '0;
+    scan_en = 1'b0;
+    test_mode = 1'b0;
+    scan_in = '0;
+    cycle = 0;
+    errors = 0;
+    finished = 0;
+    test_started = 0;
+    test_id = 0;
+    test_finished = 0;
+    monitor_on = 0;
+    core_in_reset = 1;
+    running = 0;
+    init_reported = 0;
+    release_cycle = 0;
+    ready_was_low = 0;
+    last_slot = -1000;
+    slots_seen = 0;
+    max_latency = 0;
+    results_seen = 0;
+    reset_request = 0;
+    reset_falling = 0;
+    reset_done = 0;
+    reset_released = 0;
+    reset_pulse_cycles = 0;
+    apb_reset_time = 0;
+    apb_reset_length = PCLK_PERIOD;
+    irq_must_stay_low = 0;
+    window_first = 32'h7fff_ffff;
+    window_last = 0;
+    window_results = 0;
+    command_head = 0;
+    command_tail = 0;
+    model_corrected = '0;
+    model_uncorrected = '0;
+    location_valid = 0;
+    location_dropped = 0;
+    location_cleared = 1;
+    location_pipeline = '0;
+    location_target = '0;
+    location_row = '0;
+    sticky_corrected = 0;
+    sticky_uncorrected = 0;
+    for (int i = 0; i < 4; i++)
+      staged_data[i] = '0;
+    staged_target = '0;
+    irq_enable = '0;
+    apb_edge_time = -1;
+    traffic_on = 0;
+    traffic_pipes = '0;
+    traffic_percent = 0;
+    random_percent = 0;
+    use_reference = 0;
+    directed_pending = '0;
+    pool_size = 0;
+    route_count = 0;
+    for (int p = 0; p < PIPELINES; p++) begin
+      expect_head[p] = 0;
+      expect_tail[p] = 0;
+      pool_position[p] = 0;
+      pool_held[p] = 0;
+      held_reference[p] = 0;
+      held_expect[p] = '0;
+      directed_address[p] = '0;
+      next_tag[p] = 12'(p * 12'h200 + 12'h015);
+    end
+    clear_events();
+    build_codes();
+    lpm_tb_table::clear();
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    traffic_random = 32'h9e37_79b9 ^ (32'(seed) * 32'h0101_0101);
+    sequence_random = 32'h6a09_e667 ^ (32'(seed) * 32'h0001_0001);
+    case (test_name)
+      "workload", "updates": watchdog_ns = 4.0e5;
+      "ecc": watchdog_ns = 1.0e5;
+      default: watchdog_ns = 6.0e4;
+    endcase
+    $display("[%s] seed %0d, clk_core period %0.3f ns", test_name, seed, core_period);
+
+    case (test_name)
+      "workload": test_id = 1;
+      "updates": test_id = 2;
+      "core_reset": test_id = 3;
+      "apb_reset": test_id = 4;
+      "empty": test_id = 5;
+      "routes": test_id = 6;
+      "ecc": test_id = 7;
+      "fifo": test_id = 8;
+      "registers": test_id = 9;
+      default: begin
+        fail($sformatf("unknown test %s", test_name));
+        finish_run();
+      end
+    endcase
+    if (test_name != "registers")
+      start_up();
+    test_started = 1;
+    wait (test_finished);
+    wait_cycles(20);
+    finish_run();
+  end
+
+  // Run each test in its own process
+  initial begin
+    wait (test_started && test_id == 1);
+    test_workload();
+    test_finished = 1;
+  end
+
+  initial begin
+    wait (test_started && test_id == 2);
+    test_updates();
+    test_finished = 1;
+  end
+
+  initial begin
+    wait (test_started && test_id == 3);
+    test_core_reset();
+    test_finished = 1;
+  end
+
+  initial begin
+    wait (test_started && test_id == 4);
+    test_apb_reset();
+    test_finished = 1;
+  end
+
+  initial begin
+    wait (test_started && test_id == 5);
+    test_empty();
+    test_finished = 1;
+  end
+
+  initial begin
+    wait (test_started && test_id == 6);
+    test_routes();
+    test_finished = 1;
+  end
+
+  initial begin
+    wait (test_started && test_id == 7);
+    test_ecc();
+    test_finished = 1;
+  end
+
+  initial begin
+    wait (test_started && test_id == 8);
+    test_fifo();
+    test_finished = 1;
+  end
+
+  initial begin
+    wait (test_started && test_id == 9);
+    test_registers();
+    test_finished = 1;
+  end
+
+endmodule
