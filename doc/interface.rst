@@ -410,9 +410,30 @@ initialization and the bubble slots.
 In the replica, ``err_corrected[m]`` or ``err_uncorrected[m]`` is high for one
 cycle for each valid lookup that used a row of memory m that needed
 correction or could not be corrected. Each memory raises its flag at its own
-fixed stage. The memories that one lookup reads at the same edge (the two
-roots, the two tries' memories of one level, and the hash ways) raise their
-flags in the same cycle. ``err_row`` is 0 for the roots.
+fixed stage, in the cycle after the edge given below, counted from the edge
+that took the key.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Memories
+     - Flag after edge
+   * - roots
+     - 2
+   * - level 1
+     - 3
+   * - level 2
+     - 5
+   * - level 3
+     - 7
+   * - hash ways
+     - 10
+   * - next-hop table
+     - 13
+
+The memories in one row of this table raise their flags in the same cycle for
+one lookup. ``err_row`` is 0 for the roots.
 
 At the top, the error collector adds the flags of all replicas into
 ``CORRECTED_COUNT`` and ``UNCORRECTED_COUNT`` and keeps the first uncorrected
@@ -429,7 +450,7 @@ While the replica's ``rst_core_n`` is low, every lookup in flight is dropped,
 both roots are cleared, and ``key_ready`` and ``init_done`` are 0. After it
 rises, the replica writes the empty row (all zeros) into every row of every
 SRAM, which takes 256 cycles, and then raises ``init_done`` and ``key_ready``
-together. The table then reads as empty, and every lookup misses with no
+together, after the 257th edge with ``rst_core_n`` high. The table then reads as empty, and every lookup misses with no
 error until you load routes. ``init_done`` stays high until the next core
 reset.
 

@@ -471,7 +471,12 @@ Every stage is one cycle and is registered at its end. Edge 0 takes the key.
 
 Each trie level therefore has two cycles, one for the SRAM access and the
 correction and one for the bitmap test, popcount and add. The roots are held
-as their 64-bit codewords and decoded on every read.
+as their 64-bit codewords behind a clock gate. The codewords are decoded and
+corrected in every cycle into a register that the root stage reads, because
+the decode, the popcounts and the add do not fit in one cycle together. The
+bubble therefore writes the roots one edge earlier than the slot's own read,
+so the decoded root is new exactly for the key after the slot. An upset in a
+root codeword register is corrected in every cycle.
 
 Write bubbles
 =============
@@ -489,7 +494,9 @@ at which the slot would have used that memory.
 
    * - Target
      - Written at edge
-   * - roots and level 1
+   * - roots
+     - s
+   * - level 1
      - s + 1
    * - level 2
      - s + 3
