@@ -78,9 +78,11 @@ comma := ,
 
 # Equivalence of the placed netlist
 # Scan is held off, and the scan outputs are taken off both designs, because the chains
-# that layout stitched have no counterpart in the RTL.
-$(BUILD)/%/3_place.eq: $(BUILD)/%/3_place.odb
+# that layout stitched have no counterpart in the RTL. The synthesis stages serve as hints,
+# since without them the checker found no relation between the registers of five hash ways.
+$(BUILD)/%/3_place.eq: $(BUILD)/%/3_place.odb $(BUILD)/%/1_synth.v
 	rm -rf $(@D)/eqcheck_place && mkdir -p $(@D)/eqcheck_place/in
+	cp -r $(@D)/1_synth_stages $(@D)/eqcheck_place/in/stages
 	$(SYNTH) ref --top $(TOP) $(foreach box,$(BLACKBOXES),--blackbox $(box)) --remove-port scan_out \
 	  $(foreach lib,$(SS_LIBS) $(MACRO_LIBS),--lib $(lib)) -o $(@D)/eqcheck_place/in/ref.v $(RTL_FILES)
 	perl -0pe 's/,\s*scan_out\s*\)\s*;/);/; s/\boutput(\s*\[\d+:\d+\])?\s+scan_out\s*;/wire$$1 scan_out;/' \
@@ -97,6 +99,7 @@ $(BUILD)/%/3_place.eq: $(BUILD)/%/3_place.odb
 	  echo "clock: [$(subst $() $(),$(comma) ,$(strip $(CLOCKS)))]"; \
 	  $(if $(word 2,$(CLOCKS)),echo "control_rule: off";) \
 	  echo "constants: {scan_en: 0}"; \
+	  echo "hints: ['in/stages']"; \
 	  echo "report_json: report.json"; \
 	  echo "budget_wall_s: 3600"; \
 	  echo "threads: $(THREADS)"; } > $(@D)/eqcheck_place/job.yaml
