@@ -65,6 +65,7 @@
       "+test=core_reset",
       "+test=core_reset +seed=2",
       "+test=apb_reset",
+      "+test=apb_reset +seed=2",
       "+test=empty",
       "+test=routes",
       "+test=ecc",

@@ -25,16 +25,25 @@ proc is_tap {inst} {
   expr {[[$inst getMaster] getType] in {CORE_WELLTAP ENDCAP ENDCAP_PRE}}
 }
 
+# Tell whether a level has a setting
+proc given {name} {
+  expr {[info exists ::env($name)] && [string trim $::env($name)] ne ""}
+}
+
 # Check the utilization
 set used 0.0
 foreach inst [$block getInsts] {
   set used [expr {$used + [area $inst]}]
 }
 set utilization [expr {100.0 * $used / ([microns [$core dx]] * [microns [$core dy]])}]
-set target [setting UTILIZATION_TARGET]
-puts [format "check: utilization %.1f%% (target %s%%)" $utilization $target]
-if {abs($utilization - $target) > [setting UTILIZATION_TOLERANCE]} {
-  fail [format "utilization %.1f%% is more than %s points from %s%%" $utilization [setting UTILIZATION_TOLERANCE] $target]
+if {[given UTILIZATION_TARGET]} {
+  set target [setting UTILIZATION_TARGET]
+  puts [format "check: utilization %.1f%% (target %s%%)" $utilization $target]
+  if {abs($utilization - $target) > [setting UTILIZATION_TOLERANCE]} {
+    fail [format "utilization %.1f%% is more than %s points from %s%%" $utilization [setting UTILIZATION_TOLERANCE] $target]
+  }
+} else {
+  puts [format "check: utilization %.1f%%" $utilization]
 }
 
 # Check the keep-outs around the macros
@@ -84,7 +93,7 @@ proc pin_side {inst} {
 }
 
 # Check the macro orientations and order
-foreach {group side} {FRONT_TRIE_MACROS east BACK_TRIE_MACROS west} {
+foreach {group side} [expr {[given FRONT_TRIE_MACROS] ? {FRONT_TRIE_MACROS east BACK_TRIE_MACROS west} : {}}] {
   set column [members [setting $group]]
   set previous ""
   foreach inst $column {
@@ -100,7 +109,10 @@ foreach {group side} {FRONT_TRIE_MACROS east BACK_TRIE_MACROS west} {
     fail "level 1 of $group does not stand at the north edge of the core"
   }
 }
-set ways [lsort -command {apply {{a b} {expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}}}} [members [setting HASH_MACROS]]]
+set ways {}
+if {[given HASH_MACROS]} {
+  set ways [lsort -command {apply {{a b} {expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}}}} [members [setting HASH_MACROS]]]
+}
 foreach {left right} $ways {
   if {[[$left getBBox] yMin] - [$core yMin] >= [dbu 0.27]} {
     fail "hash way [$left getName] is not on the spine side of the core"
@@ -117,19 +129,53 @@ foreach {left right} $ways {
   }
 }
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
-foreach inst [members [setting NEXT_HOP_MACROS]] {
+foreach inst [expr {[given NEXT_HOP_MACROS] ? [members [setting NEXT_HOP_MACROS]] : {}}] {
   if {[$core yMax] - [[$inst getBBox] yMax] >= $row_height} {
     fail "the next-hop table [$inst getName] is not at the north edge of the core"
   }
 }
 
+# Check the replicas of the top
+# Pipelines 0 to 3 stand on the north row and 4 to 7 on the south row, each row in pipeline order from the west, and
+# every replica has its key pins on the die edge side.
+if {[given REPLICAS]} {
+  set replicas [members [setting REPLICAS]]
+  if {[llength $replicas] != 8} {
+    fail "found [llength $replicas] replicas, not 8"
+  }
+  foreach inst $replicas {
+    regexp {([0-7])$} [$inst getName] -> pipeline
+    set box [$inst getBBox]
+    set middle [expr {([$box yMin] + [$box yMax]) / 2}]
+    set north [expr {$middle > ([$die yMin] + [$die yMax]) / 2}]
+    if {$north != ($pipeline < 4)} {
+      fail "[$inst getName] stands in the wrong row"
+    }
+    set key [[$inst findITerm {key_addr[0]}] getBBox]
+    if {([$key yMin] > $middle) != $north} {
+      fail "[$inst getName] ([$inst getOrient]) has its key pins facing the spine"
+    }
+    set neighbour [$block findInst u_replica[expr {$pipeline % 4 == 3 ? $pipeline : $pipeline + 1}]]
+    if {$neighbour ne $inst && [[$neighbour getBBox] xMin] <= [$box xMax]} {
+      fail "[$inst getName] does not stand west of [$neighbour getName]"
+    }
+  }
+}
+
 # Check the pin sides and layers
 set pin_layers [setting PIN_LAYERS]
+set edges {}
+foreach side {north south west east} {
+  set variable [string toupper $side]_PINS
+  if {[given $variable]} {
+    lappend edges $side [setting $variable]
+  }
+}
 foreach bterm [$block getBTerms] {
   set name [$bterm getName]
   if {[$bterm getSigType] in {POWER GROUND}} continue
   set edge ""
-  foreach {side patterns} [list north [setting NORTH_PINS] south [setting SOUTH_PINS]] {
+  foreach {side patterns} $edges {
     foreach pattern $patterns {
       if {[string match $pattern $name]} {
         set edge $side
@@ -146,7 +192,8 @@ foreach bterm [$block getBTerms] {
       if {$layer ni $pin_layers} {
         fail "pin $name is on $layer, not on $pin_layers"
       }
-      if {$edge eq "north" && [$box yMax] != [$die yMax] || $edge eq "south" && [$box yMin] != [$die yMin]} {
+      if {$edge eq "north" && [$box yMax] != [$die yMax] || $edge eq "south" && [$box yMin] != [$die yMin] ||
+          $edge eq "west" && [$box xMin] != [$die xMin] || $edge eq "east" && [$box xMax] != [$die xMax]} {
         fail "pin $name is not on the $edge edge"
       }
     }
@@ -155,19 +202,22 @@ foreach bterm [$block getBTerms] {
 
 # Check the routing and supply layers
 set top_level [[[ord::get_db_tech] findLayer [setting MAX_ROUTING_LAYER]] getRoutingLevel]
+set supply_layer [expr {[given MAX_SUPPLY_LAYER] ? [setting MAX_SUPPLY_LAYER] : [setting MAX_ROUTING_LAYER]}]
+set supply_level [[[ord::get_db_tech] findLayer $supply_layer] getRoutingLevel]
 foreach net [$block getNets] {
   foreach swire [$net getSWires] {
     foreach wire [$swire getWires] {
       if {[$wire isVia]} continue
       set layer [$wire getTechLayer]
-      if {[$layer getRoutingLevel] > $top_level} {
-        fail "supply net [$net getName] has a wire on [$layer getName], above [setting MAX_ROUTING_LAYER]"
+      if {[$layer getRoutingLevel] > $supply_level} {
+        fail "supply net [$net getName] has a wire on [$layer getName], above $supply_layer"
         break
       }
     }
   }
 }
 foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} continue
   foreach bpin [$bterm getBPins] {
     foreach box [$bpin getBoxes] {
       if {[$box getTechLayer] ne "NULL" && [[$box getTechLayer] getRoutingLevel] > $top_level} {
@@ -219,9 +269,19 @@ proc reaches_port {net port} {
 }
 
 # Trace the scan chains
+# SCAN_CHAINS is a count of chains from 0, or pairs of a chain and its clock.
+set chains [setting SCAN_CHAINS]
+if {[llength $chains] == 1} {
+  set numbers {}
+  for {set chain 0} {$chain < $chains} {incr chain} {
+    lappend numbers $chain
+  }
+} else {
+  set numbers [dict keys $chains]
+}
 set chained {}
 set lengths {}
-for {set chain 0} {$chain < [setting SCAN_CHAINS]} {incr chain} {
+foreach chain $numbers {
   set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
   set length 0
   while {1} {
@@ -242,6 +302,7 @@ for {set chain 0} {$chain < [setting SCAN_CHAINS]} {incr chain} {
 }
 puts "check: scan chains of $lengths flops"
 set flops 0
+set synchronizers 0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {[string match SDFH* $master]} {
@@ -249,18 +310,23 @@ foreach inst [$block getInsts] {
     if {![dict exists $chained $inst]} {
       fail "scan flop [$inst getName] is in no chain" unchained
     }
+  } elseif {[string match DFFASR* $master]} {
+    incr synchronizers
   } elseif {[regexp {^(DFF|DHL|DLL)} $master]} {
     fail "flop [$inst getName] ($master) is no scan flop" plain
   }
 }
-if {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] > 1} {
+if {$synchronizers} {
+  puts "check: $synchronizers reset synchronizer flops stay off the chains"
+}
+if {[llength $chains] == 1 && [tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] > 1} {
   fail "scan chains are not balanced: $lengths"
 }
 
 # Check the spare groups
 set groups {}
 foreach inst [$block getInsts] {
-  if {[regexp {^(spare_group\d+)_} [$inst getName] -> group]} {
+  if {[regexp {^(spare_[a-z]*\d+)_} [$inst getName] -> group]} {
     dict lappend groups $group $inst
   }
 }
@@ -281,7 +347,8 @@ foreach inst [$block getInsts] {
 }
 set share [expr {100.0 * $spare_area / $cell_area}]
 puts [format "check: %d spare groups, %.2f%% of cell area" [dict size $groups] $share]
-if {$share > [setting SPARE_SHARE] + 0.5 || $share < [setting SPARE_SHARE] - 1.0} {
+set excess [expr {[given SPARE_EXCESS] ? [setting SPARE_EXCESS] : 0.5}]
+if {$share > [setting SPARE_SHARE] + $excess || $share < [setting SPARE_SHARE] - 1.0} {
   fail [format "spare groups take %.2f%% of cell area, planned %s%%" $share [setting SPARE_SHARE]]
 }
 set reach [dbu [setting SPARE_REACH]]
@@ -294,7 +361,7 @@ dict for {group members} $groups {
 }
 set far_cells 0
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock] || [is_tap $inst] || [string match spare_group* [$inst getName]]} continue
+  if {[[$inst getMaster] isBlock] || [is_tap $inst] || [regexp {^spare_[a-z]*\d+_} [$inst getName]]} continue
   set box [$inst getBBox]
   set x [expr {([$box xMin] + [$box xMax]) / 2}]
   set y [expr {([$box yMin] + [$box yMax]) / 2}]

@@ -90,7 +90,9 @@ foreach inst $back {
 }
 
 # Stand the hash ways in back-to-back pairs on the spine side
-# Each pair faces out into its own channel, and the channels between the columns are equal.
+# Each pair faces out into its own channel, and the channels between the columns are equal. With
+# an odd number of ways the last one stands alone and faces west, so that every channel between
+# the trie columns has SRAM pins on at least one side.
 set column_width [macro_width [lindex $front 0]]
 set way_width [macro_width [lindex $hash 0]]
 set pairs [expr {([llength $hash] + 1) / 2}]

@@ -45,7 +45,7 @@ foreach inst $macros {
 }
 puts "place: [llength $macros] macros legal"
 
-# Repair slew, capacitance and fanout, then setup
+# Repair slew, capacitance and fanout, then setup in the functional mode
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin 0
@@ -53,6 +53,15 @@ repair_timing -setup -setup_margin 0
 # Legalize
 detailed_placement
 optimize_mirroring
+check_placement -verbose
+
+# Repair hold in both modes
+# The shift mode times the chains, which the functional mode holds still. Hold repair keeps
+# the setup slack of both modes.
+add_shift_mode
+estimate_parasitics -placement
+repair_timing -hold
+detailed_placement
 check_placement -verbose
 
 # Refuse an unconnected supply
@@ -100,15 +109,13 @@ puts $summary [format "cells %d\ncell_area_um2 %.1f\ntaps %d\ntap_area_um2 %.1f\
 close $summary
 puts [format "place: %d cells (%.1f um2), %d taps, utilization %.1f%%" $cells $cell_area $taps $utilization]
 
-# Report timing at SS
+# Report timing at SS in each mode, on placement estimates
+source flow/report_modes.tcl
 estimate_parasitics -placement
-report_checks -path_delay max -group_path_count 10 -format full_clock_expanded -fields {slew cap fanout} -digits 1 > $results/3_place_setup.rpt
-report_checks -path_delay min -group_path_count 10 -digits 1 > $results/3_place_hold.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $results/3_place_electrical.rpt
-report_worst_slack -max -digits 1
-report_wns -digits 1
-report_tns -digits 1
-report_worst_slack -min -digits 1
+foreach mode {func shift} {
+  report_mode 3_place $mode
+}
 
 write_stage 3_place
 write_verilog -remove_cells [setting TAP_CELL] $results/3_place.v

@@ -17,10 +17,7 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram*}]
 
 # Scan enable
 # Hold scan_en low so that the clock gates pass the enable and the chains stay still in this mode.
-# The layout flow sets sdc_scan_en_free to time the chains in this mode too, so that their hold is repaired.
-if {![info exists ::sdc_scan_en_free] || !$::sdc_scan_en_free} {
-  set_case_analysis 0 [get_ports scan_en]
-}
+set_case_analysis 0 [get_ports scan_en]
 
 # Ports, loads and budgets
 source flow/sdc/lpm_replica_ports.sdc
@@ -30,7 +27,3 @@ set_input_delay {*}$outside -max 500 [get_ports {scan_in[*]}]
 set_input_delay {*}$outside -min 0 [get_ports {scan_in[*]}]
 set_output_delay {*}$outside -max 500 [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
-if {[info exists ::sdc_scan_en_free] && $::sdc_scan_en_free} {
-  set_input_delay {*}$outside -max 500 [get_ports scan_en]
-  set_input_delay {*}$outside -min 0 [get_ports scan_en]
-}

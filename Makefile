@@ -1,0 +1,59 @@
+# Elgafar-LPM build
+
+BUILD ?= build
+THREADS ?= 6
+SIGNOFF ?= signoff
+
+include tools/tools.mk
+include flow/lpm_replica/settings.mk
+include flow/elgafar_lpm/settings.mk
+include tb/bench.mk
+include tools/sim.mk
+
+REPLICA := $(BUILD)/lpm_replica
+TOP_LEVEL := $(BUILD)/elgafar_lpm
+
+.PHONY: all test ci model-test bench replica top views early signoff-function pictures kept
+
+all: replica top
+
+# Reference model and vectors
+model-test:
+	python3 tests/test_model.py
+
+# Testbench in Verilator
+bench: bench-verilator
+
+# Replica through placement, with its checks and the view the top reads
+replica: $(REPLICA)/3_place.checked $(REPLICA)/1_synth.eq $(REPLICA)/3_place.eq
+
+views: $(REPLICA)/views/views.done
+
+# Top through placement
+top: views $(TOP_LEVEL)/3_place.checked
+
+# Pictures of the placed levels
+PICTURE_WIDTH ?= 800
+pictures: $(REPLICA)/3_place.png $(TOP_LEVEL)/3_place.png
+
+$(BUILD)/%/3_place.png: $(BUILD)/%/3_place.odb flow/picture.tcl
+	LEVEL=$* PICTURE_WIDTH=$(PICTURE_WIDTH) QT_QPA_PLATFORM=offscreen openroad -exit -no_init -no_splash flow/picture.tcl
+
+# Sign-off groups that need no layout
+signoff-function:
+	$(SIGNOFF) run signoff/lpm_replica.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_function_lpm_replica
+	$(SIGNOFF) run signoff/elgafar_lpm.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_function_elgafar_lpm
+
+# Constraints and taps before routing, on the placed replica and the synthesized top
+early: $(REPLICA)/3_place.odb $(TOP_LEVEL)/1_synth.v
+	$(SIGNOFF) run signoff/lpm_replica.toml --early $(REPLICA)/3_place.def --out $(BUILD)/signoff_early_lpm_replica
+	$(SIGNOFF) run signoff/elgafar_lpm.toml --early $(TOP_LEVEL)/1_synth.v --out $(BUILD)/signoff_early_elgafar_lpm
+
+# Cells and nets that the B0 stepping needs, in the placed replica and the synthesized top
+kept: $(REPLICA)/3_place.odb $(TOP_LEVEL)/1_synth.v
+	python3 tests/check_kept.py --replica $(REPLICA)/1_synth.v --replica $(REPLICA)/3_place.v --top $(TOP_LEVEL)/1_synth.v
+
+# Everything that CI runs
+ci: model-test signoff-function replica kept early
+
+test: ci

@@ -1,0 +1,149 @@
+# Top repair and detailed placement
+
+source flow/elgafar_lpm/read_design.tcl
+read_stage 3_1_global_place
+set db [ord::get_db]
+set block [ord::get_db_block]
+
+# Repair slew, load and fanout
+estimate_parasitics -placement
+repair_design
+
+# Legalize
+detailed_placement
+check_placement -verbose
+
+# Repair setup
+repair_timing -setup
+detailed_placement
+check_placement -verbose
+
+# Repair setup again on global routes
+# Long nets will run on M6 and M7, which the placement estimate prices at the average of all layers, while the
+# spine's detours are seen only on routes. The routes are not kept.
+set_routing_layers -signal [setting MIN_ROUTING_LAYER]-[setting MAX_ROUTING_LAYER]
+global_route -congestion_report_file $results/3_place_congestion.rpt
+estimate_parasitics -global_routing
+repair_timing -setup
+detailed_placement
+check_placement -verbose
+
+# Repair setup again on placement estimates
+# The stage's figures are timed on these, which price the long nets higher than the routes do.
+estimate_parasitics -placement
+check_timing_constraints
+repair_timing -setup
+detailed_placement
+check_placement -verbose
+
+# Repair hold in both modes
+# The shift mode times the chains, which the functional mode holds still. Hold repair keeps the setup slack of both
+# modes. The delay cells are freed for it, because every pclk path, chain hops included, needs 300 ps of hold.
+add_shift_mode
+estimate_parasitics -placement
+unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_*}]
+repair_timing -hold
+set_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_*}]
+detailed_placement
+check_placement -verbose
+
+# Add spare groups where repair put cells beyond reach
+# Each new group stands at an uncovered cell. Its flop takes the scan enable of the nearest flop and joins the chain
+# of the nearest flop on its clock. Legalizing can push a cell out of reach again, so this is done a few rounds.
+source flow/elgafar_lpm/spare_groups.tcl
+set pclk_flops [dict create]
+foreach cell [all_registers -clock pclk -cells] {
+  dict set pclk_flops [get_full_name $cell] 1
+}
+set added 0
+for {set round 0} {$round < 4} {incr round} {
+  set uncovered [uncovered_cells]
+  if {![llength $uncovered]} break
+  while {[llength $uncovered]} {
+    set box [[lindex $uncovered 0] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set nearest ""
+    foreach inst [$block getInsts] {
+      if {![string match SDFH* [[$inst getMaster] getName]]} continue
+      set other [$inst getBBox]
+      set distance [expr {abs([$other xMin] - $x) + abs([$other yMin] - $y)}]
+      if {$nearest eq "" || $distance < $nearest_distance} {
+        set nearest $inst
+        set nearest_distance $distance
+      }
+    }
+    set clock [expr {[dict exists $pclk_flops [string map {\\ ""} [$nearest getName]]] ? "pclk" : "clk_core"}]
+    splice_spare_flop [add_spare_group spare_extra$added $x $y $clock [[$nearest findITerm SE] getNet]]
+    incr added
+    set uncovered [uncovered_cells]
+  }
+  detailed_placement
+  check_placement -verbose
+}
+set uncovered [uncovered_cells]
+foreach inst [lrange $uncovered 0 9] {
+  puts "spares: [$inst getName] has no full group within [setting SPARE_REACH] um"
+}
+puts "spares: $added groups added after repair, [llength $uncovered] cells without a full group within reach"
+
+# Count the top's cells
+# Taps, endcaps and the replicas are left out.
+set cells 0
+set spares 0
+set area 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master getType] eq "CORE_WELLTAP"} continue
+  incr cells
+  set area [expr {$area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+  if {[string match spare_* [$inst getName]]} {
+    incr spares
+  }
+}
+puts [format "cells: %d placed cells of the top, %d of them in spare groups, %.1f um2" $cells $spares $area]
+
+# Connect the new cells' supplies
+global_connect
+check_supplies
+
+# Report timing at SS in each mode, on placement estimates
+# These are the stage's figures. The timer leaves asynchronous clear arcs out, so the raw core reset is timed to the
+# key ports only through the test-mode bypass of each port's reset synchronizer. Its path through the synchronizer's
+# clear is reported on its own.
+source flow/report_modes.tcl
+estimate_parasitics -placement
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+foreach mode {func shift} {
+  report_mode 3_place $mode
+}
+set ::sta_preset_clear_arcs_enabled 1
+report_checks -path_delay max -scenes [get_scenes func] -from [get_ports rst_core_n] \
+  -to [get_ports {key*_ready result*_valid}] -group_path_count 3 -format end -digits 1
+report_checks -path_delay max -scenes [get_scenes func] -from [get_ports rst_core_n] \
+  -to [get_ports {key*_ready result*_valid}] -digits 1 > $results/3_place_func_key_reset.rpt
+
+# Estimate the static drop
+# The bumps are pad-sized sources on the M9 straps. The replicas draw an assumed power each, because their views
+# carry no power figure.
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
+foreach inst [$block getInsts] {
+  if {[$inst isBlock]} {
+    set_pdnsim_inst_power -inst [$inst getName] -power [setting REPLICA_POWER]
+  }
+}
+foreach net {VDD VSS} {
+  analyze_power_grid -net $net -vsrc $results/$net.vsrc -voltage_file $results/3_place_$net.voltage.csv
+}
+
+write_stage 3_place
+
+# Time the placed design on fresh global routes
+# The routes are not kept. These figures only show what the spine's detours and the upper layers add.
+global_route -congestion_report_file $results/3_place_congestion.rpt -verbose
+estimate_parasitics -global_routing
+set ::sta_preset_clear_arcs_enabled 0
+foreach mode {func shift} {
+  report_mode 3_place_global_route $mode
+}

@@ -1,0 +1,76 @@
+# Top flow settings
+
+top := $(BUILD)/elgafar_lpm/%
+replica_views := $(BUILD)/lpm_replica/views
+
+# Design
+$(top): export TOP = elgafar_lpm
+$(top): export RTL_FILES = rtl/lpm_pkg.sv rtl/lpm_sync.sv rtl/lpm_reset_sync.sv rtl/lpm_clock_gate.sv \
+  $(sort $(wildcard rtl/lpm_top_*.sv)) rtl/lpm_replica.sv rtl/elgafar_lpm.sv
+$(top): export CLOCKS = clk_core pclk
+$(top): export RESET = rst_core_n presetn
+$(top): export SDC_FUNC = flow/sdc/elgafar_lpm_func.sdc
+$(top): export SDC_SHIFT = flow/sdc/elgafar_lpm_shift.sdc
+$(top): export SDC_FILES = flow/sdc/elgafar_lpm_ports.sdc flow/sdc/elgafar_lpm_crossings.sdc
+$(top): export BLACKBOXES = lpm_replica
+$(top): export MACRO_LEFS = $(replica_views)/lpm_replica.lef
+$(top): export MACRO_LIBS = $(replica_views)/lpm_replica_SS.lib
+
+# Synthesis
+# The push-while-full strobe and the STATUS select and strobe carry the B0 change and have no reader in A0.
+$(top): export KEEP_NAMES = *push_while_full* *status_read_select* *status_write_strobe*
+
+# Floorplan
+# The die follows from the replica's outline: four columns with 10 um channels, two rows around a 24 um spine, and
+# edge strips that hold the port buffers and the ready gates.
+$(top): export CORE_MARGIN = 1.08
+$(top): export REPLICA_CHANNEL = 10
+$(top): export SPINE_HEIGHT = 24
+$(top): export REPLICA_EDGE_X = 8.92
+$(top): export REPLICA_EDGE_Y = 6.92
+$(top): export MACRO_HALO = 1.08
+$(top): export EDGE_PIN_LAYER = M5
+$(top): export SIDE_PIN_LAYER = M4
+$(top): export TAP_CELL = TAPCELL_ASAP7_75t_R
+$(top): export TAP_DISTANCE = 25
+
+# Power grid
+# Each rail has a bump every 50 um, modelled as a 16 um source on its M9 strap. A replica is assumed to draw 50 mW:
+# its 26 mW of SRAM power and as much again for its logic, until its own run gives a figure.
+$(top): export BUMP_PITCH = 50
+$(top): export BUMP_SIZE = 16
+$(top): export SUPPLY_VOLTS = 0.63
+$(top): export REPLICA_POWER = 0.050
+
+# Global placement, spares and chains
+$(top): export PLACE_DENSITY = 0.45
+$(top): export APB_BLOCK_WIDTH = 60
+$(top): export SPARE_SHARE = 2
+$(top): export SPARE_REACH = 25
+$(top): export SPARE_CELLS = NAND2x1_ASAP7_75t_R NOR2x1_ASAP7_75t_R INVx1_ASAP7_75t_R INVx1_ASAP7_75t_R AO22x1_ASAP7_75t_R SDFHx1_ASAP7_75t_R
+$(top): export TIE_LOW = TIELOx1_ASAP7_75t_R
+$(top): export SCAN_CHAINS = 4 clk_core 5 pclk
+$(top): export PORT_BUFFER = BUFx4f_ASAP7_75t_L
+
+# Repair and detailed placement
+$(top): export MIN_ROUTING_LAYER = M2
+$(top): export MAX_ROUTING_LAYER = M7
+
+# Stage scripts that the shared rules don't name
+$(BUILD)/elgafar_lpm/2_floorplan.odb: flow/elgafar_lpm/pdn.tcl
+$(BUILD)/elgafar_lpm/3_1_global_place.odb: flow/elgafar_lpm/spare_groups.tcl
+$(BUILD)/elgafar_lpm/3_place.odb: flow/elgafar_lpm/spare_groups.tcl
+
+# Floorplan and scan checks
+$(top): export REPLICAS = u_replica*
+$(top): export MACRO_HALO_X = $(MACRO_HALO)
+$(top): export MACRO_HALO_Y = $(MACRO_HALO)
+$(top): export PIN_LAYERS = M4 M5
+$(top): export NORTH_PINS = key0_* key1_* key2_* key3_* result0_* result1_* result2_* result3_*
+$(top): export SOUTH_PINS = key4_* key5_* key6_* key7_* result4_* result5_* result6_* result7_* clk_core rst_core_n
+$(top): export WEST_PINS = pclk presetn paddr* psel penable pwrite pwdata* prdata* pready pslverr irq
+$(top): export EAST_PINS = scan_* test_mode
+$(top): export MAX_SUPPLY_LAYER = M9
+# The top's cells stand in thin strips and channels around the replicas, where a group reaches less area than its
+# share pays for, so reach takes the spares to about 3% of the top's cell area.
+$(top): export SPARE_EXCESS = 1.0

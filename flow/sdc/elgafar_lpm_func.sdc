@@ -1,0 +1,54 @@
+# Elgafar-LPM top, functional mode
+
+# clk_core
+create_clock -name clk_core -period 1000 [get_ports clk_core]
+set_clock_uncertainty -setup 30 [get_clocks clk_core]
+set_clock_uncertainty -hold 10 [get_clocks clk_core]
+
+# pclk
+create_clock -name pclk -period 10000 [get_ports pclk]
+set_clock_uncertainty -setup 300 [get_clocks pclk]
+set_clock_uncertainty -hold 300 [get_clocks pclk]
+
+# On-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# Test controls
+# Hold test_mode low so that the reset synchronizers drive the logic.
+set_case_analysis 0 [get_ports test_mode]
+# Hold scan_en low so that the clock gates follow their enables and the chains stay still.
+set_case_analysis 0 [get_ports scan_en]
+
+# Ports, loads and budgets
+source flow/sdc/elgafar_lpm_ports.sdc
+
+# Scan ports
+# The chains are still in this mode, so their ports get a nominal 200 ps. Chains 0 to 4 are clocked by clk_core and
+# chain 5 by pclk.
+set_input_delay {*}$core_outside -max 200 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4]}]
+set_input_delay {*}$core_outside -min 0 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4]}]
+set_output_delay {*}$core_outside -max 200 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4]}]
+set_output_delay {*}$core_outside -min 0 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4]}]
+set_input_delay {*}$apb_outside -max 200 [get_ports {scan_in[5]}]
+set_input_delay {*}$apb_outside -min 0 [get_ports {scan_in[5]}]
+set_output_delay {*}$apb_outside -max 200 [get_ports {scan_out[5]}]
+set_output_delay {*}$apb_outside -min 0 [get_ports {scan_out[5]}]
+
+# Resets
+# Each reset asserts asynchronously, and only its release is synchronized, so the raw reset needs no more than a
+# bound on its wire to the synchronizers.
+set_max_delay -ignore_clock_latency 1000 -from [get_ports {rst_core_n presetn}] -to [get_pins {u_*_reset_*.capture*/RESETN u_*_reset_*.released*/RESETN g_key_reset*.u_key_reset.capture*/RESETN g_key_reset*.u_key_reset.released*/RESETN}]
+set_false_path -hold -from [get_ports {rst_core_n presetn}] -to [get_pins {u_*_reset_*.capture*/RESETN u_*_reset_*.released*/RESETN g_key_reset*.u_key_reset.capture*/RESETN g_key_reset*.u_key_reset.released*/RESETN}]
+# The raw core reset closes every key port at once (keyP_valid into the replica, keyP_ready and resultP_valid), so
+# that no key is taken once the reset falls. The interface gives the ports 1.5 ns to close after the fall. A port's
+# output delay leaves the top 1,000 ps of that, which the wire from the reset pin to the farthest key port needs.
+set_max_delay -ignore_clock_latency 1500 -from [get_ports rst_core_n] -to [get_ports {key*_ready result*_valid}]
+set_false_path -hold -from [get_ports rst_core_n] -to [get_ports {key*_ready result*_valid}]
+set_max_delay -ignore_clock_latency 1000 -from [get_ports rst_core_n] -to [get_pins {u_replica*/key_valid}]
+set_false_path -hold -from [get_ports rst_core_n] -to [get_pins {u_replica*/key_valid}]
+
+# Clock-domain crossings
+source flow/sdc/elgafar_lpm_crossings.sdc
