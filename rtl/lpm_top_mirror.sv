@@ -28,6 +28,9 @@ module lpm_top_mirror (
   logic acknowledge;
   logic loaded;
   logic take;
+  logic compare;
+  logic [31:0] previous_corrected;
+  logic [31:0] previous_uncorrected;
 
   logic rearm_toggle;
   logic rearm_sync;
@@ -65,8 +68,6 @@ module lpm_top_mirror (
 
   // Take the copy into the mirrors
   assign take = request_sync != acknowledge;
-  assign corrected_changed = take && loaded && held_corrected != mirror_corrected;
-  assign uncorrected_changed = take && loaded && held_uncorrected != mirror_uncorrected;
 
   always_ff @(posedge pclk) begin
     if (!apb_rst_n) begin
@@ -83,6 +84,26 @@ module lpm_top_mirror (
       loaded <= 1'b1;
     end
   end
+
+  // Compare each new copy with the one before, one pclk cycle after the take
+  // The held words reach only the mirrors' inputs, so the crossing is a plain load, and the
+  // comparison sees pclk flops alone.
+  always_ff @(posedge pclk) begin
+    if (!apb_rst_n) begin
+      previous_corrected <= '0;
+      previous_uncorrected <= '0;
+      compare <= 1'b0;
+    end else begin
+      compare <= take && loaded;
+      if (take) begin
+        previous_corrected <= mirror_corrected;
+        previous_uncorrected <= mirror_uncorrected;
+      end
+    end
+  end
+
+  assign corrected_changed = compare && mirror_corrected != previous_corrected;
+  assign uncorrected_changed = compare && mirror_uncorrected != previous_uncorrected;
 
   // Carry rearm requests back as a toggle
   always_ff @(posedge pclk) begin
