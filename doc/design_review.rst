@@ -8,8 +8,8 @@ recomputing its budgets. Every finding came with a failing case, and the
 specification contains its fix. A later change to the architecture is
 reviewed the same way.
 
-None of the runs that cover the findings has been made yet. The status column
-says so for each, and it changes to the result once the run is recorded.
+The status column gives the result of the covering test or run, with the
+commit it ran on, or says that it has not run yet.
 
 .. list-table::
    :header-rows: 1
@@ -27,11 +27,13 @@ says so for each, and it changes to the result once the run is recorded.
        write pointer 2, so old commands are sent again and the pointers lose
        step. A 3 ns ``presetn`` pulse fails the same way.
      - serious
-     - Either reset clears both sides of the FIFO at once, and each side
-       leaves reset only after two of its own edges with both resets high.
+     - Either reset clears both sides of the FIFO, and the read side stays
+       closed until it has seen, through a synchronizer, the write side in
+       reset and out of it again.
      - ``+test=core_reset`` and ``+test=apb_reset``, with a 3-cycle core
-       reset and a 1-cycle APB reset in mid-traffic and commands queued
-     - planned, not yet run
+       reset and a 1-cycle APB reset in mid-traffic and commands queued, and
+       a 3 ns APB reset (``+seed=2``)
+     - pass at 5c06937
    * - DR-2, empty back nibble takes a longer route's group
      - With 10.1.0.0/16 and 10.1.128.0/17 loaded, key 10.1.0.5 finds back
        nibble 0 empty, yet base plus popcount gives the /17's group, which
@@ -40,17 +42,18 @@ says so for each, and it changes to the result once the run is recorded.
      - Run-start leaf encoding with a carried index. Group 0 and next-hop
        row 0 mean no route, and group 0 never hits.
      - ``+test=routes``, with /0, /16 and /17 routes at empty back nibbles
-     - planned, not yet run
+     - pass at 5c06937
    * - DR-3, synthesis removes the B0 inputs
      - A0 synthesis removes the unloaded pending flops and their correction
        and folds the reserved status bit, so B0 needs 60 to 100 spare cells
        against 30.
      - serious
-     - The twelve corrected pending flops, the push-while-full strobe and the
+     - The fifteen corrected pending flops, the push-while-full strobe and the
        status read select and write strobe are kept through synthesis and
        layout. The compare-select path keeps 40 ps of setup slack.
-     - a CI check of the kept cells and nets in the netlist, and the B0 run
-     - planned, not yet run
+     - ``tests/check_kept.py`` in CI on the synthesized and placed replica and
+       the synthesized top, and the B0 run
+     - check passes at 5c06937 (15 flops, 3 nets); B0 not yet run
    * - DR-4, errors in two memories in one cycle
      - A 1-bit error in front level 1 and a 2-bit error in back level 1, read
        by one key. With one event a cycle, a count or the location is lost.
@@ -59,17 +62,19 @@ says so for each, and it changes to the result once the run is recorded.
        by fixed priority with a dropped bit, and every flag added at the top.
      - ``+test=ecc``, with simultaneous errors written through the encoder
        bypass
-     - planned, not yet run
+     - pass at 5c06937
    * - DR-5, key taken as the core reset asserts
      - ``keyP_valid`` is held high and ``rst_core_n`` falls between edges.
        ``key_ready`` is still 1 at the next edge, so a key is taken while the
        logic goes into reset and never returns.
      - serious
-     - ``keyP_ready`` is gated at the top by ``rst_core_n`` as it asserts.
-       Keys in flight at a reset are dropped, as the interface states.
+     - Each key port is closed from the fall of ``rst_core_n`` until the
+       replica is in reset, by a reset synchronizer of its own that asserts
+       with the raw reset and a registered flag from the broadcast. Keys in
+       flight at a reset are dropped and their results held back.
      - ``+test=core_reset`` and ``+test=apb_reset``, each with a key in the
        first cycle after the reset ends
-     - planned, not yet run
+     - pass at 5c06937
    * - DR-6, a /32 stored as an empty entry
      - Prefix lengths 17 to 32 in 5 bits store /32 as 0, the empty code, so
        10.1.130.5/32 never hits.
@@ -77,7 +82,7 @@ says so for each, and it changes to the result once the run is recorded.
      - Hash entries hold the back length (prefix length minus 16, 1 to 16),
        and 0 marks an empty entry.
      - ``+test=routes``, with /17 and /32 routes
-     - planned, not yet run
+     - pass at 5c06937
    * - DR-7, per-slot leaf indices waste rows
      - Four long routes take 53 groups and 84 hash entries, and a default, a
        /8 and a /16 take 61 of 256 next-hop rows, far from about 770 routes
@@ -87,7 +92,8 @@ says so for each, and it changes to the result once the run is recorded.
        start at or below it, or else the index carried from its parent.
      - the model's table-builder tests and its capacity estimate on a
        generated route set
-     - planned, not yet run
+     - tests pass at 352df91; 767 routes a way with /24 routes only, but 361
+       with a switch mix (see the specification's capacity estimate)
    * - DR-8, random SRAM contents after reset
      - The SRAMs power up with random rows, so about 94% of lookups on an
        empty table meet an uncorrectable hash row and return an error.
@@ -96,7 +102,7 @@ says so for each, and it changes to the result once the run is recorded.
        row (256 cycles, ``key_ready`` low). Hash ways are not read for group
        0, and errors count only on rows that a lookup uses.
      - ``+test=empty``, lookups on an empty table after reset
-     - planned, not yet run
+     - pass at 5c06937
    * - DR-9, pending entry in the group merge
      - In a B0 make-before-break move of 10.1.130.5/32 over 10.1.130.0/24,
        the merge drops the /24 from the group while the new /32 is pending,
@@ -105,7 +111,7 @@ says so for each, and it changes to the result once the run is recorded.
      - The table software treats a pending entry as absent in the merge.
      - the model's table-builder test of a route move, and a B0 testbench
        case
-     - planned with B0, not yet run
+     - model test passes at 352df91; B0 bench case not yet written
    * - DR-10, top flops clocked ahead of replica flops
      - The H-tree reaches the top's flops and the replica pins at about
        330 ps and the replica flops at 580 ps. Broadcast bits launch 250 ps
@@ -130,8 +136,8 @@ says so for each, and it changes to the result once the run is recorded.
      - serious
      - Cells are counted at synthesis and at the first placement, and the
        number of ways is chosen on the placed count.
-     - the cell-count record at the first placement
-     - planned, not yet run
+     - the cell-count record at the first placement (``runs/hash_ways.rst``)
+     - done at 6ecfa6e: five ways, 13,324 placed cells against 24,000
    * - DR-13, IR-drop share between levels
      - The replica's own run feeds every M5 strap and reads about 0.2%
        against a 1.0% share, while the top reads about 2.0% from the SRAMs
@@ -144,7 +150,7 @@ says so for each, and it changes to the result once the run is recorded.
    * - DR-14, replica outline too large for 54%
      - 160 x 160 um with four ways gives 47% utilization, not 54%.
      - minor
-     - The replica is about 150 x 150 um with four ways and the die about
-       650 x 340 um, both derived from the number of ways.
-     - the utilization check at placement
-     - planned, not yet run
+     - The replica outline and the die are derived from the number of ways:
+       159 x 159 um and 686 x 358 um with five ways.
+     - the utilization check of the floorplan script at placement
+     - pass at 2ac1bb3: 53.6%

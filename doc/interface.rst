@@ -246,11 +246,11 @@ Replica ports
      - the encoded row
    * - ``err_corrected``
      - out
-     - 13
+     - 14
      - bit m pulses when a lookup used a corrected row of memory m
    * - ``err_uncorrected``
      - out
-     - 13
+     - 14
      - bit m pulses when a lookup used an uncorrectable row of memory m
    * - ``err_target``, ``err_row``
      - out
@@ -274,7 +274,7 @@ Replica ports
      - scan chains 0 to 3
 
 The widths of ``err_corrected`` and ``err_uncorrected`` are the number of
-memories, 9 plus the number of hash ways (4). All error outputs come from
+memories, 9 plus the number of hash ways (5). All error outputs come from
 flops, and ``err_target``, ``err_row`` and ``err_dropped`` are 0 in a cycle
 with no flag set.
 
@@ -319,13 +319,13 @@ the error flags, ``CMD_TARGET`` and ``ERR_LOCATION``.
      - 256
      - 32
      - next-hop
-   * - 9 to 12
-     - hash ways 0 to 3
+   * - 9 to 13
+     - hash ways 0 to 4
      - 256
      - 128
      - hash
 
-Targets 13 to 15 name no memory. A write to them takes its slot and changes
+Targets 14 and 15 name no memory. A write to them takes its slot and changes
 nothing. The root targets ignore the row, and the 128-row memories use row
 bits [6:0] and ignore bit 7. The row sits in the low bits of ``bubble_data``
 (and of the command data words at the top), and the bits above the row are
@@ -539,7 +539,7 @@ register that are not listed. No access other than a refused push sets
    * - 0x00
      - ``INFO``
      - RO
-     - 0x0000_0804
+     - 0x0000_0805
      - [3:0] hash ways, [11:8] pipelines
    * - 0x04
      - ``STATUS``
@@ -734,6 +734,11 @@ Where requests meet
      - ``pready`` is 0, so the access waits. It completes when ``pready``
        rises, two or three ``pclk`` cycles after ``presetn`` rises, and then
        acts on the reset values like any other access.
+   * - A key at an edge less than 1.5 ns after ``rst_core_n`` falls
+     - ``rst_core_n`` is asynchronous, and the key ports close within 1.5 ns
+       of its fall. A key taken in that window is dropped without a result,
+       like a key in flight. Drop ``rst_core_n`` at least 1.5 ns before the
+       edge from which no key must be taken.
    * - Keys in flight when ``rst_core_n`` falls
      - Dropped. ``resultP_valid`` is held at 0 from the fall of
        ``rst_core_n`` until the replica has emptied its pipeline, so no result

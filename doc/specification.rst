@@ -31,7 +31,7 @@ replica is hardened once and placed eight times.
      - Sign-off configuration
    * - replica
      - ``lpm_replica``
-     - one lookup pipeline and its 11 SRAMs
+     - one lookup pipeline and its 12 SRAMs
      - ``signoff/lpm_replica.toml``
    * - top
      - ``elgafar_lpm``
@@ -47,8 +47,9 @@ synchronizers and reset synchronizers stand behind wrappers (``lpm_sram_*``,
 ``lpm_clock_gate``, ``lpm_sync`` and ``lpm_reset_sync``), one module each.
 Widths, target numbers, the codes and the hash matrices are defined once, in
 the package ``lpm_pkg``. The number of hash ways, ``lpm_pkg::HASH_WAYS``, is
-the block's size parameter (planned 4, accepted 3 to 5), and the figures
-below are for four ways.
+the block's size parameter (planned 4, accepted 3 to 5). It is 5, set at the
+first placement as described in `Sizes and margins`_, and the figures below
+are for five ways.
 
 Lookup
 ======
@@ -203,8 +204,7 @@ Hashing and the final index
 When G is not 0, each hash way turns the 26-bit vector v = {key[31:16], G}
 (front half in bits 25 to 10, group in bits 9 to 0) into an 8-bit row. Bit j
 of way w's row is the parity of ``H[w][j] & v``. When G is 0 the ways are not
-read. The masks below are fixed in ``lpm_pkg``, and way 4 is used only with
-five ways.
+read. The masks below are fixed in ``lpm_pkg``. All five ways are built.
 
 .. list-table:: Hash masks H[w][j], 26 bits, hexadecimal
    :header-rows: 1
@@ -265,9 +265,9 @@ five ways.
      - 0d278b2
      - 2ef6c0a
 
-The example's entry hashes to rows 0x92, 0x6C, 0xBF and 0xEB in ways 0 to 3.
+The example's entry hashes to rows 0x92, 0x6C, 0xBF, 0xEB and 0x93 in ways 0 to 4.
 An entry hits when its back length is not 0, G is not 0, and its front key and
-group equal the key's front half and G. The twelve entries are compared at
+group equal the key's front half and G. The fifteen entries are compared at
 once. The longest hit wins, and equal lengths go to the lower way, then to
 the lower entry. The final index N is the winner's next-hop index, or F when
 nothing hits. When N is 0 the next-hop table is not read.
@@ -302,7 +302,7 @@ Memories and row formats
      - 256 x 32
    * - hash ways
      - ``fakeram_256x128``
-     - 4
+     - 5
      - 256 x 128
 
 The target number of each memory is listed in the interface. The macros have
@@ -459,9 +459,9 @@ Every stage is one cycle and is registered at its end. Edge 0 takes the key.
    * - 8
      - hash rows computed and captured by the hash SRAMs
    * - 9
-     - hash rows read and corrected, registered with the twelve pending bits
+     - hash rows read and corrected, registered with the fifteen pending bits
    * - 10
-     - twelve comparisons registered
+     - fifteen comparisons registered
    * - 11
      - length-priority select, N chosen, next-hop address captured
    * - 12
@@ -680,7 +680,7 @@ settles before the synchronized control that qualifies it.
 Floorplan
 =========
 
-The die is a rectangle of about 650 x 340 um. The replicas stand in two rows
+The die is a rectangle of 686 x 358 um. The replicas stand in two rows
 of four, pipelines 0 to 3 along the north edge from west to east and 4 to 7
 along the south edge, so pipelines P and P + 4 share a column. The south row
 is mirrored about the x axis, so every replica has its key and result pins
@@ -718,8 +718,8 @@ eight scan pins).
 Inside a replica (described for the north row), the front trie's three SRAMs
 stand in a column on the west side and the back trie's on the east side, level
 1 nearest the key pins, with their pins facing the logic between the columns.
-The four hash ways stand upright on the spine side as two back-to-back pairs,
-with their pins facing the comparators. The next-hop table stands near the
+The five hash ways stand upright on the spine side as two back-to-back pairs
+and one more way, with their pins facing the comparators. The next-hop table stands near the
 result pins. No macro is rotated, so that its pins, which lie on one vertical
 edge on M4, stay reachable along the horizontal M4 tracks.
 
@@ -779,8 +779,8 @@ ideal source and sees only the drop inside the replica, so the replica gets
 from the bumps to their straps and gets 2.5% (15.8 mV).
 
 The SRAM power assumed is 3 mW for each ``fakeram_256x128`` and 2 mW for each
-other SRAM, 4 x 3 + 7 x 2 = 26 mW a replica and 208 mW for the block, about
-41 mA a replica at 0.63 V. The logic's power is estimated from the activity of
+other SRAM, 5 x 3 + 7 x 2 = 29 mW a replica and 232 mW for the block, about
+46 mA a replica at 0.63 V. The logic's power is estimated from the activity of
 the sustained-workload testbench run.
 
 Timing budgets
@@ -841,20 +841,20 @@ its flops use the reset synchronously.
 Spare cells
 ===========
 
-Spare groups are placed by script after placement. A group holds a NAND2, a
-NOR2, two inverters, an AO22 and a scan flop. The kit has no 2:1 mux cell, so
-the AO22 with one inverter serves as the mux. With the kit's smallest cells
-(``NAND2xp5``, ``NOR2xp33``, ``INVx1``, ``AO22x1``, ``SDFHx1``) a group
-covers about 0.70 um2.
+Spare groups are placed by script after global placement. A group holds a
+NAND2, a NOR2, two inverters, an AO22 and a scan flop. The kit has no 2:1 mux
+cell, so the AO22 with one inverter serves as the mux.
 
-The groups add up to 2% of the cell area at each level and stand on a grid
-that puts one within 25 um of every cell. A pitch of 25 um would do for the
-distance alone, but the area rule gives about 76 groups in a replica (2% of
-the estimated 2,650 um2) and so a pitch of about 17 um. A group that falls on
-a macro moves to the nearest free site. The top's groups, about 38, stand
-along the spine, and those in the APB block hold ``pclk`` flops. A spare flop
-has its data input tied, its clock on the nearest leaf of its domain's tree
-before the tree is built, and its scan input in a chain.
+Each level aims at 2% of its cell area in spares, and the groups stand on a
+grid that puts a full group within 25 um of every cell. A group that falls on
+a macro moves to the nearest free site, and groups are added after repair
+wherever a cell is still out of reach. The replica came out at 61 groups and
+2.27% of its cell area. The top needs 75 groups, 2.70% of its cell area,
+because its cells lie in thin strips (the spine and the channels) where the
+25 um reach, not the area, sets the count. The reach is the requirement that
+B0 depends on, so the top's share stays above 2%. The groups in the APB block
+hold ``pclk`` flops. A spare flop has its data input tied, its clock on its
+domain's clock net before the tree is built, and its scan input in a chain.
 
 B0 stepping
 ===========
@@ -872,9 +872,9 @@ resized, and every layer below M1 stays as in A0.
      - What A0 keeps for it
    * - replica
      - A pending entry never hits, which takes one gate for each of the
-       twelve entries on the compare-select path. This makes route moves
+       fifteen entries on the compare-select path. This makes route moves
        make-before-break, once the customer has approved the table software.
-     - the twelve corrected pending flops at edge 9 (``hash_pending_q``), and
+     - the fifteen corrected pending flops at edge 9 (``hash_pending_q``), and
        40 ps of setup slack on the compare-select path
    * - top
      - ``STATUS[16]``, a sticky write-one-to-clear bit, is set when a push
@@ -892,40 +892,50 @@ Sizes and margins
 =================
 
 The replica outline is set by 54% utilization, counted as cells, taps and
-macros over the core. The macros' Liberty areas are 2 x 343.985 + 4 x 687.971
-+ 343.985 + 4 x 1375.941 = 9,288 um2, and their LEF outlines, which placement
-counts, cover 9,500 um2. The planned cells and taps come to about 2,650 um2
-(24,000 cells at about 0.11 um2), and each hash way adds about 130 um2 of
-logic. With four ways, (9,500 + 2,650) / 0.54 = 22,500 um2, which is a core of
-150 x 150 um.
+macros over the core. With five ways the twelve macros' LEF outlines, which
+placement counts, cover 10,905 um2 (their Liberty areas add up to 10,664
+um2). The plan's figure of 24,000 cells at about 0.11 um2 gives 2,650 um2 of
+cells and taps, and (10,905 + 2,650) / 0.54 = 25,100 um2, a core of about
+158 um square.
 
-.. list-table::
+The number of hash ways was set at the first placement, because hold repair,
+spares and the tree add cells that synthesis does not show. The replica placed
+9,998 cells with three ways, 11,633 with four and 13,324 with five (the
+record of that run is in ``runs/hash_ways.rst``). Five ways come nearest the
+planned 24,000, so ``HASH_WAYS`` is 5. The placed count is about 55% of the
+plan's estimate, so the planned size of a replica is corrected to the
+measured 13,400 cells, and the block's total to about 123,000 placed cells.
+
+.. list-table:: Replica outline by hash ways
    :header-rows: 1
    :widths: 25 25 25 25
 
    * - Hash ways
      - Macro outlines
-     - Cells (estimate)
+     - Placed cells
      - Replica side
    * - 3
      - 8,096 um2
-     - 2,520 um2
-     - about 140 um
+     - 9,998
+     - 140 um
    * - 4
      - 9,500 um2
-     - 2,650 um2
-     - about 150 um
+     - 11,633
+     - 148 um
    * - 5
      - 10,905 um2
-     - 2,780 um2
-     - about 159 um
+     - 13,390
+     - 159 um
 
-The die width is 4 x 150 + 3 x 10 = 630 um and its height 2 x 150 + 24 =
-324 um, and margins at the edges for the pins bring the die to about 650 x
-340 um. The spine offers about 15,000 um2, of which the top's cells (12,000 at
-about 0.11 um2) take under a tenth, leaving room for the broadcast's
-buffering. The clock and IR-drop margins are derived in `Clocking`_ and
-`Power`_.
+With five ways the replica is 159 x 159 um and places at 53.6% utilization
+(2,154 um2 of cells, 114 um2 of taps and 10,905 um2 of macros over a core of
+24,557 um2). The die width is 4 x 159 + 3 x 10 = 666 um plus the pin margins,
+686 um in all, and its height 2 x 159 + 24 = 342 um plus the margins, 358 um.
+The spine offers about 16,000 um2. The top places 15,638 cells (the synthesis
+gave 6,959), of which about 2,700 are hold buffers on ``pclk`` paths, where
+the 300 ps hold uncertainty applies, about 700 are the key and result port
+gates and buffers beside the replicas, and 525 are spares. The clock and
+IR-drop margins are derived in `Clocking`_ and `Power`_.
 
 Each hash way holds 256 rows of three entries, 768 entries in all, which
 bounds the long routes that a way can hold. The reference model's capacity
@@ -978,43 +988,51 @@ corrected here.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 24 20 16
+   :widths: 34 18 28 20
 
    * - Figure
      - Planned estimate
      - Measured
      - Run
-   * - cells a replica (synthesis, then first placement)
+   * - cells a replica (synthesis, then first placement), five ways
      - 24,000
-     - not yet measured
-     -
-   * - cells at the top
+     - 11,803, then 13,390; the planned size is corrected to 13,400
+     - replica placement at commit 2ac1bb3
+   * - cells at the top (synthesis, then placement)
      - 12,000
-     - not yet measured
-     -
+     - 6,959, then 15,638
+     - top placement at commit 5c06937
    * - placed cells in all
      - 204,000
-     - not yet measured
-     -
+     - 122,758
+     - the two placements above
    * - long routes a hash way (the model's capacity estimate)
      - about 770
-     - 767 (/24 only), 392 (switch mix), 85 (spread mix)
+     - 767 (/24 only), 361 (switch mix), 80 (spread mix)
      - ``python3 -m model.capacity``, seed 7
-   * - long routes a replica with four ways
-     - about 3,000
-     - 3,071 (/24 only), 1,571 (switch mix), 341 (spread mix)
+   * - long routes a replica with five ways
+     - about 3,800
+     - 3,838 (/24 only), 1,809 (switch mix), 402 (spread mix)
      - ``python3 -m model.capacity``, seed 7
    * - replica outline at 54% utilization
-     - 150 x 150 um
-     - not yet measured
-     -
+     - 159 x 159 um with five ways
+     - 159 x 159 um, 53.6%
+     - replica placement at commit 2ac1bb3
+   * - die
+     - about 686 x 358 um
+     - 686.0 x 358.3 um, channels 10.02 um, spine 24.06 um
+     - top placement at commit 5c06937
+   * - functional setup slack at SS after placement, before the tree
+     - at least 0 ps
+     - replica +43.4 ps, top +75.4 ps
+     - the two placements above
    * - clock insertion, port to any sink
      - about 571 ps
      - not yet measured
      -
    * - compare-select setup slack at SS
      - at least 40 ps
-     - not yet measured
+     - not yet measured with five ways
      -
 
 Every timing figure that involves an SRAM rests on a typical-only model and
