@@ -162,6 +162,7 @@ module elgafar_lpm_tb;
   bit reset_done;
   bit reset_released;
   int reset_pulse_cycles;
+  bit reset_pulse_short;
   realtime apb_reset_time;
   real apb_reset_length;
   bit irq_must_stay_low;
@@ -193,6 +194,10 @@ module elgafar_lpm_tb;
   logic [7:0] location_row;
   bit sticky_corrected;
   bit sticky_uncorrected;
+
+  // Bench-built hash rows
+  logic [119:0] built_hash [5][256];
+  bit built_touched [5][256];
 
   // APB register model
   logic [31:0] staged_data [4];
@@ -361,7 +366,16 @@ module elgafar_lpm_tb;
       if (key_ready !== 8'h00)
         fail($sformatf("key_ready %b right after rst_core_n fell", key_ready));
       reset_done = 1;
-      if (reset_pulse_cycles > 0) begin
+
+      // A short pulse falls and rises between two rising edges
+      if (reset_pulse_short) begin
+        #(core_period / 5.0 - core_period / 100.0);
+        rst_core_n = 1'b1;
+        core_in_reset = 0;
+        release_cycle = cycle;
+        reset_released = 1;
+      end
+      else if (reset_pulse_cycles > 0) begin
         #(reset_pulse_cycles * core_period - core_period / 100.0);
         rst_core_n = 1'b1;
         core_in_reset = 0;
@@ -1235,6 +1249,221 @@ module elgafar_lpm_tb;
     wait_commands(200);
   endtask
 
+
+  // Node row with every ignored bit set
+  // Bits [56:50], and [49:48] of the front trie, carry no field but are still covered by the code.
+  function automatic logic [127:0] comb_node(logic [15:0] child, logic [15:0] leaf, logic [7:0] child_base,
+                                             logic [9:0] leaf_base, bit back);
+    logic [56:0] bits;
+    bits = {7'h7f, back ? leaf_base : {2'b11, leaf_base[7:0]}, child_base, leaf, child};
+    return 128'(bits);
+  endfunction
+
+  // Child bases and deep nibbles of the comb tables
+  // The back root's base runs past row 127, so its level 1 rows wrap to row 0.
+  function automatic logic [7:0] comb_base(bit back, int level);
+    logic [7:0] front_bases [3];
+    logic [7:0] back_bases [3];
+    front_bases = '{8'h40, 8'hc0, 8'hf0};
+    back_bases = '{8'h78, 8'h10, 8'he0};
+    return back ? back_bases[level] : front_bases[level];
+  endfunction
+
+  function automatic logic [3:0] comb_deep(bit back, int level);
+    return back ? ((level == 1) ? 4'h5 : 4'h9) : ((level == 1) ? 4'ha : 4'h3);
+  endfunction
+
+  // Push one comb trie
+  // Each level has one node with all 16 child bits set, so every nibble takes its own child row. Slot 0
+  // carries its parent's run, and level 3 rows set child bits that the walk must ignore.
+  task automatic push_comb(input bit back, inout int index);
+    int root_target;
+    int level_target;
+    logic [7:0] row;
+    logic [127:0] word;
+    root_target = back ? TARGET_BACK_ROOT : TARGET_FRONT_ROOT;
+    push(root_target, 0, comb_node(16'hffff, 16'h0, comb_base(back, 0), 10'h0, back), 1'b0);
+    for (int level = 1; level <= 3; level++) begin
+      level_target = (back ? 5 : 2) + level - 1;
+      for (int n = 0; n < 16; n++) begin
+        row = comb_base(back, level - 1) + 8'(n);
+        if (level < 3 && n == comb_deep(back, level))
+          word = comb_node(16'hffff, 16'h0, comb_base(back, level), 10'h0, back);
+        else if (n == 0)
+          word = comb_node((level == 3) ? 16'hffff : 16'h0, 16'h0, 8'h5a, 10'h0, back);
+        else if (level < 3) begin
+          word = comb_node(16'h0, 16'h0001, 8'ha5, 10'(index), back);
+          index += 1;
+        end
+        else begin
+          word = comb_node(16'hffff, 16'h0101, 8'h5a, 10'(index), back);
+          index += 2;
+        end
+        push(level_target, int'(row), word, 1'b0);
+      end
+    end
+  endtask
+
+  // Key halves that reach every slot of the comb
+  function automatic void comb_halves(bit back, ref logic [15:0] halves [$]);
+    logic [3:0] deep1;
+    logic [3:0] deep2;
+    logic [15:0] draw;
+    deep1 = comb_deep(back, 1);
+    deep2 = comb_deep(back, 2);
+    for (int n0 = 0; n0 < 16; n0++) begin
+      draw = 16'(sequence_word());
+      if (n0 != deep1) begin
+        halves.push_back({4'(n0), draw[11:0]});
+        continue;
+      end
+      for (int n1 = 0; n1 < 16; n1++) begin
+        draw = 16'(sequence_word());
+        if (n1 != deep2) begin
+          halves.push_back({deep1, 4'(n1), draw[7:0]});
+          continue;
+        end
+        for (int n2 = 0; n2 < 16; n2++) begin
+          draw = 16'(sequence_word());
+          halves.push_back({deep1, deep2, 4'(n2), 1'b0, draw[2:0]});
+          halves.push_back({deep1, deep2, 4'(n2), 1'b1, draw[2:0]});
+        end
+      end
+    end
+  endfunction
+
+  // Load the comb tables with a hash entry for every back group
+  task automatic load_comb_table();
+    logic [15:0] front_halves [$];
+    logic [15:0] back_halves [$];
+    logic [15:0] front_key;
+    logic [31:0] address;
+    int front_last;
+    int index;
+    int next_hop_index;
+    int placed;
+    int distinct;
+    bit group_seen [1024];
+    bit result_seen [logic [24:0]];
+    walk_t walk_result;
+    logic [7:0] row;
+    logic [39:0] entry;
+
+    // Push both tries through the encoder
+    $display("[%s] loading the comb tables", test_name);
+    index = 1;
+    push_comb(1'b0, index);
+    front_last = index - 1;
+    index = 10'h2c1;
+    push_comb(1'b1, index);
+    wait_commands(2000);
+
+    // Build the key pool
+    comb_halves(1'b0, front_halves);
+    comb_halves(1'b1, back_halves);
+    front_key = front_halves[1];
+    clear_pool();
+    foreach (front_halves[i])
+      add_pool({front_halves[i], back_halves[i % back_halves.size()]}, 0, '0);
+    foreach (back_halves[i]) begin
+      add_pool({front_key, back_halves[i]}, 0, '0);
+      add_pool({front_halves[(7 * i + 3) % front_halves.size()], back_halves[i]}, 0, '0);
+    end
+
+    // Place one entry for each group of the front key
+    for (int way = 0; way < 5; way++)
+      for (int r = 0; r < 256; r++) begin
+        built_hash[way][r] = '0;
+        built_touched[way][r] = 0;
+      end
+    foreach (group_seen[g])
+      group_seen[g] = 0;
+    next_hop_index = front_last + 1;
+    foreach (back_halves[i]) begin
+      walk_result = walk({front_key, back_halves[i]});
+      if (walk_result.group == 0 || group_seen[walk_result.group])
+        continue;
+      group_seen[walk_result.group] = 1;
+      entry = {1'b0, 8'(next_hop_index), 5'(1 + walk_result.group % 16), walk_result.group, front_key};
+      placed = 0;
+      for (int way = 0; way < hash_ways && !placed; way++) begin
+        row = hash_row(way, front_key, walk_result.group);
+        for (int slot = 0; slot < 3 && !placed; slot++)
+          if (built_hash[way][row][40 * slot + 26 +: 5] == 0) begin
+            built_hash[way][row][40 * slot +: 40] = entry;
+            built_touched[way][row] = 1;
+            placed = 1;
+          end
+      end
+      if (!placed)
+        fail($sformatf("no hash slot for group %03h", walk_result.group));
+      next_hop_index++;
+    end
+
+    // Push next hops and hash rows
+    for (int i = 1; i < next_hop_index; i++)
+      push(TARGET_NEXT_HOP, i, 128'({1'b0, 1'b1, 8'(i), 8'(~i), 8'(i * 3)}), 1'b0);
+    for (int way = 0; way < hash_ways; way++)
+      for (int r = 0; r < 256; r++)
+        if (built_touched[way][r])
+          push(TARGET_HASH + way, r, {8'h0, built_hash[way][r]}, 1'b0);
+    wait_commands(2000);
+
+    // Count the different results that the keys should give
+    distinct = 0;
+    for (int i = 0; i < pool_size; i++) begin
+      walk_result = walk(pool_address[i]);
+      if (!result_seen.exists({walk_result.hit, walk_result.next_hop})) begin
+        result_seen[{walk_result.hit, walk_result.next_hop}] = 1;
+        distinct++;
+      end
+    end
+    $display("[%s] comb tables: %0d front and %0d back indices, %0d keys with %0d different results", test_name,
+             front_last, next_hop_index - 1 - front_last, pool_size, distinct);
+  endtask
+
+
+  // Find a key that reads a row of one memory, with every row it reads clean
+  function automatic int find_key_using(int target);
+    walk_t walk_result;
+    for (int i = 0; i < pool_size; i++) begin
+      walk_result = walk(pool_address[i]);
+      if (walk_result.used[target] && walk_result.corrected == 0 && walk_result.uncorrected == 0)
+        return i;
+    end
+    return -1;
+  endfunction
+
+  // Two flipped check bits, which no code can correct
+  function automatic logic [127:0] check_flips(int target);
+    case (code_of(target, hash_ways))
+      CODE_NODE: return 128'h3 << 57;
+      CODE_NEXT_HOP: return 128'h3 << 26;
+      default: return 128'h3 << 120;
+    endcase
+  endfunction
+
+  // Compare the error location, then rearm it
+  task automatic check_location(input string what);
+    logic [31:0] location;
+    logic [31:0] mask;
+    repeat (10) @(negedge pclk);
+    apb_edge_time = $realtime;
+    location = {location_valid, location_dropped, 15'b0, location_pipeline, location_target, location_row};
+    mask = (location_valid || location_cleared) ? '1 : 32'hc000_0000;
+    expect_register(ERR_LOCATION, location, mask, what);
+    rearm_location();
+    repeat (10) @(negedge pclk);
+  endtask
+
+  // Look one key up on each pipeline in turn and check the location each time
+  task automatic locate_on_every_pipeline(input logic [31:0] address, input string what);
+    for (int p = 0; p < PIPELINES; p++) begin
+      lookup(8'h01 << p, address);
+      check_location($sformatf("%s on pipeline %0d", what, p));
+    end
+  endtask
+
   // Tests
 
   task automatic test_workload();
@@ -1378,6 +1607,16 @@ module elgafar_lpm_tb;
     foreach (lengths[i])
       if (!found[i])
         fail($sformatf("no /%0d route in the basic sets", lengths[i]));
+
+    // Run every slot of a full comb on every pipeline
+    // Its node rows set the bits that no field uses, which must change no result and raise no error.
+    $display("[%s] core reset before the comb tables", test_name);
+    core_reset_pulse(20);
+    wait_running(400);
+    load_comb_table();
+    spread_pool();
+    run_traffic(pool_size, 100, 0);
+    check_error_state("comb tables");
   endtask
 
   task automatic test_core_reset();
@@ -1424,6 +1663,21 @@ module elgafar_lpm_tb;
     spread_pool();
     run_traffic(pool_size, 100, 0);
     check_error_state("after the reload");
+
+    // Pulse the core reset between two clock edges in traffic
+    // The pulse holds no rising edge, so only the asynchronous resets of the synchronizers see it.
+    $display("[%s] core reset pulse of a fifth of a clock period", test_name);
+    use_reference = 0;
+    start_traffic(100, 10);
+    wait_cycles(50);
+    reset_pulse_short = 1;
+    core_reset_pulse(0);
+    reset_pulse_short = 0;
+    wait_running(400);
+    wait_cycles(50);
+    stop_traffic();
+    expect_register(STATUS, 32'h9, '1, "status after the short core reset");
+    check_error_state("after the short core reset");
   endtask
 
   task automatic test_apb_reset();
@@ -1629,6 +1883,53 @@ module elgafar_lpm_tb;
     run_traffic(pool_size, 100, 0);
     rearm_location();
     check_error_state("after the rows were restored");
+
+    // Report each uncorrectable memory alone
+    $display("[%s] uncorrectable rows one memory at a time, on every pipeline", test_name);
+    for (int m = 0; m < 9 + hash_ways; m++) begin
+      int index;
+      logic [31:0] single_address;
+      walk_t single_walk;
+      index = find_key_using(m);
+      if (index < 0) begin
+        fail($sformatf("no basic key reads memory %0d", m));
+        continue;
+      end
+      single_address = pool_address[index];
+      single_walk = walk(single_address);
+      write_raw(m, single_walk.rows[m], check_flips(m));
+      locate_on_every_pipeline(single_address, $sformatf("memory %0d row %0d uncorrectable", m,
+                                                         single_walk.rows[m]));
+      write_raw(m, single_walk.rows[m], '0);
+    end
+
+    // Report the lowest of several hash ways in one cycle
+    $display("[%s] several uncorrectable hash ways in one cycle", test_name);
+    begin
+      int way_sets [5];
+      int all_ways;
+      all_ways = (1 << hash_ways) - 1;
+      way_sets = '{all_ways, all_ways & ~1, all_ways & ~3, all_ways & 'b10101, all_ways & 'b01110};
+      foreach (way_sets[i]) begin
+        for (int w = 0; w < hash_ways; w++)
+          if (way_sets[i][w])
+            write_raw(TARGET_HASH + w, rows[TARGET_HASH + w], check_flips(TARGET_HASH + w));
+        locate_on_every_pipeline(address, $sformatf("hash ways %b uncorrectable", way_sets[i][4:0]));
+        for (int w = 0; w < hash_ways; w++)
+          if (way_sets[i][w])
+            write_raw(TARGET_HASH + w, rows[TARGET_HASH + w], '0);
+      end
+
+      // Put a corrected way below an uncorrectable one
+      write_raw(TARGET_HASH, rows[TARGET_HASH], 128'h1 << 9);
+      write_raw(TARGET_HASH + 2, rows[TARGET_HASH + 2], check_flips(TARGET_HASH));
+      write_raw(TARGET_HASH + 3, rows[TARGET_HASH + 3], 128'h1 << 122);
+      locate_on_every_pipeline(address, "hash way 0 and 3 corrected, way 2 uncorrectable");
+      for (int w = 0; w < 4; w++)
+        write_raw(TARGET_HASH + w, rows[TARGET_HASH + w], '0);
+    end
+    clear_sticky(32'h300);
+    check_error_state("after the location checks");
   endtask
 
   task automatic test_fifo();
@@ -1837,6 +2138,7 @@ module elgafar_lpm_tb;
     reset_done = 0;
     reset_released = 0;
     reset_pulse_cycles = 0;
+    reset_pulse_short = 0;
     apb_reset_time = 0;
     apb_reset_length = PCLK_PERIOD;
     irq_must_stay_low = 0;
@@ -1889,7 +2191,8 @@ module elgafar_lpm_tb;
     sequence_random = 32'h6a09_e667 ^ (32'(seed) * 32'h0001_0001);
     case (test_name)
       "workload", "updates": watchdog_ns = 4.0e5;
-      "ecc": watchdog_ns = 1.0e5;
+      "ecc": watchdog_ns = 2.0e5;
+      "routes": watchdog_ns = 1.5e5;
       default: watchdog_ns = 6.0e4;
     endcase
     $display("[%s] seed %0d, clk_core period %0.3f ns", test_name, seed, core_period);
