@@ -29,6 +29,9 @@ replica: $(REPLICA)/3_place.checked $(REPLICA)/1_synth.eq $(REPLICA)/3_place.eq
 
 views: $(REPLICA)/views/views.done
 
+# The views come from one run, which the top's synthesis and layout wait for
+$(addprefix $(REPLICA)/views/,lpm_replica.lef lpm_replica_SS.lib lpm_replica_TT.lib lpm_replica_FF.lib): $(REPLICA)/views/views.done ;
+
 # Top through placement
 top: views $(TOP_LEVEL)/3_place.checked
 
