@@ -22,7 +22,15 @@ if [ $$code -eq 0 ] && [ "$$last" = "BENCH PASS" ] \
 else verdict=FAIL; status=1; fi
 endef
 
-.PHONY: bench-verilator bench-verilator-build
+# Replica testbench, which drives the replica's own ports
+REPLICA_RUNS := test=walk test=errors test=errors,seed=2
+REPLICA_TOP := lpm_replica_tb
+REPLICA_TB := tb/lpm_tb_code.sv tb/lpm_tb_table.sv tb/lpm_replica_tb.sv
+REPLICA_FILES := $(BENCH_RTL) $(BENCH_MODELS) $(REPLICA_TB)
+REPLICA_DIR := build/bench_replica
+REPLICA_BIN := $(REPLICA_DIR)/V$(REPLICA_TOP)
+
+.PHONY: bench-verilator bench-verilator-build bench-replica
 
 bench-verilator-build: $(BENCH_BIN)
 
@@ -39,6 +47,25 @@ bench-verilator: $(BENCH_BIN)
 	  log=$(BENCH_DIR)/$$(echo $$run | tr '=,' '-_').log; \
 	  start=$$(date +%s%N); \
 	  ./$(BENCH_BIN) $$args +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1; code=$$?; \
+	  seconds=$$(awk "BEGIN { print ($$(date +%s%N) - $$start) / 1e9 }"); \
+	  $(bench_verdict); \
+	  printf '%-24s %s %6.1f s   %s\n' "$$run" $$verdict $$seconds "$$(grep '^FIGURE' $$log | tr '\n' ' ')"; \
+	done; \
+	exit $$status
+
+$(REPLICA_BIN): $(REPLICA_FILES) tb/bench.mk
+	@mkdir -p $(REPLICA_DIR)
+	verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style \
+	  --top-module $(REPLICA_TOP) -Mdir $(REPLICA_DIR) -o V$(REPLICA_TOP) $(REPLICA_FILES) > $(REPLICA_DIR)/build.log 2>&1 \
+	  || { tail -n 30 $(REPLICA_DIR)/build.log; exit 1; }
+
+bench-replica: $(REPLICA_BIN)
+	@status=0; \
+	for run in $(REPLICA_RUNS); do \
+	  args="+$$(echo $$run | sed 's/,/ +/g')"; \
+	  log=$(REPLICA_DIR)/$$(echo $$run | tr '=,' '-_').log; \
+	  start=$$(date +%s%N); \
+	  ./$(REPLICA_BIN) $$args +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1; code=$$?; \
 	  seconds=$$(awk "BEGIN { print ($$(date +%s%N) - $$start) / 1e9 }"); \
 	  $(bench_verdict); \
 	  printf '%-24s %s %6.1f s   %s\n' "$$run" $$verdict $$seconds "$$(grep '^FIGURE' $$log | tr '\n' ' ')"; \

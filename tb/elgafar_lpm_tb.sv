@@ -415,10 +415,10 @@ module elgafar_lpm_tb;
           fail($sformatf("pipeline %0d tag %03h latency %0d, expected %0d", p, entry.tag, latency, LATENCY));
         if (result_tag[p] !== entry.tag || result_hit[p] !== entry.hit || result_error[p] !== entry.error
             || result_next_hop[p] !== entry.next_hop)
-          fail($sformatf({"pipeline %0d key %08h: got tag %03h hit %b error %b next hop %06h, ",
-                          "expected tag %03h hit %b error %b next hop %06h"},
-                         p, entry.address, result_tag[p], result_hit[p], result_error[p], result_next_hop[p],
-                         entry.tag, entry.hit, entry.error, entry.next_hop));
+          fail({$sformatf("pipeline %0d key %08h: got tag %03h hit %b error %b next hop %06h, ", p, entry.address,
+                          result_tag[p], result_hit[p], result_error[p], result_next_hop[p]),
+                $sformatf("expected tag %03h hit %b error %b next hop %06h", entry.tag, entry.hit, entry.error,
+                          entry.next_hop)});
         else if (entry.reference && (result_hit[p] !== entry.reference_hit || result_error[p] !== 1'b0
                                      || result_next_hop[p] !== entry.reference_next_hop))
           fail($sformatf("pipeline %0d key %08h: got hit %b next hop %06h, reference expects hit %b next hop %06h",
@@ -1273,26 +1273,41 @@ module elgafar_lpm_tb;
     return back ? ((level == 1) ? 4'h5 : 4'h9) : ((level == 1) ? 4'ha : 4'h3);
   endfunction
 
+  // Leaf bitmaps of the comb's roots and deep nodes
+  // The front root starts a run at every slot but 0, so each slot's at-or-below count gives its own index, and
+  // the back root and the deep nodes mix starts with slots that take the carried index.
+  function automatic logic [15:0] comb_leaf(bit back, int level);
+    logic [15:0] front_leaves [3];
+    logic [15:0] back_leaves [3];
+    front_leaves = '{16'hfffe, 16'h9264, 16'h4b1a};
+    back_leaves = '{16'hb5de, 16'h2c93, 16'h8d26};
+    return back ? back_leaves[level] : front_leaves[level];
+  endfunction
+
   // Push one comb trie
-  // Each level has one node with all 16 child bits set, so every nibble takes its own child row. Slot 0
-  // carries its parent's run, and level 3 rows set child bits that the walk must ignore.
+  // Each level has one node with all 16 child bits set, so every nibble takes its own child row. Slot 0 carries
+  // its parent's run, the other rows of levels 1 and 2 carry it for nibbles 0 to 7, and level 3 rows set child
+  // bits that the walk must ignore.
   task automatic push_comb(input bit back, inout int index);
     int root_target;
     int level_target;
     logic [7:0] row;
     logic [127:0] word;
     root_target = back ? TARGET_BACK_ROOT : TARGET_FRONT_ROOT;
-    push(root_target, 0, comb_node(16'hffff, 16'h0, comb_base(back, 0), 10'h0, back), 1'b0);
+    push(root_target, 0, comb_node(16'hffff, comb_leaf(back, 0), comb_base(back, 0), 10'(index), back), 1'b0);
+    index += $countones(comb_leaf(back, 0));
     for (int level = 1; level <= 3; level++) begin
       level_target = (back ? 5 : 2) + level - 1;
       for (int n = 0; n < 16; n++) begin
         row = comb_base(back, level - 1) + 8'(n);
-        if (level < 3 && n == comb_deep(back, level))
-          word = comb_node(16'hffff, 16'h0, comb_base(back, level), 10'h0, back);
+        if (level < 3 && n == comb_deep(back, level)) begin
+          word = comb_node(16'hffff, comb_leaf(back, level), comb_base(back, level), 10'(index), back);
+          index += $countones(comb_leaf(back, level));
+        end
         else if (n == 0)
           word = comb_node((level == 3) ? 16'hffff : 16'h0, 16'h0, 8'h5a, 10'h0, back);
         else if (level < 3) begin
-          word = comb_node(16'h0, 16'h0001, 8'ha5, 10'(index), back);
+          word = comb_node(16'h0, 16'h0100, 8'ha5, 10'(index), back);
           index += 1;
         end
         else begin
@@ -1314,13 +1329,15 @@ module elgafar_lpm_tb;
     for (int n0 = 0; n0 < 16; n0++) begin
       draw = 16'(sequence_word());
       if (n0 != deep1) begin
-        halves.push_back({4'(n0), draw[11:0]});
+        halves.push_back({4'(n0), 1'b0, draw[10:0]});
+        halves.push_back({4'(n0), 1'b1, draw[10:0]});
         continue;
       end
       for (int n1 = 0; n1 < 16; n1++) begin
         draw = 16'(sequence_word());
         if (n1 != deep2) begin
-          halves.push_back({deep1, 4'(n1), draw[7:0]});
+          halves.push_back({deep1, 4'(n1), 1'b0, draw[6:0]});
+          halves.push_back({deep1, 4'(n1), 1'b1, draw[6:0]});
           continue;
         end
         for (int n2 = 0; n2 < 16; n2++) begin
@@ -1354,7 +1371,7 @@ module elgafar_lpm_tb;
     index = 1;
     push_comb(1'b0, index);
     front_last = index - 1;
-    index = 10'h2c1;
+    index = 10'h1d9;
     push_comb(1'b1, index);
     wait_commands(2000);
 
@@ -1371,6 +1388,7 @@ module elgafar_lpm_tb;
     end
 
     // Place one entry for each group of the front key
+    // The entries go round every way and entry, and the groups lie on both sides of 512.
     for (int way = 0; way < 5; way++)
       for (int r = 0; r < 256; r++) begin
         built_hash[way][r] = '0;
@@ -1386,14 +1404,19 @@ module elgafar_lpm_tb;
       group_seen[walk_result.group] = 1;
       entry = {1'b0, 8'(next_hop_index), 5'(1 + walk_result.group % 16), walk_result.group, front_key};
       placed = 0;
-      for (int way = 0; way < hash_ways && !placed; way++) begin
+      for (int w = 0; w < hash_ways && !placed; w++) begin
+        int way;
+        way = (next_hop_index + w) % hash_ways;
         row = hash_row(way, front_key, walk_result.group);
-        for (int slot = 0; slot < 3 && !placed; slot++)
+        for (int s = 0; s < 3 && !placed; s++) begin
+          int slot;
+          slot = (next_hop_index / hash_ways + s) % 3;
           if (built_hash[way][row][40 * slot + 26 +: 5] == 0) begin
             built_hash[way][row][40 * slot +: 40] = entry;
             built_touched[way][row] = 1;
             placed = 1;
           end
+        end
       end
       if (!placed)
         fail($sformatf("no hash slot for group %03h", walk_result.group));
@@ -1433,6 +1456,137 @@ module elgafar_lpm_tb;
     end
     return -1;
   endfunction
+
+  function automatic int find_key_using_both(int first, int second);
+    walk_t walk_result;
+    for (int i = 0; i < pool_size; i++) begin
+      walk_result = walk(pool_address[i]);
+      if (walk_result.used[first] && walk_result.used[second] && walk_result.corrected == 0
+          && walk_result.uncorrected == 0)
+        return i;
+    end
+    return -1;
+  endfunction
+
+  // Look up a key with a group, then its front half with group 0
+  task automatic check_stale_group_zero(input logic [31:0] address, input logic [31:0] zero_address);
+    logic [31:0] follower;
+    walk_t walk_result;
+    walk_t follower_walk;
+    logic [119:0] clean [5];
+    logic [7:0] row;
+    int index;
+    follower = {address[31:16], zero_address[15:0]};
+    walk_result = walk(address);
+    follower_walk = walk(follower);
+    if (walk_result.group == 0 || follower_walk.group != 0) begin
+      fail($sformatf("keys %08h and %08h do not give a group and group 0", address, follower));
+      return;
+    end
+
+    // Pick a next-hop row that would change the follower's result
+    index = -1;
+    for (int i = 1; i < 256 && index < 0; i++)
+      if (lpm_tb_table::data[TARGET_NEXT_HOP][i][24]
+          && {1'b1, lpm_tb_table::data[TARGET_NEXT_HOP][i][23:0]} != {follower_walk.hit, follower_walk.next_hop})
+        index = i;
+
+    if (index < 0) begin
+      fail("no next-hop row for the group 0 check");
+      return;
+    end
+
+    // Fill every entry of the rows that the first key reads
+    // An entry with group 0 must not hit in any way or entry, so all fifteen hold one.
+    for (int way = 0; way < hash_ways; way++) begin
+      row = walk_result.rows[TARGET_HASH + way];
+      clean[way] = lpm_tb_table::data[TARGET_HASH + way][row];
+      push(TARGET_HASH + way, row, {8'h0, {3{1'b0, 8'(index), 5'd3, 10'd0, address[31:16]}}}, 1'b0);
+    end
+    wait_commands(400);
+    $display("[%s] group 0 entries in every way, read by %08h and then compared for %08h", test_name, address,
+             follower);
+    lookup(8'hff, address);
+    lookup(8'hff, follower);
+    for (int way = 0; way < hash_ways; way++)
+      restore_row(TARGET_HASH + way, walk_result.rows[TARGET_HASH + way], clean[way]);
+  endtask
+
+  // Flag two uncorrectable rows, read by two keys, in the same cycle
+  // The key of the later stage goes first, so both flags fall in one cycle and the lower memory must be
+  // reported, with the other dropped. Each pipeline runs alone, because the location keeps the lowest pipeline.
+  task automatic locate_pair(input int low, input int high);
+    walk_t low_walk;
+    walk_t high_walk;
+    walk_t filler_walk;
+    int low_index;
+    int high_index;
+    int filler_index;
+    int gap;
+    logic [31:0] sequence_keys [$];
+    logic [31:0] saved_pool [$];
+    low_index = find_key_using(low);
+    high_index = -1;
+    if (low_index >= 0) begin
+      low_walk = walk(pool_address[low_index]);
+      for (int i = 0; i < pool_size && high_index < 0; i++) begin
+        high_walk = walk(pool_address[i]);
+        if (high_walk.used[high] && high_walk.corrected == 0 && high_walk.uncorrected == 0
+            && !(high_walk.used[low] && high_walk.rows[low] == low_walk.rows[low])
+            && !(low_walk.used[high] && low_walk.rows[high] == high_walk.rows[high]))
+          high_index = i;
+      end
+    end
+    if (low_index < 0 || high_index < 0) begin
+      fail($sformatf("no two basic keys read memories %0d and %0d apart", low, high));
+      return;
+    end
+    write_raw(low, low_walk.rows[low], check_flips(low));
+    write_raw(high, high_walk.rows[high], check_flips(high));
+
+    // Fill the gap with a key that meets no error
+    filler_index = -1;
+    for (int i = 0; i < pool_size && filler_index < 0; i++) begin
+      filler_walk = walk(pool_address[i]);
+      if (filler_walk.corrected == 0 && filler_walk.uncorrected == 0)
+        filler_index = i;
+    end
+    if (filler_index < 0) begin
+      fail("no basic key meets no error");
+      return;
+    end
+    gap = MEMORY_STAGE[high] - MEMORY_STAGE[low];
+    sequence_keys.push_back(pool_address[gap >= 0 ? high_index : low_index]);
+    for (int i = 1; i < ((gap >= 0) ? gap : -gap); i++)
+      sequence_keys.push_back(pool_address[filler_index]);
+    if (gap != 0)
+      sequence_keys.push_back(pool_address[gap >= 0 ? low_index : high_index]);
+    $display("[%s] memory %0d row %0d and memory %0d row %0d uncorrectable in one cycle, keys %0d cycles apart",
+             test_name, low, low_walk.rows[low], high, high_walk.rows[high], gap);
+
+    for (int i = 0; i < pool_size; i++)
+      saved_pool.push_back(pool_address[i]);
+    clear_pool();
+    foreach (sequence_keys[i])
+      add_pool(sequence_keys[i], 0, '0);
+    use_reference = 0;
+    traffic_percent = 100;
+    random_percent = 0;
+    for (int p = 0; p < PIPELINES; p++) begin
+      pool_position[p] = 0;
+      traffic_pipes = 8'h01 << p;
+      traffic_on = 1;
+      wait_cycles(sequence_keys.size() + 1);
+      traffic_on = 0;
+      drain_results();
+      check_location($sformatf("memories %0d and %0d uncorrectable in one cycle on pipeline %0d", low, high, p));
+    end
+    clear_pool();
+    foreach (saved_pool[i])
+      add_pool(saved_pool[i], 0, '0);
+    write_raw(low, low_walk.rows[low], '0);
+    write_raw(high, high_walk.rows[high], '0);
+  endtask
 
   // Two flipped check bits, which no code can correct
   function automatic logic [127:0] check_flips(int target);
@@ -1835,6 +1989,8 @@ module elgafar_lpm_tb;
     write_raw(2, rows[2], 128'h1 << 20);
     lookup(8'hff, address);
     check_error_state("front level 1 corrected and back level 1 uncorrectable on every pipeline");
+    rearm_location();
+    locate_on_every_pipeline(address, "front level 1 corrected and back level 1 uncorrectable");
     write_raw(2, rows[2], '0);
     write_raw(5, rows[5], '0);
 
@@ -1873,6 +2029,11 @@ module elgafar_lpm_tb;
       restore_row(TARGET_HASH, unread_row, unread_clean);
     end
 
+    // Leave a group 0 entry with the key's front half in a row that the key reads
+    // The ways keep their last row while a group 0 lookup skips the read, so the entry reaches the compare.
+    if (zero_index >= 0)
+      check_stale_group_zero(address, pool_address[zero_index]);
+
     // Restore every row and run the basic keys
     for (int m = 0; m < 9 + hash_ways; m++)
       if (walk_result.used[m])
@@ -1903,6 +2064,24 @@ module elgafar_lpm_tb;
       write_raw(m, single_walk.rows[m], '0);
     end
 
+    // Report front level 3 over back level 3, read in the same cycle
+    $display("[%s] front and back level 3 uncorrectable in one lookup", test_name);
+    begin
+      int index;
+      walk_t both_walk;
+      index = find_key_using_both(4, 7);
+      if (index < 0)
+        fail("no basic key reads level 3 of both tries");
+      else begin
+        both_walk = walk(pool_address[index]);
+        write_raw(4, both_walk.rows[4], check_flips(4));
+        write_raw(7, both_walk.rows[7], check_flips(7));
+        locate_on_every_pipeline(pool_address[index], "front and back level 3 uncorrectable");
+        write_raw(4, both_walk.rows[4], '0);
+        write_raw(7, both_walk.rows[7], '0);
+      end
+    end
+
     // Report the lowest of several hash ways in one cycle
     $display("[%s] several uncorrectable hash ways in one cycle", test_name);
     begin
@@ -1928,6 +2107,11 @@ module elgafar_lpm_tb;
       for (int w = 0; w < 4; w++)
         write_raw(TARGET_HASH + w, rows[TARGET_HASH + w], '0);
     end
+
+    // Report front level 3 under a hash way and the next-hop table flagged in the same cycle by earlier keys
+    $display("[%s] uncorrectable rows of two keys flagged in one cycle", test_name);
+    locate_pair(4, TARGET_HASH + hash_ways - 1);
+    locate_pair(4, TARGET_NEXT_HOP);
     clear_sticky(32'h300);
     check_error_state("after the location checks");
   endtask
