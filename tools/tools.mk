@@ -119,6 +119,37 @@ $(BUILD)/%/3_1_global_place.odb: $(BUILD)/%/2_floorplan.odb flow/%/global_place.
 $(BUILD)/%/3_place.odb: $(BUILD)/%/3_1_global_place.odb flow/%/place.tcl $(PNR_DEPENDS)
 	set -o pipefail; LEVEL=$* $(PNR) flow/$*/place.tcl 2>&1 | tee $(@D)/3_place.log
 
+$(BUILD)/%/4_cts.odb: $(BUILD)/%/3_place.odb flow/%/cts.tcl flow/report_modes.tcl $(PNR_DEPENDS)
+	set -o pipefail; LEVEL=$* $(PNR) flow/$*/cts.tcl 2>&1 | tee $(@D)/4_cts.log
+
+$(BUILD)/%/5_route.odb: $(BUILD)/%/4_cts.odb flow/%/route.tcl flow/report_modes.tcl $(PNR_DEPENDS)
+	set -o pipefail; LEVEL=$* $(PNR) flow/$*/route.tcl 2>&1 | tee $(@D)/5_route.log
+
+$(BUILD)/%/6_final.odb: $(BUILD)/%/5_route.odb flow/%/final.tcl flow/report_modes.tcl $(PNR_DEPENDS)
+	set -o pipefail; LEVEL=$* $(PNR) flow/$*/final.tcl 2>&1 | tee $(@D)/6_final.log
+
+# The ECO round rewrites 6_final.def, .v and the SPEF files, which sign-off and the views read.
+$(BUILD)/%/7_eco.odb: $(BUILD)/%/6_final.odb flow/%/eco.tcl flow/report_modes.tcl $(PNR_DEPENDS)
+	set -o pipefail; LEVEL=$* $(PNR) flow/$*/eco.tcl 2>&1 | tee $(@D)/7_eco.log
+
+# Stream the final layout
+# KLayout merges the DEF with the kit's cell layouts through the flow's own scripts. The SRAMs
+# have no layout in the kit and stay empty cells.
+KLAYOUT = klayout
+# CLOCK_VT names a flavor that only the clock tree of a level uses.
+CELL_GDS = $(foreach vt,$(sort $(ASAP7_VT) $(CLOCK_VT)),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+$(BUILD)/%/6_final.gds: $(BUILD)/%/7_eco.odb
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --output $(@D)/6_final.lyt --lef-files $(TECH_LEF) $(CELL_LEFS) $(CLOCK_LEF) $(MACRO_LEFS) --reference-dir $(@D)
+	set -o pipefail; GDS_ALLOW_EMPTY='fakeram.*' $(KLAYOUT) -zz -rd design_name=$(TOP) -rd in_def=$(@D)/6_final.def \
+	  -rd in_files="$(CELL_GDS)" -rd seal_file="" -rd out_file=$@ -rd tech_file=$(@D)/6_final.lyt -rd layer_map="" \
+	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(@D)/6_final_gds.log
+
+# Picture of the final layout
+$(BUILD)/%/6_final.png: $(BUILD)/%/7_eco.odb flow/picture.tcl
+	LEVEL=$* PICTURE_STAGE=6_final PICTURE_WIDTH=$(or $(PICTURE_WIDTH),800) QT_QPA_PLATFORM=offscreen \
+	  openroad -exit -no_init -no_splash flow/picture.tcl
+
 # Floorplan and scan targets
 $(BUILD)/%/3_place.checked: $(BUILD)/%/3_place.odb flow/check_floorplan.tcl
 	set -o pipefail; LEVEL=$* CHECK_DB=$< $(PNR) flow/check_floorplan.tcl 2>&1 | tee $(@D)/3_place_check.log
@@ -141,4 +172,5 @@ versions:
 	@$(EQCHECK) --version
 
 .PHONY: versions
-.PRECIOUS: $(BUILD)/%/1_synth.v $(BUILD)/%/2_floorplan.odb $(BUILD)/%/3_1_global_place.odb $(BUILD)/%/3_place.odb
+.PRECIOUS: $(BUILD)/%/1_synth.v $(BUILD)/%/2_floorplan.odb $(BUILD)/%/3_1_global_place.odb $(BUILD)/%/3_place.odb \
+  $(BUILD)/%/4_cts.odb $(BUILD)/%/5_route.odb $(BUILD)/%/6_final.odb $(BUILD)/%/7_eco.odb
