@@ -9,6 +9,7 @@ include flow/lpm_replica/settings.mk
 include flow/elgafar_lpm/settings.mk
 include tb/bench.mk
 include tools/sim.mk
+include tests/checks.mk
 
 REPLICA := $(BUILD)/lpm_replica
 TOP_LEVEL := $(BUILD)/elgafar_lpm
@@ -60,3 +61,38 @@ kept: $(REPLICA)/3_place.odb $(TOP_LEVEL)/1_synth.v
 ci: model-test signoff-function replica kept early
 
 test: ci
+
+# Replica layout after placement, sign-off and the views the top reads
+.PHONY: replica-cts replica-route replica-final replica-views replica-signoff
+
+replica-cts: $(REPLICA)/4_cts.odb
+
+replica-route: $(REPLICA)/5_route.odb
+
+replica-final: $(REPLICA)/7_eco.odb $(REPLICA)/6_final.gds $(REPLICA)/6_final.png
+
+replica-views: $(REPLICA)/views/views.done
+
+replica-signoff: replica-final
+	$(SIGNOFF) run signoff/lpm_replica.toml --out $(BUILD)/signoff_lpm_replica
+
+# Top clock tree, routing, final views and GDS
+include tools/top.mk
+
+top-cts: $(TOP_LEVEL)/4_cts.odb
+top-route: $(TOP_LEVEL)/5_route.odb
+top-final: $(TOP_LEVEL)/7_eco.odb $(TOP_LEVEL)/6_final.gds
+
+.PHONY: top-cts top-route top-final
+
+# Whole sign-off from a clean checkout
+# Both levels go to GDS, then each is signed off in a run of its own, the replica first because the
+# top's run reads its verdict, and the design's own checks run on the final layouts. A failure is
+# noted and the later steps still run.
+.PHONY: signoff
+signoff: replica-final replica-views top-final
+	rm -f $(BUILD)/signoff.failed
+	$(SIGNOFF) run signoff/lpm_replica.toml --out $(BUILD)/signoff_lpm_replica || touch $(BUILD)/signoff.failed
+	$(SIGNOFF) run signoff/elgafar_lpm.toml --out $(BUILD)/signoff_elgafar_lpm || touch $(BUILD)/signoff.failed
+	$(MAKE) -k checks CHECK_STAGE=6_final || touch $(BUILD)/signoff.failed
+	test ! -e $(BUILD)/signoff.failed

@@ -124,7 +124,9 @@ foreach {left right} $ways {
   if {[pin_side $right] ne "east"} {
     fail "hash way [$right getName] has its pins facing [pin_side $right], not east"
   }
-  if {[[$right getBBox] xMin] - [[$left getBBox] xMax] > [dbu 0.054]} {
+  # Allow the pair's M4 wide-metal spacing and one placement site between them
+  set pair_gap [expr {([given MACRO_SPACING] ? [setting MACRO_SPACING] : 0) + 0.054}]
+  if {[[$right getBBox] xMin] - [[$left getBBox] xMax] > [dbu $pair_gap]} {
     fail "hash ways [$left getName] and [$right getName] are not back to back"
   }
 }

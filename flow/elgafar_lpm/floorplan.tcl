@@ -67,8 +67,26 @@ set key_pin [$replica_master findMTerm {key_addr[0]}]
 set key_pin_high [expr {[[$key_pin getBBox] yMin] > [$replica_master getHeight] / 2}]
 set north_orient [expr {$key_pin_high ? "R0" : "MX"}]
 set south_orient [expr {$key_pin_high ? "MX" : "R0"}]
+
+# Put each column where the replica's pins fall on the top's tracks
+# Each column moves east by whole sites from its nominal place until the clock pin lies on a track of its layer, so
+# that the router can reach every pin. The channels then differ by less than a track's worth of sites.
+set clock_pin [lindex [[$replica_master findMTerm clk_core] getMPins] 0]
+set pin_box [lindex [$clock_pin getGeometry] 0]
+set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+set track_grid [$block findTrackGrid [$pin_box getTechLayer]]
+lassign [lrange [$track_grid getGridX] 0 1] track_first track_second
+set track_step [expr {$track_second - $track_first}]
 for {set column 0} {$column < 4} {incr column} {
-  set x [expr {$margin + $edge_x + $column * $pitch_x}]
+  set x [dbu [expr {$margin + $edge_x + $column * $pitch_x}]]
+  set moved 0
+  while {($x + $pin_x - $track_first) % $track_step} {
+    set x [expr {$x + [$site getWidth]}]
+    if {[incr moved] > $track_step} {
+      error "no site puts the replica pins on the [[$pin_box getTechLayer] getName] tracks"
+    }
+  }
+  set x [microns $x]
   place_macro -macro_name u_replica$column -location [list $x $north_y] -orientation $north_orient -exact
   place_macro -macro_name u_replica[expr {$column + 4}] -location [list $x $south_y] -orientation $south_orient -exact
 }

@@ -11,11 +11,50 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # M8 and M9 carry only the mesh, whose M9 straps are the grid's pins where the bumps land. The mesh pitch of 12.5 um
 # spreads each bump's current before it reaches M7. At a 50 um pitch the drop was twice the top's share.
 set mesh_pitch 12.5
+
+# Keep the M6 straps off the replicas' spine edges and the clock trunk
+# The replica pins on the spine edge are reached through M6 as well, and a strap that covers the edge leaves the
+# router no room for the via (M6 spacing and M5 shorts at every north replica). The clock trunk and the H-tree run
+# along the middle of the spine on M6. Of the offsets on the site grid whose VDD and VSS pair stays 0.3 um clear of
+# every such edge, the one that leaves the spine's middle farthest from a strap is taken. The offset is the VDD
+# strap's centre.
+set pin_edges {}
+dict for {pipeline inst} $replicas {
+  set box [[$inst findITerm clk_core] getBBox]
+  set inst_box [$inst getBBox]
+  lappend pin_edges [expr {[$box yMin] == [$inst_box yMin] ? [$inst_box yMin] : [$inst_box yMax]}]
+}
+set pin_edges [lsort -integer -unique $pin_edges]
+set spine_middle [expr {([lindex $pin_edges 0] + [lindex $pin_edges end]) / 2}]
+set core_low [[$block getCoreArea] yMin]
+set strap_pitch [dbu 5.4]
+set pair_low [dbu 0.144]
+set pair_high [dbu [expr {0.144 + 0.096 + 0.288}]]
+proc strap_clearance {y offset} {
+  set phase [expr {($y - $::core_low - $offset) % $::strap_pitch}]
+  expr {min($phase - $::pair_high, $::strap_pitch - $::pair_low - $phase)}
+}
+set strap_offset ""
+set best 0
+for {set candidate 0} {$candidate < $strap_pitch} {incr candidate [dbu 0.054]} {
+  if {[tcl::mathfunc::min {*}[lmap edge $pin_edges { strap_clearance $edge $candidate }]] < [dbu 0.3]} continue
+  set clearance [strap_clearance $spine_middle $candidate]
+  if {$clearance > $best} {
+    set best $clearance
+    set strap_offset [microns $candidate]
+  }
+}
+if {$strap_offset eq ""} {
+  error "no M6 strap offset clears the replica pin edges"
+}
+puts [format "pdn: M6 straps at offset %s um, %.3f um from the spine's middle, clear of the replica pin edges at %s um" \
+  $strap_offset [microns $best] [join [lmap edge $pin_edges { format %.3f [microns $edge] }] {, }]]
+
 define_pdn_grid -name top -voltage_domains CORE -starts_with POWER -pins M9
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
-add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset $strap_offset
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.224 -pitch 10.8 -offset 2.0
 add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing [expr {$mesh_pitch / 2 - 1.6}] -pitch $mesh_pitch -offset 10.0
 add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing [expr {$mesh_pitch / 2 - 1.6}] -pitch $mesh_pitch -offset 12.5

@@ -48,44 +48,8 @@ detailed_placement
 check_placement -verbose
 
 # Add spare groups where repair put cells beyond reach
-# Each new group stands at an uncovered cell. Its flop takes the scan enable of the nearest flop and joins the chain
-# of the nearest flop on its clock. Legalizing can push a cell out of reach again, so this is done a few rounds.
 source flow/elgafar_lpm/spare_groups.tcl
-set pclk_flops [dict create]
-foreach cell [all_registers -clock pclk -cells] {
-  dict set pclk_flops [get_full_name $cell] 1
-}
-set added 0
-for {set round 0} {$round < 4} {incr round} {
-  set uncovered [uncovered_cells]
-  if {![llength $uncovered]} break
-  while {[llength $uncovered]} {
-    set box [[lindex $uncovered 0] getBBox]
-    set x [expr {([$box xMin] + [$box xMax]) / 2}]
-    set y [expr {([$box yMin] + [$box yMax]) / 2}]
-    set nearest ""
-    foreach inst [$block getInsts] {
-      if {![string match SDFH* [[$inst getMaster] getName]]} continue
-      set other [$inst getBBox]
-      set distance [expr {abs([$other xMin] - $x) + abs([$other yMin] - $y)}]
-      if {$nearest eq "" || $distance < $nearest_distance} {
-        set nearest $inst
-        set nearest_distance $distance
-      }
-    }
-    set clock [expr {[dict exists $pclk_flops [string map {\\ ""} [$nearest getName]]] ? "pclk" : "clk_core"}]
-    splice_spare_flop [add_spare_group spare_extra$added $x $y $clock [[$nearest findITerm SE] getNet]]
-    incr added
-    set uncovered [uncovered_cells]
-  }
-  detailed_placement
-  check_placement -verbose
-}
-set uncovered [uncovered_cells]
-foreach inst [lrange $uncovered 0 9] {
-  puts "spares: [$inst getName] has no full group within [setting SPARE_REACH] um"
-}
-puts "spares: $added groups added after repair, [llength $uncovered] cells without a full group within reach"
+add_spares_in_reach spare_extra
 
 # Count the top's cells
 # Taps, endcaps and the replicas are left out.

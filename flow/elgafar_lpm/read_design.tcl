@@ -18,12 +18,17 @@ proc dbu {microns} {
   expr {round($microns * [[ord::get_db_tech] getDbUnitsPerMicron])}
 }
 
-proc corner_libraries {} {
-  concat [setting SS_LIBS] [setting MACRO_LIBS]
+# List the cells and the replica's view of one corner
+proc corner_libraries {{corner SS}} {
+  set macros MACRO_LIBS
+  if {$corner ne "SS"} {
+    set macros MACRO_LIBS_$corner
+  }
+  concat [setting ${corner}_LIBS] [setting $macros]
 }
 
-proc read_libraries {} {
-  foreach lib [corner_libraries] {
+proc read_libraries {{corner SS}} {
+  foreach lib [corner_libraries $corner] {
     read_liberty $lib
   }
 }
@@ -60,6 +65,36 @@ proc add_shift_mode {} {
   read_checked_sdc -mode shift [setting SDC_SHIFT]
   define_scene shift -mode shift -liberty [corner_libraries]
   source [setting SETRC_TCL]
+}
+
+# Time both modes at SS and FF
+# The scenes are named MODE_CORNER, and each reads its own corner's cells and replica view.
+proc add_corner_scenes {} {
+  read_libraries FF
+  define_scene func_SS -mode func -liberty [corner_libraries SS]
+  define_scene func_FF -mode func -liberty [corner_libraries FF]
+  read_checked_sdc -mode shift [setting SDC_SHIFT]
+  define_scene shift_SS -mode shift -liberty [corner_libraries SS]
+  define_scene shift_FF -mode shift -liberty [corner_libraries FF]
+  source [setting SETRC_TCL]
+  foreach mode {func shift} {
+    set_mode $mode
+    set_propagated_clock [all_clocks]
+  }
+  set_mode func
+}
+
+# Repair hold with the delay cells freed, and legalize
+# Every pclk path, chain hops included, needs 300 ps of hold at FF, which takes more buffers than the repair allows
+# by default. Thousands of them gather around the pclk registers, and packed tight they drove the router into detours
+# there, through which the H-tree runs too, so they get a site of padding on each side.
+proc repair_hold {} {
+  set delay_cells [get_lib_cells {*/HB*xp67_ASAP7_75t_*}]
+  unset_dont_use $delay_cells
+  repair_timing -hold -hold_margin [setting HOLD_MARGIN] -max_buffer_percent [setting HOLD_BUFFER_PERCENT]
+  set_dont_use $delay_cells
+  set_placement_padding -masters [lsort -unique [lmap cell $delay_cells { get_name $cell }]] -left 1 -right 1
+  detailed_placement
 }
 
 # Stop on an unconstrained endpoint or an unclocked register
@@ -103,4 +138,11 @@ proc write_stage {name} {
   write_db $::results/$name.odb
   write_def $::results/$name.def
   puts "wrote $::results/$name.odb and .def"
+}
+
+# Write a routed layout's DEF and its netlist without taps and fillers
+proc write_routed {name} {
+  write_def $::results/$name.def
+  write_verilog -remove_cells [concat [setting TAP_CELL] [setting FILL_CELLS]] $::results/$name.v
+  puts "wrote $::results/$name.def and .v"
 }

@@ -15,6 +15,7 @@ $(top): export SDC_FILES = flow/sdc/elgafar_lpm_ports.sdc flow/sdc/elgafar_lpm_c
 $(top): export BLACKBOXES = lpm_replica
 $(top): export MACRO_LEFS = $(replica_views)/lpm_replica.lef
 $(top): export MACRO_LIBS = $(replica_views)/lpm_replica_SS.lib
+$(top): export MACRO_LIBS_FF = $(replica_views)/lpm_replica_FF.lib
 
 # Synthesis
 # The push-while-full strobe and the STATUS select and strobe carry the B0 change and have no reader in A0.
@@ -56,10 +57,39 @@ $(top): export PORT_BUFFER = BUFx4f_ASAP7_75t_L
 $(top): export MIN_ROUTING_LAYER = M2
 $(top): export MAX_ROUTING_LAYER = M7
 
+# Clock trees
+# The trunk and the H-tree have an inverter at least every 120 um on M6 and M7. The top's flops hang on taps that
+# are delayed by chains of small buffers to the replicas' flop latency. The chains use the tree's own flavor, so
+# that they scale with it from SS to FF.
+$(top): export CLOCK_TREE_CELL = INVx13_ASAP7_75t_L
+$(top): export CLOCK_TAP_CELL = BUFx12f_ASAP7_75t_L
+$(top): export CLOCK_DELAY_BUFFER = BUFx2_ASAP7_75t_L
+$(top): export CLOCK_TRUNK_STEP = 120
+$(top): export CLOCK_TRUNK_LAYERS = M6-M7
+$(top): export CTS_BUFFERS = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+$(top): export CTS_CLUSTER_SIZE = 24
+$(top): export CTS_CLUSTER_DIAMETER = 40
+$(top): export HOLD_MARGIN = 10
+$(top): export HOLD_BUFFER_PERCENT = 80
+
+# Routing
+# With a quarter of the tracks held back, the hold cells around the pclk registers left the global route 769 tracks
+# over. With none held back it had no overflow, and the detailed router closed the spine.
+$(top): export ROUTING_ADJUSTMENT = 0
+$(top): export SETUP_MARGIN = 10
+$(top): export FILL_CELLS = FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+
+# Final views
+$(top): export RCX_RULES = $(PLATFORM_DIR)/rcx_patterns.rules
+
 # Stage scripts that the shared rules don't name
 $(BUILD)/elgafar_lpm/2_floorplan.odb: flow/elgafar_lpm/pdn.tcl
 $(BUILD)/elgafar_lpm/3_1_global_place.odb: flow/elgafar_lpm/spare_groups.tcl
 $(BUILD)/elgafar_lpm/3_place.odb: flow/elgafar_lpm/spare_groups.tcl
+$(BUILD)/elgafar_lpm/4_cts.odb: flow/elgafar_lpm/clock_report.tcl flow/elgafar_lpm/spare_groups.tcl
+$(BUILD)/elgafar_lpm/5_route.odb: flow/elgafar_lpm/spare_groups.tcl
+$(BUILD)/elgafar_lpm/6_final.odb: flow/elgafar_lpm/clock_report.tcl
+$(BUILD)/elgafar_lpm/7_eco.odb: flow/elgafar_lpm/clock_report.tcl
 
 # Floorplan and scan checks
 $(top): export REPLICAS = u_replica*

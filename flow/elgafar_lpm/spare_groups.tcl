@@ -16,10 +16,10 @@ foreach name [concat [setting SPARE_CELLS] [setting TIE_LOW]] {
 set tie_master [lindex $spare_masters end]
 set spare_masters [lrange $spare_masters 0 end-1]
 
-# Build one group of spare cells at a point, on a clock port's net and a scan enable net
+# Build one group of spare cells at a point, on a clock net and a scan enable net
 # Inputs are tied low and outputs left open. The gates are kept from repair, but the flop is not, because the clock
 # tree must be able to drive it. Its scan input is left for the chain.
-proc add_spare_group {name x y domain scan_enable} {
+proc add_spare_group {name x y clock scan_enable} {
   set block [ord::get_db_block]
   set core [$block getCoreArea]
   set site [[lindex [$block getRows] 0] getSite]
@@ -47,7 +47,7 @@ proc add_spare_group {name x y domain scan_enable} {
       set mterm [$iterm getMTerm]
       if {[$mterm getSigType] ni {SIGNAL CLOCK} || [$mterm getIoType] ne "INPUT"} continue
       switch [$mterm getName] {
-        CLK {$iterm connect [[$block findBTerm $domain] getNet]}
+        CLK {$iterm connect $clock}
         SE {$iterm connect $scan_enable}
         SI {}
         default {$iterm connect $low}
@@ -127,6 +127,8 @@ proc uncovered_cells {} {
 }
 
 # Splice a spare flop into the chain of the nearest flop on the same clock net
+# The chain hop is followed through the hold buffers that repair put on it, and the spare flop takes the last of
+# them, so the hop from the spare flop to the next one needs hold repair again.
 proc splice_spare_flop {flop} {
   set block [ord::get_db_block]
   set clock_net [[$flop findITerm CLK] getNet]
@@ -137,12 +139,18 @@ proc splice_spare_flop {flop} {
     set inst [$iterm getInst]
     if {$inst eq $flop || ![string match SDFH* [[$inst getMaster] getName]]} continue
     set output [[$inst findITerm QN] getNet]
-    if {$output eq "NULL"} continue
     set next ""
-    foreach load [$output getITerms] {
-      if {[[$load getMTerm] getName] eq "SI"} {
-        set next $load
+    while {$output ne "NULL" && $next eq ""} {
+      set buffer ""
+      foreach load [$output getITerms] {
+        if {[[$load getMTerm] getName] eq "SI"} {
+          set next $load
+        } elseif {[$load isInputSignal] && [regexp {^(BUF|HB)} [[[$load getInst] getMaster] getName]]} {
+          set buffer [$load getInst]
+        }
       }
+      if {$next ne "" || $buffer eq ""} break
+      set output [[$buffer findITerm Y] getNet]
     }
     if {$next eq ""} continue
     set other [$inst getBBox]
@@ -160,4 +168,64 @@ proc splice_spare_flop {flop} {
   [$flop findITerm QN] connect $output
   [$flop findITerm SI] connect $previous
   $best connect $output
+}
+
+# Tell whether a flop's clock comes from a port through buffers and inverters alone
+proc ungated_clock {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  while {$net ne "NULL"} {
+    if {[llength [$net getBTerms]]} {
+      return 1
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![regexp {^(BUF|INV)} [[[$driver getInst] getMaster] getName]]} {
+      return 0
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return 0
+}
+
+# Add spare groups where later steps put cells beyond reach
+# Each new group stands at an uncovered cell. Its flop takes the clock net and scan enable of the nearest scan flop
+# whose clock no gate stops, and joins the chain of the nearest flop on that net. Legalizing can push a cell out of
+# reach again, so this is done a few rounds. The new groups' names start with the prefix.
+proc add_spares_in_reach {prefix} {
+  set block [ord::get_db_block]
+  set flops {}
+  foreach inst [$block getInsts] {
+    if {[string match SDFH* [[$inst getMaster] getName]] && [ungated_clock $inst]} {
+      lappend flops $inst
+    }
+  }
+  set added 0
+  for {set round 0} {$round < 4} {incr round} {
+    set uncovered [uncovered_cells]
+    if {![llength $uncovered]} break
+    while {[llength $uncovered]} {
+      set box [[lindex $uncovered 0] getBBox]
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+      set nearest ""
+      foreach inst $flops {
+        set other [$inst getBBox]
+        set distance [expr {abs([$other xMin] - $x) + abs([$other yMin] - $y)}]
+        if {$nearest eq "" || $distance < $nearest_distance} {
+          set nearest $inst
+          set nearest_distance $distance
+        }
+      }
+      splice_spare_flop [add_spare_group $prefix$added $x $y [[$nearest findITerm CLK] getNet] [[$nearest findITerm SE] getNet]]
+      incr added
+      set uncovered [uncovered_cells]
+    }
+    detailed_placement
+    check_placement -verbose
+  }
+  set uncovered [uncovered_cells]
+  foreach inst [lrange $uncovered 0 9] {
+    puts "spares: [$inst getName] has no full group within [setting SPARE_REACH] um"
+  }
+  puts "spares: $added groups added, [llength $uncovered] cells without a full group within reach"
+  return $added
 }

@@ -134,7 +134,8 @@ set scan_enable [[$block findBTerm scan_en] getNet]
 set index 0
 foreach key $points domain $domains {
   lassign $key bx by
-  add_spare_group spare_$index [expr {$bx * $bin + $bin / 2}] [expr {$by * $bin + $bin / 2}] $domain $scan_enable
+  add_spare_group spare_$index [expr {$bx * $bin + $bin / 2}] [expr {$by * $bin + $bin / 2}] \
+    [[$block findBTerm $domain] getNet] $scan_enable
   incr index
 }
 puts "spares: placed $index groups, [llength [lsearch -all $domains pclk]] of them on pclk"

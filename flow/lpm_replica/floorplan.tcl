@@ -59,12 +59,25 @@ if {[llength [lsort -unique $placed]] != [llength $macros]} {
   error "the macro patterns find [llength [lsort -unique $placed]] of [llength $macros] macros"
 }
 
-# Place a macro on the placement grid
-# The location is the lower left corner of the turned macro. Macro widths are no multiple of
-# the site, so a macro that abuts another is started half a site to its right, which rounds up.
-proc place_on_grid {inst x y orientation} {
+# Place a macro with its pins on the routing tracks
+# The location is the lower left corner of the turned macro, rounded to the site grid.
+# The SRAM pins are 24 nm squares on M4, which the router reaches only where an M4 track runs
+# through them, so y is moved to the nearest such place in the given direction (up or down).
+# The row grid would put every second macro half a track off, with no access to any pin.
+proc place_on_grid {inst x y orientation direction} {
   set x [expr {$::core_left + round(($x - $::core_left) / $::site_width) * $::site_width}]
-  set y [expr {$::core_bottom + round(($y - $::core_bottom) / $::row_height) * $::row_height}]
+  set pin_y ""
+  foreach mterm [[$inst getMaster] getMTerms] {
+    if {[$mterm getSigType] ne "SIGNAL"} continue
+    set box [lindex [[lindex [$mterm getMPins] 0] getGeometry] 0]
+    set layer [$box getTechLayer]
+    set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    break
+  }
+  lassign [[$::block findTrackGrid $layer] getGridPatternY 0] origin count step
+  set steps [expr {(double([dbu $y]) + $pin_y - $origin) / $step}]
+  set steps [expr {$direction eq "up" ? ceil($steps) : floor($steps)}]
+  set y [microns [expr {$origin - $pin_y + round($steps) * $step}]]
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
   $inst setPlacementStatus FIRM
   puts [format "macro %-40s %-18s %s at %.3f %.3f" [$inst getName] [[$inst getMaster] getName] $orientation $x $y]
@@ -79,39 +92,92 @@ set gap [setting MACRO_GAP]
 set top $core_top
 foreach inst $front {
   set top [expr {$top - [macro_height $inst]}]
-  place_on_grid $inst $core_left $top MY
+  place_on_grid $inst $core_left $top MY down
   set top [expr {$top - $gap}]
 }
 set top $core_top
 foreach inst $back {
   set top [expr {$top - [macro_height $inst]}]
-  place_on_grid $inst [expr {$core_right - [macro_width $inst]}] $top R0
+  place_on_grid $inst [expr {$core_right - [macro_width $inst]}] $top R0 down
   set top [expr {$top - $gap}]
 }
 
 # Stand the hash ways in back-to-back pairs on the spine side
-# Each pair faces out into its own channel, and the channels between the columns are equal. With
-# an odd number of ways the last one stands alone and faces west, so that every channel between
-# the trie columns has SRAM pins on at least one side.
+# The ways of a pair stand MACRO_SPACING apart, the M4 spacing of wide metal, because each macro's
+# M4 obstruction covers it whole and its M4 supply bars run 48 nm from its edge.
+# Each pair faces out into its own channel. With an odd number of ways the last one stands alone
+# and faces west, so that every channel between the trie columns has SRAM pins on at least one side.
+# Every pin net below the top of the ways leaves northward through a channel on M3 and M5, so each
+# channel is as wide as its share of the SRAM pins that face it. The south pins stand in the
+# corners beside the ways, half on each side, and leave through the outer channels. Equal
+# channels of 10 um overflowed at global route with the 534 pins of two facing ways. No channel
+# is narrower than HASH_CHANNEL_MIN, which leaves the power grid room for a strap to the rails
+# between the halos.
+proc signal_pins {inst} {
+  llength [lmap mterm [[$inst getMaster] getMTerms] { expr {[$mterm getSigType] eq "SIGNAL" ? $mterm : [continue]} }]
+}
+proc overlap {inst bottom top} {
+  set box [$inst getBBox]
+  set low [expr {max([microns [$box yMin]], $bottom)}]
+  set high [expr {min([microns [$box yMax]], $top)}]
+  expr {$high > $low ? ($high - $low) / [macro_height $inst] : 0.0}
+}
 set column_width [macro_width [lindex $front 0]]
 set way_width [macro_width [lindex $hash 0]]
+set way_height [macro_height [lindex $hash 0]]
 set pairs [expr {([llength $hash] + 1) / 2}]
-set channel [expr {($core_right - $core_left - 2 * $column_width - [llength $hash] * $way_width) / ($pairs + 1)}]
-set x [expr {$core_left + $column_width + $channel}]
+set weights [lrepeat [expr {$pairs + 1}] 0.0]
+set pair 0
 foreach {left right} $hash {
-  place_on_grid $left $x $core_bottom R0
-  set x [expr {[microns [[$left getBBox] xMax]] + $site_width / 2}]
+  lset weights $pair [expr {[lindex $weights $pair] + [signal_pins $left]}]
   if {$right ne ""} {
-    place_on_grid $right $x $core_bottom MY
+    lset weights [expr {$pair + 1}] [expr {[lindex $weights [expr {$pair + 1}]] + [signal_pins $right]}]
+  }
+  incr pair
+}
+set row_top [expr {$core_bottom + $way_height}]
+foreach inst $front {
+  lset weights 0 [expr {[lindex $weights 0] + [signal_pins $inst] * [overlap $inst $core_bottom $row_top]}]
+}
+foreach inst $back {
+  lset weights end [expr {[lindex $weights end] + [signal_pins $inst] * [overlap $inst $core_bottom $row_top]}]
+}
+set south_pins [llength [get_ports [setting SOUTH_PINS]]]
+lset weights 0 [expr {[lindex $weights 0] + $south_pins / 2.0}]
+lset weights end [expr {[lindex $weights end] + $south_pins / 2.0}]
+set free [expr {$core_right - $core_left - 2 * $column_width - [llength $hash] * $way_width}]
+set narrowest [setting HASH_CHANNEL_MIN]
+set channels [lmap weight $weights { expr {$free * $weight / [tcl::mathop::+ {*}$weights]} }]
+set fixed 0.0
+set shared 0.0
+foreach channel_width $channels weight $weights {
+  if {$channel_width < $narrowest} {
+    set fixed [expr {$fixed + $narrowest}]
+  } else {
+    set shared [expr {$shared + $weight}]
+  }
+}
+set channels [lmap channel_width $channels weight $weights {
+  expr {$channel_width < $narrowest ? $narrowest : ($free - $fixed) * $weight / $shared}
+}]
+puts "hash channels: [lmap channel_width $channels { format %.2f $channel_width }] um for [lmap weight $weights { format %.0f $weight }] pins"
+set x [expr {$core_left + $column_width + [lindex $channels 0]}]
+set pair 1
+foreach {left right} $hash {
+  place_on_grid $left $x $core_bottom R0 up
+  set x [expr {[microns [[$left getBBox] xMax]] + [setting MACRO_SPACING] + $site_width / 2}]
+  if {$right ne ""} {
+    place_on_grid $right $x $core_bottom MY up
     set x [microns [[$right getBBox] xMax]]
   }
-  set x [expr {$x + $channel}]
+  set x [expr {$x + [lindex $channels $pair]}]
+  incr pair
 }
 
 # Put the next-hop table at the result pins
 foreach inst $next_hop {
   set x [expr {($core_left + $core_right - [macro_width $inst]) / 2}]
-  place_on_grid $inst $x [expr {$core_top - [macro_height $inst]}] R0
+  place_on_grid $inst $x [expr {$core_top - [macro_height $inst]}] R0 down
 }
 
 # Insert tap cells
@@ -159,6 +225,10 @@ foreach inst $macros {
     lappend excludes -exclude bottom:$from-$to
   }
 }
+# Keep the south pins out of the hash channels, whose tracks the SRAM nets need.
+set hash_left [tcl::mathfunc::min {*}[lmap inst $hash { microns [[$inst getBBox] xMin] }]]
+set hash_right [tcl::mathfunc::max {*}[lmap inst $hash { microns [[$inst getBBox] xMax] }]]
+lappend excludes -exclude bottom:[format %.3f [expr {$hash_left - $halo_x}]]-[format %.3f [expr {$hash_right + $halo_x}]]
 lassign [setting PIN_LAYERS] horizontal vertical
 place_pins -hor_layers $horizontal -ver_layers $vertical -corner_avoidance 2 {*}$excludes
 

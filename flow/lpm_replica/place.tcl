@@ -17,11 +17,11 @@ if {[string trim $gaps] ne ""} {
 }
 
 # Refuse an illegal macro placement
-# Every macro lies inside the core, on the placement grid, and apart from the others.
+# Every macro lies inside the core, on the site grid with its pins on the routing tracks, and apart
+# from the others.
 set core [$block getCoreArea]
 set row [lindex [$block getRows] 0]
 set site_width [$row getSpacing]
-set row_height [[$row getSite] getHeight]
 set macros [lmap inst [$block getInsts] { expr {[[$inst getMaster] isBlock] ? $inst : [continue]} }]
 foreach inst $macros {
   set box [$inst getBBox]
@@ -32,8 +32,18 @@ foreach inst $macros {
   if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
     error "macro $name lies outside the core"
   }
-  if {([$box xMin] - [$core xMin]) % $site_width || ([$box yMin] - [$core yMin]) % $row_height} {
-    error "macro $name is off the placement grid"
+  if {([$box xMin] - [$core xMin]) % $site_width} {
+    error "macro $name is off the site grid"
+  }
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] ne "SIGNAL"} continue
+    set pin [$iterm getBBox]
+    set shape [lindex [[lindex [[$iterm getMTerm] getMPins] 0] getGeometry] 0]
+    set grid [$block findTrackGrid [$shape getTechLayer]]
+    lassign [$grid getGridPatternY 0] origin count step
+    if {(([$pin yMin] + [$pin yMax]) / 2 - $origin) % $step} {
+      error "macro $name has pin [[$iterm getMTerm] getName] off the routing tracks"
+    }
   }
   foreach other $macros {
     set against [$other getBBox]
@@ -44,6 +54,11 @@ foreach inst $macros {
   }
 }
 puts "place: [llength $macros] macros legal"
+
+# Buffer the input ports
+# Sign-off wants a buffer between each switching port and its logic, and the bubble inputs
+# met their loads directly.
+buffer_ports -inputs -buffer_cell [setting PORT_BUFFER]
 
 # Repair slew, capacitance and fanout, then setup in the functional mode
 estimate_parasitics -placement

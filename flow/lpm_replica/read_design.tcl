@@ -19,12 +19,17 @@ proc dbu {microns} {
 }
 
 # List the cells of one corner, and the macros' views of that corner where a level has them
+# The clock tree's own cells come in from the tree stage on, once ::clock_cells is set.
 proc corner_libraries {{corner SS}} {
   set macros MACRO_LIBS
   if {[info exists ::env(MACRO_LIBS_$corner)]} {
     set macros MACRO_LIBS_$corner
   }
-  concat [setting ${corner}_LIBS] [setting $macros]
+  set clock {}
+  if {[info exists ::clock_cells] && $::clock_cells && [info exists ::env(CLOCK_LIBS_$corner)]} {
+    set clock [setting CLOCK_LIBS_$corner]
+  }
+  concat [setting ${corner}_LIBS] $clock [setting $macros]
 }
 
 proc read_libraries {{corner SS}} {
@@ -78,8 +83,44 @@ proc add_shift_mode {} {
   source [setting SETRC_TCL]
 }
 
+# Time both modes at the slow and the fast corner
+# The scenes are named MODE_CORNER. The SRAMs have one view, which serves both corners.
+proc add_corners {} {
+  read_libraries FF
+  define_scene func_SS -mode func -liberty [corner_libraries SS]
+  define_scene func_FF -mode func -liberty [corner_libraries FF]
+  read_checked_sdc -mode shift [setting SDC_SHIFT]
+  define_scene shift_SS -mode shift -liberty [corner_libraries SS]
+  define_scene shift_FF -mode shift -liberty [corner_libraries FF]
+  source [setting SETRC_TCL]
+  price_clock_wires
+}
+
+# Price clock wires on the layer of the tree
+# The platform prices every clock wire at the thin layers' 51 ohm/um, while the tree's
+# nets are routed on the upper layers (M5 has 19 ohm/um).
+proc price_clock_wires {} {
+  set_wire_rc -clock -layer [setting CLOCK_WIRE_LAYER]
+}
+
+# Read the constraints again behind the clock tree
+# Port budgets then count from the registers' mean clock arrival at every corner.
+proc read_constraints_on_tree {} {
+  set ::clock_tree_built 1
+  read_checked_sdc -mode func [setting SDC_FUNC]
+  read_checked_sdc -mode shift [setting SDC_SHIFT]
+  foreach mode {func shift} {
+    set_mode $mode
+    set_propagated_clock [all_clocks]
+  }
+  set_mode func
+}
+
 proc read_stage {name} {
   puts "read $::results/$name.odb"
+  if {[regexp {^[4-9]_} $name]} {
+    set ::clock_cells 1
+  }
   read_libraries
   read_db $::results/$name.odb
   read_constraints
@@ -89,4 +130,16 @@ proc write_stage {name} {
   write_db $::results/$name.odb
   write_def $::results/$name.def
   puts "wrote $::results/$name.odb and .def"
+}
+
+# Write the database, DEF and netlist of a routed stage
+# The netlist leaves out taps and fillers, which have no function. The ECO round writes the final
+# DEF and netlist again without the final database, which stays its input.
+proc write_final_outputs {name {database 1}} {
+  if {$database} {
+    write_db $::results/$name.odb
+  }
+  write_def $::results/$name.def
+  write_verilog -remove_cells [concat [setting TAP_CELL] [setting FILL_CELLS]] $::results/$name.v
+  puts "wrote $::results/$name.def and .v"
 }

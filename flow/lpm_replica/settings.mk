@@ -28,6 +28,8 @@ $(replica): export UTILIZATION_TOLERANCE = 3
 $(replica): export MACRO_GAP = 2.16
 $(replica): export MACRO_HALO_X = 2.16
 $(replica): export MACRO_HALO_Y = 1.08
+$(replica): export HASH_CHANNEL_MIN = 5.4
+$(replica): export MACRO_SPACING = 0.072
 $(replica): export FRONT_TRIE_MACROS = *front*level1* *front*level2* *front*level3*
 $(replica): export BACK_TRIE_MACROS = *back*level1* *back*level2* *back*level3*
 $(replica): export HASH_MACROS = *hash*
@@ -54,7 +56,45 @@ $(replica): export SCAN_FLOP = SDFHx1_ASAP7_75t_R
 $(replica): export MIN_ROUTING_LAYER = M2
 $(replica): export MAX_ROUTING_LAYER = M5
 $(replica): export PLACE_DENSITY = 0.62
+$(replica): export PORT_BUFFER = BUFx2_ASAP7_75t_R
 $(replica): export SPARE_SHARE = 2
 $(replica): export SPARE_REACH = 25
 $(replica): export SPARE_CELLS = NAND2x1_ASAP7_75t_R NOR2x1_ASAP7_75t_R INVx1_ASAP7_75t_R INVx1_ASAP7_75t_R AO22x1_ASAP7_75t_R SDFHx1_ASAP7_75t_R
 $(replica): export TIE_LOW = TIELOx1_ASAP7_75t_R
+
+# Clock tree
+# The SRAM clock pins are hung on the register tree after it is built. Tree buffers are SLVT, which
+# took about 45 ps off the LVT tree's latency, and the slew aim leaves room under the 60 ps that
+# sign-off allows at the clock pins at TT.
+$(replica): export CLOCK_PORT = clk_core
+$(replica): export SRAM_CLOCK_PIN = clk
+$(replica): export MIN_CLOCK_LAYER = M4
+$(replica): export CLOCK_WIRE_LAYER = M5
+$(replica): export CLOCK_VT = SL
+$(replica): export CLOCK_LEF = $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+$(replica): export CLOCK_LIBS_SS = $(LIB_DIR)/asap7sc7p5t_INVBUF_SLVT_SS_nldm_220122.lib.gz
+$(replica): export CLOCK_LIBS_TT = $(LIB_DIR)/asap7sc7p5t_INVBUF_SLVT_TT_nldm_220122.lib.gz
+$(replica): export CLOCK_LIBS_FF = $(LIB_DIR)/asap7sc7p5t_INVBUF_SLVT_FF_nldm_220122.lib.gz
+$(replica): export CTS_ROOT_BUFFER = BUFx12_ASAP7_75t_SL
+$(replica): export CTS_BUFFERS = BUFx12_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL
+$(replica): export CTS_MAX_SKEW = 30
+$(replica): export CTS_MAX_SLEW = 60
+$(replica): export LEAF_WINDOW = 10
+
+# Timing repair
+$(replica): export SETUP_MARGIN = 10
+$(replica): export HOLD_MARGIN = 10
+
+# Routing
+# Global routing keeps only 10% of the tracks in hand, because the SRAM nets in the channels between
+# the hash ways need nearly all of theirs.
+$(replica): export ROUTING_ADJUSTMENT = 0.1
+$(replica): export FILL_CELLS = FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L \
+  FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
+$(replica): export RCX_RULES = $(PLATFORM_DIR)/rcx_patterns.rules
+
+# ECO round
+# Hold keeps 5 ps in hand, because hold inside a block read a few ps worse in flat timing.
+$(replica): export ECO_SETUP_MARGIN = 0
+$(replica): export ECO_HOLD_MARGIN = 5
+$(replica): VIEW_SOURCE = 7_eco

@@ -49,8 +49,9 @@ proc on_macro {x y} {
 }
 
 # Choose the group sites
-# The grid comes first. A cell that is still out of reach of every site, as in a channel
-# between macros, then gets a site of its own.
+# The grid comes first. Then every free spot of the core that is still out of reach of every
+# site, such as the bottom of a channel between macros, gets a site of its own. Spots are taken
+# rather than the cells of the moment, because repair later puts buffers into such channels.
 set step [dbu $pitch]
 set sites {}
 for {set y [expr {[$core yMin] + $step / 2}]} {$y < [$core yMax]} {incr y $step} {
@@ -62,23 +63,24 @@ for {set y [expr {[$core yMin] + $step / 2}]} {$y < [$core yMax]} {incr y $step}
 }
 set grid_sites [llength $sites]
 set reach [dbu [expr {[setting SPARE_REACH] - 3}]]
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {[$master isBlock] || [$master getType] in {CORE_WELLTAP ENDCAP ENDCAP_PRE}} continue
-  lassign [$inst getLocation] x y
-  set covered 0
-  foreach site $sites {
-    lassign $site sx sy
-    if {hypot($sx - $x, $sy - $y) <= $reach} {
-      set covered 1
-      break
+set spot [dbu 2.16]
+for {set y [$core yMin]} {$y <= [$core yMax]} {incr y $spot} {
+  for {set x [$core xMin]} {$x <= [$core xMax]} {incr x $spot} {
+    if {[on_macro $x $y]} continue
+    set covered 0
+    foreach site $sites {
+      lassign $site sx sy
+      if {hypot($sx - $x, $sy - $y) <= $reach} {
+        set covered 1
+        break
+      }
+    }
+    if {!$covered} {
+      lappend sites [list $x $y]
     }
   }
-  if {!$covered} {
-    lappend sites [list $x $y]
-  }
 }
-puts "spares: $grid_sites grid sites, [expr {[llength $sites] - $grid_sites}] added for cells out of reach"
+puts "spares: $grid_sites grid sites, [expr {[llength $sites] - $grid_sites}] added for spots out of reach"
 
 # Place a group at every site
 # Inputs and the flop's data are tied low, the flop is clocked by clk_core and joins a scan chain.

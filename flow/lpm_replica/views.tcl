@@ -11,15 +11,26 @@ file mkdir $views
 # would take the slow corner's clock-to-output. The port drivers are left out, or the clock
 # port's driver would count into every arc.
 set ::sdc_without_drivers 1
+regexp {/([0-9])_[^/]*\.odb$} $database -> stage
+set ::clock_cells [expr {$stage >= 4}]
 read_libraries $corner
 read_db $database
 read_constraints
 
-# Time with the clock tree once it is built
-if {![regexp {/[123]_[^/]*\.odb$} $database]} {
+# Time with the clock tree once it is built, on the extracted parasitics once routed
+# The routed stages are 5 to 7, whose final SPEF files the last of them wrote.
+if {$stage >= 4} {
+  set ::clock_tree_built 1
+  read_checked_sdc -mode func [setting SDC_FUNC]
   set_propagated_clock [all_clocks]
 }
-estimate_parasitics -placement
+if {$stage >= 5} {
+  read_spef $results/6_final_$corner.spef
+} else {
+  estimate_parasitics -placement
+}
+source flow/report_modes.tcl
+report_clock_tree views_$corner [get_name [lindex [get_scenes *] 0]]
 
 # Write the views
 write_timing_model -library_name lpm_replica_$corner -cell_name [setting TOP] $views/[setting TOP]_$corner.lib
