@@ -27,6 +27,9 @@ def drop(path):
     figures = dict(report.get("figures", {}))
     figures.update(check.get("figures", {}))
     value = figures.get("ir_drop_pct")
+    # A check's own figures carry the number under "value"
+    if isinstance(value, dict):
+        value = value.get("value")
     if not isinstance(value, (int, float)):
         raise common.CheckFailure(f"{path} gives no ir_drop_pct")
     return float(value), check["status"]
