@@ -2,10 +2,10 @@ Runs
 ====
 
 Each row is one run of the layout flow at 1.0 GHz, timed at SS in the
-functional mode with the committed constraints, OCV and uncertainty. Until
-the clock tree exists every figure is taken with ideal clocks, and hold is
-checked at SS only. Overflow is that of the global route made at the end of
-placement. No run has reached detailed routing, so no DRC count exists yet.
+functional mode with the committed constraints, OCV and uncertainty. Before
+the clock tree every figure is taken with ideal clocks and hold at SS; after
+it, hold is the worse of SS and FF. Overflow is that of the last global route
+of the run, and DRC counts the router's violations after detailed routing.
 The records beside this table explain the runs that decided something.
 
 .. list-table::
@@ -91,6 +91,37 @@ The records beside this table explain the runs that decided something.
      - not run
      - 2,224 um2
      - ``top_key_ports.rst``
+
+   * - replica, final (sign-off run 3)
+     - ea98b46
+     - GDS, sign-off
+     - +73.2 ps
+     - 0
+     - +10.9 ps (FF)
+     - 1 track on 1 edge
+     - 0
+     - 2,206 um2
+     - ``replica_backend.rst``
+   * - top R9
+     - before ea98b46
+     - GDS, sign-off groups
+     - +28.2 ps
+     - 0
+     - +15.8 ps (FF)
+     - 19 tracks
+     - 0
+     - not recorded
+     - ``top_backend.rst``
+   * - top R10
+     - ea98b46
+     - GDS
+     - +29.2 ps
+     - 0
+     - +12.2 ps (FF)
+     - 1,347 tracks after repair
+     - 0
+     - not recorded
+     - ``top_backend.rst``
 
 Cell area counts placed standard cells without taps, end caps and macros.
 The "copy" rows ran the committed flow in a copy of the checkout with

@@ -1,0 +1,105 @@
+Top clock tree, routing and GDS
+===============================
+
+The top was taken from placement through its clock trees, routing, the ECO
+stage and a GDS with the routed replica merged into each instance. Two builds
+decided the state: R9 on the replica views of the first routed replica, and
+R10 on the views written after the replica's last routing. Figures are the
+flow's own reports at SS and FF unless marked as the sign-off command's.
+
+Clock tree
+----------
+
+``clk_core`` enters at the southwest corner and runs up the west strip and
+along the spine to the centre of a buffered H-tree, which gives every replica
+clock pin the same wire length. The repeaters are inverters about every
+120 um, an even number to each pin. The top's own flops hang on twelve taps
+(for each column: spine, north edge, south edge), and each tap is delayed
+until its flops' mean latency is within half a buffer of the replica pin's
+latency plus the replica's own 235 ps. The trunk's non-default rule doubles
+the spacing only: M6 and M7 have no legal width at twice the minimum, and the
+next legal width, 0.16 um, made the tree about 55 ps slower.
+
+.. list-table:: Clock at SS, routed and extracted
+   :header-rows: 1
+
+   * - Figure
+     - R9
+     - R10
+     - Limit
+   * - replica pins
+     - 296.9 to 301.8 ps
+     - 259.3 to 289.8 ps
+     - about 290 ps
+   * - spread between replica pins
+     - 4.9 ps
+     - 30.5 ps
+     - 30 ps
+   * - top flops
+     - 510 to 551 ps
+     - 465 to 552 ps
+     -
+   * - skew over replica and top flops (SS / FF)
+     - 40.9 / 22.8 ps
+     - 87.3 / 53.5 ps
+     - 100 ps
+   * - latest insertion with 5% derate
+     - 605.3 ps
+     - 603.6 ps
+     - 600 ps
+
+In R10 the west replicas' branches detour through a dense cluster of hold
+buffers around the ``pclk`` registers at x = 150 to 200 um, which spreads the
+pins by 30.5 ps. The tap delays are set on the tree's estimates and are not
+tuned again after routing, which leaves the top's flops spread and the
+insertion 3.6 ps over its limit.
+
+Timing and routing
+------------------
+
+.. list-table:: R10, setup / hold in ps
+   :header-rows: 1
+
+   * - Stage
+     - func SS
+     - func FF
+     - shift SS
+     - shift FF
+   * - clock tree
+     - -3.8 / 43.0
+     - 290.5 / 11.2
+     - -3.8 / 45.6
+     - 547.5 / 11.2
+   * - global route
+     - 10.5 / 47.5
+     - 247.8 / 6.8
+     - 18.9 / 47.5
+     - 552.0 / 6.8
+   * - final, after the ECO stage
+     - 29.2 / 46.7
+     - 258.6 / 12.2
+     - 29.2 / 46.7
+     - 557.3 / 12.2
+
+The first global route of R10 had no overflow, but the setup repair on global
+routes resized broadly, and the incremental re-route was left with 1,347
+tracks over. Detailed routing still closed at 0 violations, in 23 minutes
+against 2 for R9. The ECO stage found nothing left to repair.
+
+The top holds 28,253 cells: 15,335 of logic, 12,038 hold buffers, 552 in
+spare groups and 328 in the clock trees. The hold buffers come from the 300 ps
+hold uncertainty on ``pclk`` at FF. About half of them sit on scan-chain hops
+between ``pclk`` flops, which the timer checks in the functional mode because
+it ignores the scan flop's scan-enable condition. No exception was added for
+them.
+
+Sign-off on R9
+--------------
+
+``signoff run --only`` on R9 passed slack, clocks, electrical, constrained,
+sdc, exceptions, corners, parasitics, placement, grid and routing (setup
++14.3 ps, hold +15.1 ps). ``macros`` failed because the replica's LEF changed
+after R9 was built, and ``crossings`` failed on 531 unlisted crossings from the
+raw resets. R10 was not run through sign-off, because the replica's whole run
+held the machine. Equivalence of the final netlist, power, IR drop, DRC and
+LVS of the top were not run.
