@@ -120,7 +120,8 @@ commit it ran on, or says that it has not run yet.
      - The top's flops get a latency target equal to the replica pin's
        latency plus the replica's internal latency.
      - the flat timing run and the skew script over all flops
-     - planned with the full layout, not yet run
+       (``make check-flat-timing``)
+     - open on the final layouts of ea98b46: skew 105.5 ps over 21,786 sinks
    * - DR-11, clock insertion over 600 ps
      - 330 ps plus 250 ps is 580 ps, 609 ps with the 5% derate and 634 ps
        with the port's driver, against 600 ps.
@@ -128,7 +129,8 @@ commit it ran on, or says that it has not run yet.
      - A 290 ps top tree on a double-width trunk and a 230 ps replica tree,
        about 571 ps in all.
      - the flat timing run and the insertion script
-     - planned with the full layout, not yet run
+       (``make check-flat-timing``)
+     - open on the final layouts of ea98b46: 603.4 ps
    * - DR-12, cell count taken at synthesis
      - Choosing the hash ways at synthesis misses about 5,000 hold buffers on
        1,047 SRAM inputs and the growth in repair, so about 260,000 cells
@@ -145,8 +147,8 @@ commit it ran on, or says that it has not run yet.
      - serious
      - 0.5% in the replica and 2.5% at the top, pad-sized bump sources, and
        M6 straps that cross the replicas' M5 straps often.
-     - the sign-off IR check at both levels
-     - planned, not yet run
+     - the sign-off IR check at both levels, and ``make check-ir``
+     - open: replica 0.532% on VSS in its sign-off run 3; top 3.94% on VSS (2.5% allowed) in its first whole run
    * - DR-14, replica outline too large for 54%
      - 160 x 160 um with four ways gives 47% utilization, not 54%.
      - minor

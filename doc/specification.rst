@@ -1028,8 +1028,16 @@ corrected here.
      - the two placements above
    * - clock insertion, port to any sink
      - about 571 ps
-     - not yet measured
-     -
+     - 603.4 ps with the 5% derate, skew 105.5 ps
+     - ``make check-flat-timing`` on the final layouts of ea98b46
+   * - replica tree, pin to flops and SRAMs at SS
+     - 230 ps, skew 50 ps
+     - mean 224.1 ps, latest 246.8 ps, spread 37.4 ps
+     - replica clock tree at ea98b46
+   * - top tree, port to each replica pin at SS
+     - 290 ps within 30 ps
+     - 259.3 to 289.8 ps, spread 30.5 ps
+     - top R10 at ea98b46
    * - compare-select setup slack at SS
      - at least 40 ps
      - not yet measured with five ways

@@ -103,3 +103,15 @@ after R9 was built, and ``crossings`` failed on 531 unlisted crossings from the
 raw resets. R10 was not run through sign-off, because the replica's whole run
 held the machine. Equivalence of the final netlist, power, IR drop, DRC and
 LVS of the top were not run.
+
+Whole sign-off on R10
+---------------------
+
+The first whole run of the top (excerpt in ``signoff_elgafar_lpm.txt``)
+ended FAIL with 25 checks passed. Setup was +29.1 ps and hold +11.7 ps over
+both modes and corners, LVS, equivalence, gate simulation and the clock
+checks passed. It failed crossings (531 reset crossings without an entry at
+the time), IR drop (3.72% on VDD and 3.94% on VSS against 2.5%), DRC (7,050
+markers of rule M4.W.3 in 497 of the die's 2,484 windows, which were not
+analysed), levels (the replica's own run is FAIL) and record (no row in
+``runs/signoff.csv``).
