@@ -10,7 +10,7 @@ PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 LIB_DIR = $(PLATFORM_DIR)/lib/NLDM
 
 SYNTH = gatesyn
-PNR = laypnr -exit -no_init -no_splash -threads $(THREADS)
+PNR = $(level_environment) laypnr -exit -no_init -no_splash -threads $(THREADS)
 EQCHECK = eqcheck
 
 # Kit views
@@ -162,7 +162,7 @@ $(BUILD)/%/views/views.done: $(BUILD)/%/$$(VIEW_SOURCE).odb flow/%/views.tcl $(P
 	set -o pipefail; for corner in SS TT FF; do \
 	  LEVEL=$* VIEW_DB=$< VIEW_CORNER=$$corner $(PNR) flow/$*/views.tcl 2>&1 | tee $(@D)/views_$$corner.log || exit 1; \
 	done
-	touch $@
+	touch $(@D)/*.lef $(@D)/*.lib $@
 
 # Tool versions
 versions:
