@@ -41,7 +41,7 @@ PICTURE_WIDTH ?= 800
 pictures: $(REPLICA)/3_place.png $(TOP_LEVEL)/3_place.png
 
 $(BUILD)/%/3_place.png: $(BUILD)/%/3_place.odb flow/picture.tcl
-	LEVEL=$* PICTURE_WIDTH=$(PICTURE_WIDTH) QT_QPA_PLATFORM=offscreen openroad -exit -no_init -no_splash flow/picture.tcl
+	LEVEL=$* $(level_environment) PICTURE_WIDTH=$(PICTURE_WIDTH) QT_QPA_PLATFORM=offscreen openroad -exit -no_init -no_splash flow/picture.tcl
 
 # Sign-off groups that need no layout
 signoff-function:

@@ -3,84 +3,93 @@
 top := $(BUILD)/elgafar_lpm/%
 replica_views := $(BUILD)/lpm_replica/views
 
+# Hand the top's settings to its stage scripts on their command line
+# The settings are private to the top's targets, so that the replica stages that make builds on the top's behalf
+# never see them, and make exports no private variable.
+top_settings := $(shell sed -n 's/^\$$(top): private \([A-Z0-9_]*\) .*/\1/p' flow/elgafar_lpm/settings.mk)
+$(top): private level_environment = $(foreach name,$(top_settings),$(name)='$($(name))')
+
 # Design
-$(top): private export TOP = elgafar_lpm
-$(top): private export RTL_FILES = rtl/lpm_pkg.sv rtl/lpm_sync.sv rtl/lpm_reset_sync.sv rtl/lpm_clock_gate.sv \
+$(top): private TOP = elgafar_lpm
+$(top): private RTL_FILES = rtl/lpm_pkg.sv rtl/lpm_sync.sv rtl/lpm_reset_sync.sv rtl/lpm_clock_gate.sv \
   $(sort $(wildcard rtl/lpm_top_*.sv)) rtl/lpm_replica.sv rtl/elgafar_lpm.sv
-$(top): private export CLOCKS = clk_core pclk
-$(top): private export RESET = rst_core_n presetn
-$(top): private export SDC_FUNC = flow/sdc/elgafar_lpm_func.sdc
-$(top): private export SDC_SHIFT = flow/sdc/elgafar_lpm_shift.sdc
-$(top): private export SDC_FILES = flow/sdc/elgafar_lpm_ports.sdc flow/sdc/elgafar_lpm_crossings.sdc
-$(top): private export BLACKBOXES = lpm_replica
-$(top): private export MACRO_LEFS = $(replica_views)/lpm_replica.lef
-$(top): private export MACRO_LIBS = $(replica_views)/lpm_replica_SS.lib
-$(top): private export MACRO_LIBS_FF = $(replica_views)/lpm_replica_FF.lib
+$(top): private CLOCKS = clk_core pclk
+$(top): private RESET = rst_core_n presetn
+$(top): private SDC_FUNC = flow/sdc/elgafar_lpm_func.sdc
+$(top): private SDC_SHIFT = flow/sdc/elgafar_lpm_shift.sdc
+$(top): private SDC_FILES = flow/sdc/elgafar_lpm_ports.sdc flow/sdc/elgafar_lpm_crossings.sdc
+$(top): private BLACKBOXES = lpm_replica
+$(top): private MACRO_LEFS = $(replica_views)/lpm_replica.lef
+$(top): private MACRO_LIBS = $(replica_views)/lpm_replica_SS.lib
+$(top): private MACRO_LIBS_FF = $(replica_views)/lpm_replica_FF.lib
 
 # Synthesis
 # The push-while-full strobe and the STATUS select and strobe carry the B0 change and have no reader in A0.
-$(top): private export KEEP_NAMES = *push_while_full* *status_read_select* *status_write_strobe*
+$(top): private KEEP_NAMES = *push_while_full* *status_read_select* *status_write_strobe*
 
 # Floorplan
 # The die follows from the replica's outline: four columns with 10 um channels, two rows around a 24 um spine, and
 # edge strips that hold the port buffers and the ready gates.
-$(top): private export CORE_MARGIN = 1.08
-$(top): private export REPLICA_CHANNEL = 10
-$(top): private export SPINE_HEIGHT = 24
-$(top): private export REPLICA_EDGE_X = 8.92
-$(top): private export REPLICA_EDGE_Y = 6.92
-$(top): private export MACRO_HALO = 1.08
-$(top): private export EDGE_PIN_LAYER = M5
-$(top): private export SIDE_PIN_LAYER = M4
-$(top): private export TAP_CELL = TAPCELL_ASAP7_75t_R
-$(top): private export TAP_DISTANCE = 25
+$(top): private CORE_MARGIN = 1.08
+$(top): private REPLICA_CHANNEL = 10
+$(top): private SPINE_HEIGHT = 24
+$(top): private REPLICA_EDGE_X = 8.92
+$(top): private REPLICA_EDGE_Y = 6.92
+$(top): private MACRO_HALO = 1.08
+$(top): private EDGE_PIN_LAYER = M5
+$(top): private SIDE_PIN_LAYER = M4
+$(top): private TAP_CELL = TAPCELL_ASAP7_75t_R
+$(top): private TAP_DISTANCE = 25
 
 # Power grid
 # Each rail has a bump every 50 um, modelled as a 16 um source on its M9 strap. A replica is assumed to draw 50 mW:
 # its 26 mW of SRAM power and as much again for its logic, until its own run gives a figure.
-$(top): private export BUMP_PITCH = 50
-$(top): private export BUMP_SIZE = 16
-$(top): private export SUPPLY_VOLTS = 0.63
-$(top): private export REPLICA_POWER = 0.050
+$(top): private BUMP_PITCH = 50
+$(top): private BUMP_SIZE = 16
+$(top): private SUPPLY_VOLTS = 0.63
+$(top): private REPLICA_POWER = 0.050
 
 # Global placement, spares and chains
-$(top): private export PLACE_DENSITY = 0.45
-$(top): private export APB_BLOCK_WIDTH = 60
-$(top): private export SPARE_SHARE = 2
-$(top): private export SPARE_REACH = 25
-$(top): private export SPARE_CELLS = NAND2x1_ASAP7_75t_R NOR2x1_ASAP7_75t_R INVx1_ASAP7_75t_R INVx1_ASAP7_75t_R AO22x1_ASAP7_75t_R SDFHx1_ASAP7_75t_R
-$(top): private export TIE_LOW = TIELOx1_ASAP7_75t_R
-$(top): private export SCAN_CHAINS = 4 clk_core 5 pclk
-$(top): private export PORT_BUFFER = BUFx4f_ASAP7_75t_L
+$(top): private PLACE_DENSITY = 0.45
+$(top): private APB_BLOCK_WIDTH = 60
+$(top): private SPARE_SHARE = 2
+$(top): private SPARE_REACH = 25
+$(top): private SPARE_CELLS = NAND2x1_ASAP7_75t_R NOR2x1_ASAP7_75t_R INVx1_ASAP7_75t_R INVx1_ASAP7_75t_R AO22x1_ASAP7_75t_R SDFHx1_ASAP7_75t_R
+$(top): private TIE_LOW = TIELOx1_ASAP7_75t_R
+$(top): private SCAN_CHAINS = 4 clk_core 5 pclk
+# Six reset synchronizers of three flops each stay off the chains.
+$(top): private RESET_SYNCHRONIZERS = u_*_reset_core.* u_*_reset_pclk.*
+$(top): private RESET_SYNCHRONIZER_FLOPS = 18
+$(top): private PORT_BUFFER = BUFx4f_ASAP7_75t_L
 
 # Repair and detailed placement
-$(top): private export MIN_ROUTING_LAYER = M2
-$(top): private export MAX_ROUTING_LAYER = M7
+$(top): private MIN_ROUTING_LAYER = M2
+$(top): private MAX_ROUTING_LAYER = M7
 
 # Clock trees
 # The trunk and the H-tree have an inverter at least every 120 um on M6 and M7. The top's flops hang on taps that
 # are delayed by chains of small buffers to the replicas' flop latency. The chains use the tree's own flavor, so
 # that they scale with it from SS to FF.
-$(top): private export CLOCK_TREE_CELL = INVx13_ASAP7_75t_L
-$(top): private export CLOCK_TAP_CELL = BUFx12f_ASAP7_75t_L
-$(top): private export CLOCK_DELAY_BUFFER = BUFx2_ASAP7_75t_L
-$(top): private export CLOCK_TRUNK_STEP = 120
-$(top): private export CLOCK_TRUNK_LAYERS = M6-M7
-$(top): private export CTS_BUFFERS = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
-$(top): private export CTS_CLUSTER_SIZE = 24
-$(top): private export CTS_CLUSTER_DIAMETER = 40
-$(top): private export HOLD_MARGIN = 10
-$(top): private export HOLD_BUFFER_PERCENT = 80
+$(top): private CLOCK_TREE_CELL = INVx13_ASAP7_75t_L
+$(top): private CLOCK_TAP_CELL = BUFx12f_ASAP7_75t_L
+$(top): private CLOCK_DELAY_BUFFER = BUFx2_ASAP7_75t_L
+$(top): private CLOCK_TRUNK_STEP = 120
+$(top): private CLOCK_TRUNK_LAYERS = M6-M7
+$(top): private CTS_BUFFERS = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+$(top): private CTS_CLUSTER_SIZE = 24
+$(top): private CTS_CLUSTER_DIAMETER = 40
+$(top): private HOLD_MARGIN = 10
+$(top): private HOLD_BUFFER_PERCENT = 80
 
 # Routing
 # With a quarter of the tracks held back, the hold cells around the pclk registers left the global route 769 tracks
 # over. With none held back it had no overflow, and the detailed router closed the spine.
-$(top): private export ROUTING_ADJUSTMENT = 0
-$(top): private export SETUP_MARGIN = 10
-$(top): private export FILL_CELLS = FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+$(top): private ROUTING_ADJUSTMENT = 0
+$(top): private SETUP_MARGIN = 10
+$(top): private FILL_CELLS = FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
 
 # Final views
-$(top): private export RCX_RULES = $(PLATFORM_DIR)/rcx_patterns.rules
+$(top): private RCX_RULES = $(PLATFORM_DIR)/rcx_patterns.rules
 
 # Stage scripts that the shared rules don't name
 $(BUILD)/elgafar_lpm/2_floorplan.odb: flow/elgafar_lpm/pdn.tcl
@@ -92,15 +101,15 @@ $(BUILD)/elgafar_lpm/6_final.odb: flow/elgafar_lpm/clock_report.tcl
 $(BUILD)/elgafar_lpm/7_eco.odb: flow/elgafar_lpm/clock_report.tcl
 
 # Floorplan and scan checks
-$(top): private export REPLICAS = u_replica*
-$(top): private export MACRO_HALO_X = $(MACRO_HALO)
-$(top): private export MACRO_HALO_Y = $(MACRO_HALO)
-$(top): private export PIN_LAYERS = M4 M5
-$(top): private export NORTH_PINS = key0_* key1_* key2_* key3_* result0_* result1_* result2_* result3_*
-$(top): private export SOUTH_PINS = key4_* key5_* key6_* key7_* result4_* result5_* result6_* result7_* clk_core rst_core_n
-$(top): private export WEST_PINS = pclk presetn paddr* psel penable pwrite pwdata* prdata* pready pslverr irq
-$(top): private export EAST_PINS = scan_* test_mode
-$(top): private export MAX_SUPPLY_LAYER = M9
+$(top): private REPLICAS = u_replica*
+$(top): private MACRO_HALO_X = $(MACRO_HALO)
+$(top): private MACRO_HALO_Y = $(MACRO_HALO)
+$(top): private PIN_LAYERS = M4 M5
+$(top): private NORTH_PINS = key0_* key1_* key2_* key3_* result0_* result1_* result2_* result3_*
+$(top): private SOUTH_PINS = key4_* key5_* key6_* key7_* result4_* result5_* result6_* result7_* clk_core rst_core_n
+$(top): private WEST_PINS = pclk presetn paddr* psel penable pwrite pwdata* prdata* pready pslverr irq
+$(top): private EAST_PINS = scan_* test_mode
+$(top): private MAX_SUPPLY_LAYER = M9
 # The top's cells stand in thin strips and channels around the replicas, where a group reaches less area than its
 # share pays for, so reach takes the spares to about 3% of the top's cell area.
-$(top): private export SPARE_EXCESS = 1.0
+$(top): private SPARE_EXCESS = 1.0
