@@ -31,14 +31,14 @@ Clocks, resets and modes
        to it.
    * - ``rst_core_n``
      - top
-     - Core reset, active low, asynchronous.
+     - Core reset, active low, asynchronous. A pulse of any width is seen.
    * - ``rst_core_n``
      - replica
      - Core reset, active low, synchronous to ``clk_core``. The top drives it
        from its own synchronizer.
    * - ``presetn``
      - top
-     - APB reset, active low, asynchronous.
+     - APB reset, active low, asynchronous. A pulse of any width is seen.
 
 .. list-table::
    :header-rows: 1
@@ -101,7 +101,8 @@ repeat for P = 0 to 7 before the APB ports.
      - out
      - 1
      - ``clk_core``
-     - the replica's ``key_ready``, held low by the core reset
+     - the replica's ``key_ready`` AND the top's open flag, two ``clk_core``
+       flops, so it changes only just after a rising edge
    * - ``keyP_addr``
      - in
      - 32
@@ -161,7 +162,8 @@ repeat for P = 0 to 7 before the APB ports.
      - out
      - 1
      - ``pclk``
-     - from a flop, 0 during the APB reset and 1 otherwise
+     - from two ``pclk`` flops, 0 while the logic behind the port is in the
+       APB reset and 1 otherwise
    * - ``pslverr``
      - out
      - 1
@@ -454,9 +456,9 @@ together, after the 257th edge with ``rst_core_n`` high. The table then reads as
 error until you load routes. ``init_done`` stays high until the next core
 reset.
 
-At the top, ``keyP_ready`` therefore rises about 262 ``clk_core`` cycles after
-``rst_core_n`` rises: two or three cycles in the reset synchronizer, three in
-the broadcast stages and 256 of initialization. The exact count is not part
+At the top, ``keyP_ready`` therefore rises about 264 ``clk_core`` cycles after
+``rst_core_n`` rises: three or four cycles in the reset synchronizer, four in
+the broadcast stages and the open flag, and 256 of initialization. The exact count is not part
 of the interface, so wait for ``keyP_ready`` instead of counting.
 ``STATUS.init_done`` shows that every replica has finished.
 
@@ -473,8 +475,9 @@ Each reset can be asserted alone, at any time.
      - ``rst_core_n`` alone
      - ``presetn`` alone
    * - lookups
-     - ``keyP_ready`` falls at once, and lookups in flight end without a
-       result
+     - ``keyP_ready`` and ``resultP_valid`` fall four or five ``clk_core``
+       edges after ``rst_core_n`` falls, and lookups in flight then end
+       without a result
      - go on with the current table
    * - table
      - emptied by the initialization
@@ -486,8 +489,10 @@ Each reset can be asserted alone, at any time.
      - keep their values
      - return to their reset values
    * - APB port
-     - works throughout
-     - ``pready`` is 0 until the reset has ended
+     - works throughout, but refuses a push with ``pslverr`` while the
+       FIFO's write side is in reset
+     - ``pready`` falls two or three ``pclk`` edges after ``presetn`` falls
+       and rises four or five edges after it rises
 
 The cases at the edges of each reset are in `Where requests meet`_.
 
@@ -713,14 +718,18 @@ Where requests meet
    * - A push with the FIFO full
      - Dropped, and answered with ``pslverr = 1`` in that access. The FIFO
        and the staged registers are unchanged. In B0, ``STATUS[16]`` is set.
-   * - A push while the core is in reset (``STATUS.core_reset`` set, or the
-       FIFO's write side still in reset)
-     - Dropped, and answered with ``pslverr = 1``.
+   * - A push while the core is in reset (``STATUS.core_reset`` set), or
+       while the FIFO's write side is in reset, whichever reset put it there
+     - Dropped, and answered with ``pslverr = 1``. The write side leaves reset
+       three or four ``pclk`` edges after both resets are high, so a push
+       right after a short core reset can still be refused. A push that is
+       not refused is always written into the FIFO.
    * - A push while the replicas initialize
      - Accepted while the FIFO has room. The command waits in the FIFO until
        every replica has ``init_done``, and keys taken before its slot see the
        empty table.
-   * - A push in the cycles in which ``rst_core_n`` falls
+   * - A push in the two or three ``pclk`` cycles after ``rst_core_n``
+       falls
      - The order is free. The push is either refused with ``pslverr = 1`` or
        accepted and then cleared with the FIFO. The command is lost either
        way.
@@ -731,23 +740,25 @@ Where requests meet
      - The error is recorded, and ``ERR_LOCATION.valid`` is 1 after the
        rearm.
    * - An APB access during ``presetn``, or in the first cycles after it
-     - ``pready`` is 0, so the access waits. It completes when ``pready``
-       rises, two or three ``pclk`` cycles after ``presetn`` rises, and then
-       acts on the reset values like any other access.
-   * - A key at an edge less than 1.5 ns after ``rst_core_n`` falls
-     - ``rst_core_n`` is asynchronous, and the key ports close within 1.5 ns
-       of its fall. A key taken in that window is dropped without a result,
-       like a key in flight. Drop ``rst_core_n`` at least 1.5 ns before the
-       edge from which no key must be taken.
+     - ``pready`` is 0 from the second or third ``pclk`` edge after the fall
+       of ``presetn``, so the access waits. It completes when ``pready``
+       rises, four or five ``pclk`` edges after ``presetn`` rises, and then
+       acts on the reset values like any other access. An access that
+       completes before ``pready`` falls acts as usual, and the reset then
+       clears what it wrote.
+   * - A key in the first edges after ``rst_core_n`` falls
+     - ``rst_core_n`` is asynchronous, and the key ports close four or five
+       ``clk_core`` edges after its fall, always just after a rising edge. A
+       key taken until then is dropped without a result, like a key in
+       flight.
    * - Keys in flight when ``rst_core_n`` falls
-     - Dropped. ``resultP_valid`` is held at 0 from the fall of
-       ``rst_core_n`` until the replica has emptied its pipeline, so no result
-       of a key taken before the fall leaves after it.
+     - Dropped. ``resultP_valid`` falls with ``keyP_ready``, one cycle before
+       the replica's reset, and stays 0 until the replica has initialized
+       again. A result that leaves before then is correct.
    * - A key in the first cycle after ``rst_core_n`` rises
-     - Not taken, because ``keyP_ready`` is 0 from the fall of
-       ``rst_core_n`` until the initialization ends, however short the
-       reset pulse. A key still held valid then is taken at the first edge with
-       ``keyP_ready`` high.
+     - Not taken, because ``keyP_ready`` stays 0 from its fall until the
+       initialization ends, however short the reset pulse. A key still held
+       valid then is taken at the first edge with ``keyP_ready`` high.
    * - A key during ``presetn`` or in the first cycle after it
      - Taken and looked up as usual.
    * - Errors in several memories of one replica in one cycle

@@ -515,8 +515,14 @@ apart never overlap.
 Reset and initialization
 ========================
 
-Each reset is synchronized into both clock domains by ``lpm_reset_sync``,
-which asserts at once and releases after two edges. In ``shift`` mode,
+Each reset is synchronized into both clock domains by ``lpm_reset_sync``.
+Its first flop is cleared by the raw reset at once, so that a pulse of any
+width is held until the next rising edge, and two plain flops behind it take
+both the assertion and the release into the clock. The synchronized reset
+therefore falls two or three edges after the raw reset falls, rises three or
+four edges after it rises, and always changes just after a rising edge of its
+own clock. Every flop behind it uses it synchronously, and no port, register
+or gate outside the synchronizers sees the raw reset. In ``shift`` mode,
 ``test_mode`` hands the raw reset past the synchronizers. The replica's
 ``rst_core_n`` is the core reset synchronized into ``clk_core`` and delayed
 through the same three broadcast stages as the bubbles. Every functional flop
@@ -530,29 +536,50 @@ every SRAM at once (the 128-row SRAMs use the low 7 bits), and the replica then
 raises ``init_done`` and ``key_ready``. The table reads as empty, with no ECC
 error on any row.
 
-Each key port at the top is closed from the moment ``rst_core_n`` falls until
-the replica has seen the reset. The port is open only while the raw
-``rst_core_n``, the synchronizer's output and the three broadcast stages that
-carry the reset to the replica are all high. While it is closed, ``keyP_ready``
-is 0, ``keyP_valid`` does not reach the replica, and ``resultP_valid`` is held
-at 0. No key is therefore taken while the logic behind the port goes into
-reset, however short the pulse, and no result of a lookup that was in flight
-leaves after the fall of ``rst_core_n``. After the release the port opens
-again with ``key_ready`` still 0, and keys are taken once the replica has
+Each key port at the top is gated by an open flag of the broadcast, a
+``clk_core`` flop beside the replica that is high only while every reset stage
+on the replica's way is high. The flag falls one cycle before the replica's
+``rst_core_n`` and two before the replica's flops are cleared. While it is
+low, ``keyP_ready`` is 0, ``keyP_valid`` does not reach the replica, and
+``resultP_valid`` is held at 0. ``keyP_ready`` is the AND of the replica's
+``key_ready`` flop and the flag, so every port changes only just after a
+rising edge of ``clk_core``.
+
+With the fall of ``rst_core_n`` between edges e0 and e1, the synchronized
+reset is low after e2 (after e3 if its second flop resolved high), the
+broadcast root after e3, the flag after e4 and the replica's ``rst_core_n``
+after e5, and the replica's flops clear at e6. Keys are taken up to edge e4
+(e5) and then dropped by the replica's reset with every other lookup in
+flight. Results leave up to edge e4 (e5), and none leaves after it until
+initialization is complete, so a result that leaves is always correct. No
+key is taken while the logic behind the port is in reset, however short the
+pulse. After the release the flag rises one cycle after the replica's reset
+and finds ``key_ready`` still 0, and keys are taken once the replica has
 initialized.
 
 Either reset clears both sides of the command FIFO. Each side's reset is the
 AND of both raw resets, synchronized into its own clock, and the pointer flops
 clear synchronously while it is low. The ``clk_core`` side leaves reset about
-2 ns after the release, long before the ``pclk`` side has had the two edges
-that it needs, so it could read a write pointer from before the reset. To
-avoid that, the write side raises a flag while it is in reset, and the read
-side stays closed until it has seen that flag, through a synchronizer, rise
-and fall again. The write side in turn leaves reset only after two ``pclk``
-edges, by which time the read pointer has long been cleared and passed
-through its synchronizer. A pulse on one side alone can therefore neither
-replay old commands nor lose the pointers' step. This relies on ``clk_core``
-running while the FIFO is reset.
+4 ns after the release, long before the ``pclk`` side has had the three or
+four edges that it needs, so it could read a write pointer from before the
+reset. To avoid that, the write side raises a flag while it is in reset, and
+the read side stays closed until it has seen that flag, through a
+synchronizer, rise and fall again. The write side in turn leaves reset only
+after three ``pclk`` edges, by which time the read pointer has long been
+cleared and passed through its synchronizer. A pulse on one side alone can
+therefore neither replay old commands nor lose the pointers' step. This
+relies on ``clk_core`` running while the FIFO is reset.
+
+A push is refused with ``pslverr`` while the FIFO's write side is in reset,
+whichever reset put it there, while ``STATUS.core_reset`` is set, and while
+the FIFO is full. Each of these is a ``pclk`` flop or follows from flops, so
+the answer is settled before the access completes and matches what the write
+pointer does at that edge. A push that is not refused is therefore always
+written into the FIFO. ``pready`` is the AND of the synchronized APB reset and
+a flop that follows it by one cycle. It falls with the synchronized reset,
+just before the first edge at which the registers clear, and rises one cycle
+after the registers leave reset, so no access completes while the logic
+behind the port is in reset.
 
 .. list-table::
    :header-rows: 1
@@ -674,8 +701,9 @@ settles before the synchronized control that qualifies it.
    * - resets
      - raw to both
      - ``lpm_reset_sync`` in each domain, for each reset and for the FIFO's
-       combined reset. ``STATUS.core_reset`` is ``rst_core_n`` synchronized
-       into ``pclk`` this way.
+       combined reset. The raw reset reaches only the synchronizer's first
+       flop and its ``test_mode`` bypass. ``STATUS.core_reset`` is
+       ``rst_core_n`` synchronized into ``pclk`` this way.
 
 Floorplan
 =========
@@ -817,11 +845,10 @@ Timing budgets
 
 The top spends at most 50 ps on each key or result wire between its port and
 the replica's pin, which gives the replica's budgets. Hold is also checked at
-the fast corner. The paths from the raw ``rst_core_n`` through the key port's gate
-to ``keyP_ready``, ``resultP_valid`` and the replica's ``key_valid`` are
-bounded by a maximum delay and have no hold check, because the gate only
-closes the port at the fall, and the reset stages hold it closed at the
-release. The compare-select path keeps at
+the fast corner. The raw resets reach only the first flop of each reset
+synchronizer, whose clear pin is bounded by a 1 ns maximum delay with no hold
+check. The key ports' gates are timed from ``clk_core`` like any other output.
+The compare-select path keeps at
 least 40 ps of setup slack at SS for the B0 gate. Whether an SRAM access and its
 correction fit in one cycle rests on the typical-only SRAM model, so that
 margin is an estimate.

@@ -123,8 +123,6 @@ module elgafar_lpm
 
   logic [7:0] replica_rst_n;
   logic [7:0] replica_open;
-  logic [7:0] key_open;
-  logic [7:0] key_reset_n;
   logic [7:0] key_valid;
   logic [7:0] result_valid;
   logic [7:0] bubble_valid;
@@ -540,49 +538,35 @@ module elgafar_lpm
     .scan_out(scan_chain[7])
   );
 
-  // Refuse keys from the moment the core reset falls
-  // Close every key port from the moment rst_core_n falls until the replica has seen the reset
-  // The replica takes its reset through the synchronizer and three broadcast stages, so a key taken
-  // in between would be dropped without a result, and a result leaving then would follow the reset.
-  // Each port has a reset synchronizer of its own beside the replica, which closes it as the reset
-  // asserts, and the broadcast's open flag keeps it closed until the replica is in reset.
-  for (genvar p = 0; p < 8; p++) begin : g_key_reset
-    lpm_reset_sync u_key_reset (
-      .clk(clk_core),
-      .rst_in_n(rst_core_n),
-      .test_mode(test_mode),
-      .rst_out_n(key_reset_n[p])
-    );
-  end
+  // Gate each key port with the broadcast's open flag
+  // The flag is a flop that falls one cycle before the replica's reset, so the port closes
+  // just after an edge and takes no key while the replica goes into reset.
+  assign key_valid[0] = key0_valid & replica_open[0];
+  assign key_valid[1] = key1_valid & replica_open[1];
+  assign key_valid[2] = key2_valid & replica_open[2];
+  assign key_valid[3] = key3_valid & replica_open[3];
+  assign key_valid[4] = key4_valid & replica_open[4];
+  assign key_valid[5] = key5_valid & replica_open[5];
+  assign key_valid[6] = key6_valid & replica_open[6];
+  assign key_valid[7] = key7_valid & replica_open[7];
 
-  assign key_open = key_reset_n & replica_open;
+  assign key0_ready = key_ready[0] & replica_open[0];
+  assign key1_ready = key_ready[1] & replica_open[1];
+  assign key2_ready = key_ready[2] & replica_open[2];
+  assign key3_ready = key_ready[3] & replica_open[3];
+  assign key4_ready = key_ready[4] & replica_open[4];
+  assign key5_ready = key_ready[5] & replica_open[5];
+  assign key6_ready = key_ready[6] & replica_open[6];
+  assign key7_ready = key_ready[7] & replica_open[7];
 
-  assign key_valid[0] = key0_valid & key_open[0];
-  assign key_valid[1] = key1_valid & key_open[1];
-  assign key_valid[2] = key2_valid & key_open[2];
-  assign key_valid[3] = key3_valid & key_open[3];
-  assign key_valid[4] = key4_valid & key_open[4];
-  assign key_valid[5] = key5_valid & key_open[5];
-  assign key_valid[6] = key6_valid & key_open[6];
-  assign key_valid[7] = key7_valid & key_open[7];
-
-  assign key0_ready = key_ready[0] & key_open[0];
-  assign key1_ready = key_ready[1] & key_open[1];
-  assign key2_ready = key_ready[2] & key_open[2];
-  assign key3_ready = key_ready[3] & key_open[3];
-  assign key4_ready = key_ready[4] & key_open[4];
-  assign key5_ready = key_ready[5] & key_open[5];
-  assign key6_ready = key_ready[6] & key_open[6];
-  assign key7_ready = key_ready[7] & key_open[7];
-
-  assign result0_valid = result_valid[0] & key_open[0];
-  assign result1_valid = result_valid[1] & key_open[1];
-  assign result2_valid = result_valid[2] & key_open[2];
-  assign result3_valid = result_valid[3] & key_open[3];
-  assign result4_valid = result_valid[4] & key_open[4];
-  assign result5_valid = result_valid[5] & key_open[5];
-  assign result6_valid = result_valid[6] & key_open[6];
-  assign result7_valid = result_valid[7] & key_open[7];
+  assign result0_valid = result_valid[0] & replica_open[0];
+  assign result1_valid = result_valid[1] & replica_open[1];
+  assign result2_valid = result_valid[2] & replica_open[2];
+  assign result3_valid = result_valid[3] & replica_open[3];
+  assign result4_valid = result_valid[4] & replica_open[4];
+  assign result5_valid = result_valid[5] & replica_open[5];
+  assign result6_valid = result_valid[6] & replica_open[6];
+  assign result7_valid = result_valid[7] & replica_open[7];
 
   // Chains 0 to 3 run through replicas 3, 2, 1, 0, 4, 5, 6 and 7. Chains 4 and 5 hold
   // the top's own flops and are stitched in layout.

@@ -7,21 +7,33 @@ module lpm_reset_sync (
   output logic rst_out_n
 );
 
+  logic held;
   logic capture;
   logic released;
+  (* keep *) logic bypass_n;
+  (* keep *) logic synchronized_n;
 
-  // Assert at once, release after two edges
+  // Hold a reset pulse of any width until the next edge
   always_ff @(posedge clk or negedge rst_in_n) begin
-    if (!rst_in_n) begin
-      capture <= 1'b0;
-      released <= 1'b0;
-    end else begin
-      capture <= 1'b1;
-      released <= capture;
-    end
+    if (!rst_in_n)
+      held <= 1'b0;
+    else
+      held <= 1'b1;
+  end
+
+  // Synchronize assertion and release alike
+  // The logic behind uses the reset synchronously, and the ports close on it, so it
+  // must change only just after an edge of its own clock.
+  always_ff @(posedge clk) begin
+    capture <= held;
+    released <= capture;
   end
 
   // Hand the raw reset to the logic in test mode
-  assign rst_out_n = test_mode ? rst_in_n : released;
+  // Each branch is a kept net, so that test_mode held low cuts the raw reset off in the
+  // netlist's structure and not only in its function.
+  assign bypass_n = test_mode & rst_in_n;
+  assign synchronized_n = !test_mode & released;
+  assign rst_out_n = bypass_n | synchronized_n;
 
 endmodule

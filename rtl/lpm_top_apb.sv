@@ -73,8 +73,8 @@ module lpm_top_apb
   assign write = access && pwrite;
 
   // Answer every access in one cycle once out of reset
-  // The synchronized reset asserts at once, so pready falls with presetn rather than at the
-  // next edge, at which the registers are already being cleared.
+  // pready falls with the synchronized reset, just before the edge at which the registers
+  // clear, and rises one cycle after it.
   always_ff @(posedge pclk) begin
     ready_q <= rst_n;
   end

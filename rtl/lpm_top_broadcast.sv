@@ -87,8 +87,8 @@ module lpm_top_broadcast
   end
 
   // Open each pipeline's key port only once every reset stage on its way is high
-  // The register sits beside the replica, so the port gates see a short wire. The
-  // first cycles of a reset are covered by the key port's own reset synchronizer.
+  // The flag falls one cycle before the replica's reset and sits beside the replica,
+  // so the port gates see a short wire.
   always_ff @(posedge clk_core) begin
     for (int p = 0; p < 8; p++)
       replica_open[p] <= root_rst_n & half_rst_n[(p % 4) / 2] & column_rst_n[p % 4];

@@ -94,7 +94,7 @@ reason = "APB registers are word aligned, so the two low byte-address bits selec
 [[crossing]]
 scheme = "reset"
 from = ["presetn", "rst_core_n"]
-reason = "each raw reset asserts its reset synchronizers at once and is released through their two flops, one chain for each clock, for the FIFO's combined reset and for each key port; the logic behind them uses the synchronized reset"
+reason = "each raw reset clears only the first flop of its reset synchronizers, one for each clock and one for each clock of the FIFO's combined reset, and two plain flops behind it synchronize both its assertion and its release; the test-mode bypass is an AND with test_mode, held at 0 in func"
 
 [[crossing]]
 scheme = "synchroniser"

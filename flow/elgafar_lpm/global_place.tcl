@@ -116,22 +116,20 @@ proc fanout_cells {inst stop depth} {
   return [lsort -unique $found]
 }
 
-# Put each key port's reset flops beside its gates
-# The port's reset synchronizer, the broadcast's open flag for the pipeline and the gates that join them go to the
-# middle of the valid and ready gates, so that the raw reset closes the port within its bound and the flops drive
-# short wires. Only the open flag's input comes from the spine, a whole cycle away.
+# Put each key port's open flag beside its gates
+# The broadcast's open flag for the pipeline and the gates that it drives go to the middle of the valid and ready
+# gates, so that the flag drives short wires to the ports. Only its input comes from the spine, a whole cycle away.
 set reset_cells 0
 for {set pipeline 0} {$pipeline < 8} {incr pipeline} {
   set flops {}
   foreach inst [$block getInsts] {
     set name [string map {\\ ""} [$inst getName]]
-    if {[string first "g_key_reset\[$pipeline\].u_key_reset." $name] == 0 ||
-        [string first "u_broadcast.replica_open\[$pipeline\]" $name] == 0} {
+    if {[string first "u_broadcast.replica_open\[$pipeline\]" $name] == 0} {
       lappend flops $inst
     }
   }
-  if {[llength $flops] != 3} {
-    error "found [llength $flops] reset and open flops for pipeline $pipeline, not 3"
+  if {[llength $flops] != 1} {
+    error "found [llength $flops] open flags for pipeline $pipeline, not 1"
   }
   set cells $flops
   foreach flop $flops {
@@ -148,7 +146,7 @@ for {set pipeline 0} {$pipeline < 8} {incr pipeline} {
   incr reset_cells [llength $cells]
   puts "pipeline $pipeline: [join [lmap inst $cells { $inst getName }] {, }] at the key gates"
 }
-puts "moved $reset_cells reset and open cells to the key gates"
+puts "moved $reset_cells open flags and their cells to the key gates"
 
 # Legalize
 # Buffers added by timing-driven placement can stand over the replicas until they are legalized, and the spare groups

@@ -72,20 +72,12 @@ global_connect
 check_supplies
 
 # Report timing at SS in each mode, on placement estimates
-# These are the stage's figures. The timer leaves asynchronous clear arcs out, so the raw core reset is timed to the
-# key ports only through the test-mode bypass of each port's reset synchronizer. Its path through the synchronizer's
-# clear is reported on its own.
 source flow/report_modes.tcl
 estimate_parasitics -placement
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 foreach mode {func shift} {
   report_mode 3_place $mode
 }
-set ::sta_preset_clear_arcs_enabled 1
-report_checks -path_delay max -scenes [get_scenes func] -from [get_ports rst_core_n] \
-  -to [get_ports {key*_ready result*_valid}] -group_path_count 3 -format end -digits 1
-report_checks -path_delay max -scenes [get_scenes func] -from [get_ports rst_core_n] \
-  -to [get_ports {key*_ready result*_valid}] -digits 1 > $results/3_place_func_key_reset.rpt
 
 # Estimate the static drop
 # The bumps are pad-sized sources on the M9 straps. The replicas draw an assumed power each, because their views

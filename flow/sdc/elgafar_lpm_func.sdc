@@ -38,17 +38,10 @@ set_output_delay {*}$apb_outside -max 200 [get_ports {scan_out[5]}]
 set_output_delay {*}$apb_outside -min 0 [get_ports {scan_out[5]}]
 
 # Resets
-# Each reset asserts asynchronously, and only its release is synchronized, so the raw reset needs no more than a
-# bound on its wire to the synchronizers.
-set_max_delay -ignore_clock_latency 1000 -from [get_ports {rst_core_n presetn}] -to [get_pins {u_*_reset_*.capture*/RESETN u_*_reset_*.released*/RESETN g_key_reset*.u_key_reset.capture*/RESETN g_key_reset*.u_key_reset.released*/RESETN}]
-set_false_path -hold -from [get_ports {rst_core_n presetn}] -to [get_pins {u_*_reset_*.capture*/RESETN u_*_reset_*.released*/RESETN g_key_reset*.u_key_reset.capture*/RESETN g_key_reset*.u_key_reset.released*/RESETN}]
-# The raw core reset closes every key port at once (keyP_valid into the replica, keyP_ready and resultP_valid), so
-# that no key is taken once the reset falls. The interface gives the ports 1.5 ns to close after the fall. A port's
-# output delay leaves the top 1,000 ps of that, which the wire from the reset pin to the farthest key port needs.
-set_max_delay -ignore_clock_latency 1500 -from [get_ports rst_core_n] -to [get_ports {key*_ready result*_valid}]
-set_false_path -hold -from [get_ports rst_core_n] -to [get_ports {key*_ready result*_valid}]
-set_max_delay -ignore_clock_latency 1000 -from [get_ports rst_core_n] -to [get_pins {u_replica*/key_valid}]
-set_false_path -hold -from [get_ports rst_core_n] -to [get_pins {u_replica*/key_valid}]
+# Each raw reset clears the first flop of its synchronizers at once, and two plain flops then take the assertion and
+# the release into the clock, so the raw reset needs no more than a bound on its wire to those first flops.
+set_max_delay -ignore_clock_latency 1000 -from [get_ports {rst_core_n presetn}] -to [get_pins {u_*_reset_*.held*/RESETN}]
+set_false_path -hold -from [get_ports {rst_core_n presetn}] -to [get_pins {u_*_reset_*.held*/RESETN}]
 
 # Clock-domain crossings
 source flow/sdc/elgafar_lpm_crossings.sdc
