@@ -147,7 +147,7 @@ $(BUILD)/%/6_final.gds: $(BUILD)/%/7_eco.odb
 
 # Picture of the final layout
 $(BUILD)/%/6_final.png: $(BUILD)/%/7_eco.odb flow/picture.tcl
-	LEVEL=$* PICTURE_STAGE=6_final PICTURE_WIDTH=$(or $(PICTURE_WIDTH),800) QT_QPA_PLATFORM=offscreen \
+	LEVEL=$* $(level_environment) PICTURE_STAGE=6_final PICTURE_WIDTH=$(or $(PICTURE_WIDTH),800) QT_QPA_PLATFORM=offscreen \
 	  openroad -exit -no_init -no_splash flow/picture.tcl
 
 # Floorplan and scan targets
