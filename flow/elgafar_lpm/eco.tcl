@@ -32,13 +32,17 @@ proc count_misses {} {
   }
   list $setup $hold [regexp -all -line {\(VIOLATED\)} $text]
 }
-lassign [count_misses] setup hold limits
-puts "eco: $setup setup ends, $hold hold ends and $limits limits miss on the extracted layout"
-
-# Repair them in one incremental round
+# Repair them in incremental rounds
 # Cells that keep their master and place are locked around legalization, so only new and resized cells move. Each
-# net with a new or moved pin loses its wire and is routed again from fresh guides.
-if {$setup + $hold + $limits} {
+# net with a new or moved pin loses its wire and is routed again from fresh guides. A round's repair is judged on
+# the extracted layout that the next round reads, and the rounds stop once nothing misses.
+set eco_rounds [setting ECO_ROUNDS]
+for {set round 1} {$round <= $eco_rounds} {incr round} {
+  lassign [count_misses] setup hold limits
+  puts "eco: round $round starts with $setup setup ends, $hold hold ends and $limits limits missing"
+  if {!($setup + $hold + $limits)} {
+    break
+  }
   set before [dict create]
   foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
@@ -92,7 +96,9 @@ if {$setup + $hold + $limits} {
   global_connect
   check_placement -verbose
   check_supplies
-} else {
+  extract_parasitics -ext_model_file [setting RCX_RULES]
+}
+if {$round == 1} {
   puts "eco: nothing left to repair, so the routed layout stays as it is"
 }
 

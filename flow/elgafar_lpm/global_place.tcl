@@ -148,6 +148,43 @@ for {set pipeline 0} {$pipeline < 8} {incr pipeline} {
 }
 puts "moved $reset_cells open flags and their cells to the key gates"
 
+# Put each pipeline's first error return stage beside its replica's error pins
+# The replica's error flags and init_done leave late in the cycle, so the column stage of the return path stands at
+# the pins, and the next cycle carries the flags along the spine.
+set return_cells 0
+for {set pipeline 0} {$pipeline < 8} {incr pipeline} {
+  set replica [$block findInst u_replica$pipeline]
+  set cells {}
+  set xs {}
+  foreach iterm [$replica getITerms] {
+    if {![regexp {^(err_|init_done)} [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} continue
+    set pin_box [$iterm getBBox]
+    lappend xs [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    foreach load [[$iterm getNet] getITerms] {
+      set inst [$load getInst]
+      if {$inst eq $replica || ![$load isInputSignal]} continue
+      lappend cells $inst
+      if {![string match *DFF* [[$inst getMaster] getName]] && ![string match SDF* [[$inst getMaster] getName]]} {
+        lappend cells {*}[fanout_cells $inst {} 1]
+      }
+    }
+  }
+  set cells [lsort -unique $cells]
+  if {[llength $cells] == 0} {
+    error "found no error return cells for pipeline $pipeline"
+  }
+  set replica_box [$replica getBBox]
+  set x [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}]
+  set y [expr {$pipeline < 4 ? [$replica_box yMin] - 2 * $halo : [$replica_box yMax] + 2 * $halo}]
+  set x [expr {$x - [tcl::mathop::+ {*}[lmap inst $cells { [$inst getMaster] getWidth }]] / 2}]
+  foreach inst $cells {
+    $inst setLocation $x $y
+    set x [expr {$x + [[$inst getMaster] getWidth]}]
+  }
+  incr return_cells [llength $cells]
+}
+puts "moved $return_cells error return cells to their replicas' pins"
+
 # Legalize
 # Buffers added by timing-driven placement can stand over the replicas until they are legalized, and the spare groups
 # must be chosen from legal places.

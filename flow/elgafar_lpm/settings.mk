@@ -88,6 +88,10 @@ $(top): private ROUTING_ADJUSTMENT = 0
 $(top): private SETUP_MARGIN = 10
 $(top): private FILL_CELLS = FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
 
+# ECO
+# Each round repairs what still misses on the extracted layout and routes the changed nets again.
+$(top): private ECO_ROUNDS = 3
+
 # Final views
 $(top): private RCX_RULES = $(PLATFORM_DIR)/rcx_patterns.rules
 
