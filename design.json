@@ -73,14 +73,14 @@
       "+test=workload",
       "+test=updates",
       "+test=updates +seed=2",
-      "+test=core_reset",
-      "+test=core_reset +seed=2",
-      "+test=apb_reset",
-      "+test=apb_reset +seed=2",
-      "+test=empty",
+      "+test=core_reset:reset_phases",
+      "+test=core_reset:reset_phases +seed=2",
+      "+test=apb_reset:apb_access",
+      "+test=apb_reset:apb_access +seed=2",
+      "+test=empty:no_route:core_push +seed=2",
       "+test=routes",
       "+test=ecc",
-      "+test=fifo",
+      "+test=fifo:core_push",
       "+test=registers"
     ]
   },

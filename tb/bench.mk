@@ -1,8 +1,11 @@
 # Testbench runs in Verilator
 
 # Runs, one plusargs entry each, with commas between plusargs
-BENCH_RUNS := test=workload test=updates test=updates,seed=2 test=core_reset test=core_reset,seed=2 \
-  test=apb_reset test=apb_reset,seed=2 test=empty test=routes test=ecc test=fifo test=registers
+# A run can hold several tests, named with colons between them, and each test after the first starts on an empty
+# table.
+BENCH_RUNS := test=workload test=updates test=updates,seed=2 test=core_reset:reset_phases \
+  test=core_reset:reset_phases,seed=2 test=apb_reset:apb_access test=apb_reset:apb_access,seed=2 \
+  test=empty:no_route:core_push,seed=2 test=routes test=ecc test=fifo:core_push test=registers
 BENCH_PERIOD_NS := 1
 
 BENCH_TOP := elgafar_lpm_tb
@@ -44,7 +47,7 @@ bench-verilator: $(BENCH_BIN)
 	@status=0; \
 	for run in $(BENCH_RUNS); do \
 	  args="+$$(echo $$run | sed 's/,/ +/g')"; \
-	  log=$(BENCH_DIR)/$$(echo $$run | tr '=,' '-_').log; \
+	  log=$(BENCH_DIR)/$$(echo $$run | tr '=,:' '-__').log; \
 	  start=$$(date +%s%N); \
 	  ./$(BENCH_BIN) $$args +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1; code=$$?; \
 	  seconds=$$(awk "BEGIN { print ($$(date +%s%N) - $$start) / 1e9 }"); \

@@ -16,6 +16,7 @@ module elgafar_lpm_tb;
   localparam int MAX_POOL = 16384;
   localparam int MAX_ERRORS = 20;
   localparam real PCLK_PERIOD = 10.0;
+  localparam int CLOSE_WINDOW = 10;
 
   // Register offsets
   localparam logic [11:0] INFO = 12'h000;
@@ -139,7 +140,7 @@ module elgafar_lpm_tb;
   int errors;
   bit finished;
   bit test_started;
-  int test_id;
+  string tests [$];
   bit test_finished;
   real watchdog_ns;
 
@@ -158,11 +159,34 @@ module elgafar_lpm_tb;
   int max_latency;
   int results_seen;
   bit reset_request;
-  bit reset_falling;
   bit reset_done;
   bit reset_released;
   int reset_pulse_cycles;
   bit reset_pulse_short;
+  real reset_lead;
+
+  // Key port close after a core reset
+  bit closing;
+  int fall_cycle;
+  int closes_done;
+  int close_last_open [PIPELINES];
+  int close_last_ready [PIPELINES];
+  int close_missing [PIPELINES];
+  bit close_command_pending [CLOSE_WINDOW + 1];
+  bit close_low_before;
+  int close_edges_min;
+  int close_edges_max;
+  realtime fall_time;
+  realtime core_edge_time;
+  real fall_lead;
+
+  // Reset edges counted in pclk cycles
+  int pclk_count;
+  int core_fall_pclk;
+  int core_rise_pclk;
+  int apb_fall_pclk;
+  int apb_rise_pclk;
+  int pready_watch;
   realtime apb_reset_time;
   real apb_reset_length;
   bit irq_must_stay_low;
@@ -216,6 +240,9 @@ module elgafar_lpm_tb;
   string job_what;
   logic [31:0] job_read_data;
   logic job_error;
+  int job_window;
+  int job_closes;
+  int job_edge;
   int push_requested;
   int push_served;
   int push_target;
@@ -228,6 +255,7 @@ module elgafar_lpm_tb;
   int check_served;
   string check_where;
   logic push_error;
+  int push_edge;
 
   // Traffic
   bit traffic_on;
@@ -300,8 +328,32 @@ module elgafar_lpm_tb;
     forever #(PCLK_PERIOD / 2.0) pclk = ~pclk;
   end
 
-  always @(posedge clk_core)
+  always @(posedge clk_core) begin
     cycle <= cycle + 1;
+    core_edge_time = $realtime;
+  end
+
+  always @(posedge pclk)
+    pclk_count <= pclk_count + 1;
+
+  // Hold the key handshakes steady between rising edges
+  // The value just after each edge is compared at points inside the cycle, up to 30 ps before the next edge.
+  always @(posedge clk_core) begin
+    logic [15:0] settled;
+    real points [4];
+    real passed;
+    points = '{0.35, 0.6, 0.85, 0.97};
+    #(core_period * 0.1);
+    passed = 0.1;
+    settled = {key_ready, result_valid};
+    foreach (points[i]) begin
+      #(core_period * (points[i] - passed));
+      passed = points[i];
+      if (!$isunknown(settled) && {key_ready, result_valid} !== settled)
+        fail($sformatf("key_ready %b result_valid %b at %0.0f%% of the cycle, %b and %b just after the edge",
+                       key_ready, result_valid, 100.0 * points[i], settled[15:8], settled[7:0]));
+    end
+  end
 
   // Watchdog
   initial begin
@@ -324,6 +376,9 @@ module elgafar_lpm_tb;
       else
         fail("no steady window was measured");
     end
+    if (close_edges_max > 0)
+      $display("[%s] key ports closed %0d to %0d edges after each fall of rst_core_n", test_name, close_edges_min,
+               close_edges_max);
     $display("[%s] %0d results checked, %0d bubble slots, %0d errors", test_name, results_seen, slots_seen, errors);
     if (errors == 0)
       $display("BENCH PASS");
@@ -345,45 +400,115 @@ module elgafar_lpm_tb;
   end
 
   // Pulse the core reset
-  // rst_core_n falls a quarter period after a falling edge, so the keys driven at that edge must not be taken.
+  // rst_core_n falls reset_lead of a period before a rising edge. A short pulse also rises before that edge.
   initial begin
     forever begin
-      wait (reset_falling);
-      reset_falling = 0;
-      #(core_period / 4.0);
-      rst_core_n = 1'b0;
-      core_in_reset = 1;
-      running = 0;
-      init_reported = 0;
-
-      // Drop the lookups in flight and the queued commands
-      for (int p = 0; p < PIPELINES; p++)
-        expect_head[p] = expect_tail[p];
-      command_head = command_tail;
-      clear_events();
-      lpm_tb_table::clear();
-      #(core_period / 100.0);
-      if (key_ready !== 8'h00)
-        fail($sformatf("key_ready %b right after rst_core_n fell", key_ready));
-      reset_done = 1;
-
-      // A short pulse falls and rises between two rising edges
+      wait (reset_request);
+      reset_request = 0;
+      @(posedge clk_core);
+      #(core_period * (1.0 - reset_lead));
+      core_reset_drop();
       if (reset_pulse_short) begin
-        #(core_period / 5.0 - core_period / 100.0);
-        rst_core_n = 1'b1;
-        core_in_reset = 0;
-        release_cycle = cycle;
+        #((reset_lead < 0.25) ? core_period * reset_lead * 0.8 : core_period / 5.0);
+        core_reset_raise();
         reset_released = 1;
       end
       else if (reset_pulse_cycles > 0) begin
-        #(reset_pulse_cycles * core_period - core_period / 100.0);
-        rst_core_n = 1'b1;
-        core_in_reset = 0;
-        release_cycle = cycle;
+        #(reset_pulse_cycles * core_period);
+        core_reset_raise();
         reset_released = 1;
       end
     end
   end
+
+  // Drop rst_core_n and start watching the key ports close
+  // Keys are still taken and results still leave until the ports close, so the expectations stay.
+  function automatic void core_reset_drop();
+    rst_core_n = 1'b0;
+    core_in_reset = 1;
+    core_fall_pclk = pclk_count;
+    init_reported = 0;
+    reset_done = 1;
+    if (!running) begin
+      end_close();
+      return;
+    end
+    running = 0;
+    closing = 1;
+    fall_cycle = cycle;
+    fall_time = $realtime;
+    close_low_before = 0;
+    for (int p = 0; p < PIPELINES; p++) begin
+      close_last_open[p] = 0;
+      close_last_ready[p] = 0;
+      close_missing[p] = 0;
+    end
+    for (int i = 0; i <= CLOSE_WINDOW; i++)
+      close_command_pending[i] = 0;
+  endfunction
+
+  function automatic void core_reset_raise();
+    rst_core_n = 1'b1;
+    core_in_reset = 0;
+    core_rise_pclk = pclk_count;
+    release_cycle = cycle;
+  endfunction
+
+  // Drop what the core reset clears
+  function automatic void end_close();
+    for (int p = 0; p < PIPELINES; p++)
+      expect_head[p] = expect_tail[p];
+    command_head = command_tail;
+    clear_events();
+    lpm_tb_table::clear();
+    closing = 0;
+    running = 0;
+    closes_done++;
+  endfunction
+
+  // Judge one sample of the close window
+  // A port is open after an edge when key_ready or result_valid is high, so the close is the edge after the
+  // last such sample. key_ready low with result_valid high just before the close can only be a bubble slot.
+  function automatic void track_close();
+    int edges;
+    int since;
+    since = cycle - fall_cycle;
+    if (since == 1)
+      fall_lead = core_edge_time - fall_time;
+    close_command_pending[since] = command_head != command_tail;
+    for (int p = 0; p < PIPELINES; p++) begin
+      if (key_ready[p] === 1'b1) begin
+        close_last_ready[p] = since;
+        close_last_open[p] = since;
+      end
+      if (result_valid[p] === 1'b1)
+        close_last_open[p] = since;
+    end
+    if (key_ready == 8'hff && close_low_before)
+      take_slot(cycle - 1);
+    close_low_before = key_ready == 8'h00;
+    if (since < CLOSE_WINDOW)
+      return;
+
+    for (int p = 0; p < PIPELINES; p++) begin
+      edges = close_last_open[p] + 1;
+      if (edges < close_edges_min)
+        close_edges_min = edges;
+      if (edges > close_edges_max)
+        close_edges_max = edges;
+      if (edges < 4 || edges > 5)
+        fail($sformatf("pipeline %0d key port closed %0d edges after rst_core_n fell, expected 4 or 5", p, edges));
+      if (close_missing[p] != 0 && close_missing[p] < edges)
+        fail($sformatf("pipeline %0d result missing %0d edges after rst_core_n fell, before the port closed", p,
+                       close_missing[p]));
+      if (close_last_ready[p] + 1 < edges && !close_command_pending[close_last_ready[p] + 1])
+        fail($sformatf("pipeline %0d result_valid high %0d edges after rst_core_n fell, with key_ready low and no bubble",
+                       p, edges - 1));
+    end
+    $display("[%s] key ports closed %0d edges after rst_core_n fell %0.0f ps before an edge", test_name,
+             close_last_open[0] + 1, 1000.0 * fall_lead);
+    end_close();
+  endfunction
 
   function automatic void check_known();
     if ($isunknown(key_ready) || $isunknown(result_valid))
@@ -401,6 +526,10 @@ module elgafar_lpm_tb;
       if (result_valid[p] === 1'b1) begin
         if (cycle >= window_first && cycle <= window_last)
           window_results++;
+        if (!running && !closing) begin
+          fail($sformatf("pipeline %0d result tag %03h while the key port is closed", p, result_tag[p]));
+          continue;
+        end
         if (expect_head[p] == expect_tail[p]) begin
           fail($sformatf("pipeline %0d unexpected result tag %03h", p, result_tag[p]));
           continue;
@@ -429,9 +558,16 @@ module elgafar_lpm_tb;
         while (expect_head[p] != expect_tail[p]
                && int'(expected[p][expect_head[p] % QUEUE].cycle) + LATENCY <= cycle) begin
           entry = expected[p][expect_head[p] % QUEUE];
+          expect_head[p]++;
+
+          // Results stop when the port closes, which the close window judges
+          if (closing && cycle - fall_cycle >= 1) begin
+            if (close_missing[p] == 0)
+              close_missing[p] = cycle - fall_cycle;
+            continue;
+          end
           fail($sformatf("pipeline %0d missing result for key %08h tag %03h taken at cycle %0d",
                          p, entry.address, entry.tag, entry.cycle));
-          expect_head[p]++;
         end
       end
     end
@@ -492,16 +628,25 @@ module elgafar_lpm_tb;
 
   // Track key_ready and bubble slots
   function automatic void track_ready();
-    command_t command;
     if (key_ready != 8'h00 && key_ready != 8'hff)
       fail($sformatf("key_ready differs between pipelines: %b", key_ready));
-    if (rst_core_n !== 1'b1 || core_in_reset) begin
-      if (key_ready != 8'h00)
-        fail($sformatf("key_ready %b while the core reset is asserted", key_ready));
+    if (closing) begin
+      if (cycle - fall_cycle >= 1)
+        track_close();
+      else
+        track_slots();
       return;
     end
     if (!running) begin
-      if (key_ready == 8'hff) begin
+      if (key_ready == 8'h00) begin
+        if (!core_in_reset && cycle - release_cycle > 300 && !init_reported) begin
+          fail("key_ready still low 300 cycles after the core reset ended");
+          init_reported = 1;
+        end
+      end
+      else if (core_in_reset)
+        fail($sformatf("key_ready %b while the key port is closed and rst_core_n is low", key_ready));
+      else begin
         if (cycle - release_cycle < 256 || cycle - release_cycle > 300)
           fail($sformatf("key_ready rose %0d cycles after the core reset ended, expected 256 to 300",
                          cycle - release_cycle));
@@ -510,30 +655,36 @@ module elgafar_lpm_tb;
         ready_was_low = 0;
         last_slot = -1000;
       end
-      else if (cycle - release_cycle > 300 && !init_reported) begin
-        fail("key_ready still low 300 cycles after the core reset ended");
-        init_reported = 1;
-      end
       return;
     end
+    track_slots();
+  endfunction
+
+  function automatic void track_slots();
     if (key_ready == 8'h00) begin
       if (ready_was_low)
         fail("key_ready low for more than one cycle outside reset");
-      if (cycle + 1 - last_slot < 16)
-        fail($sformatf("bubble slots %0d cycles apart, expected at least 16", cycle + 1 - last_slot));
-      last_slot = cycle + 1;
-      slots_seen++;
-      if (command_head == command_tail)
-        fail("bubble slot with no command pushed");
-      else begin
-        command = commands[command_head % COMMANDS];
-        command_head++;
-        lpm_tb_table::write(command.target, command.row, command.word);
-      end
+      take_slot(cycle);
       ready_was_low = 1;
     end
     else
       ready_was_low = 0;
+  endfunction
+
+  // Apply the command of the bubble slot that key_ready showed after this cycle's edge
+  function automatic void take_slot(int slot_cycle);
+    command_t command;
+    if (slot_cycle + 1 - last_slot < 16)
+      fail($sformatf("bubble slots %0d cycles apart, expected at least 16", slot_cycle + 1 - last_slot));
+    last_slot = slot_cycle + 1;
+    slots_seen++;
+    if (command_head == command_tail)
+      fail("bubble slot with no command pushed");
+    else begin
+      command = commands[command_head % COMMANDS];
+      command_head++;
+      lpm_tb_table::write(command.target, command.row, command.word);
+    end
   endfunction
 
   function automatic void schedule_events(int p, int take_cycle, walk_t walk_result);
@@ -575,12 +726,6 @@ module elgafar_lpm_tb;
     bit take;
     walk_t walk_result;
     expect_t entry;
-    bit skip;
-    skip = reset_request;
-    if (reset_request) begin
-      reset_request = 0;
-      reset_falling = 1;
-    end
     for (int p = 0; p < PIPELINES; p++) begin
       if (directed_pending[p]) begin
         key_valid[p] = 1'b1;
@@ -594,7 +739,7 @@ module elgafar_lpm_tb;
       else
         key_valid[p] = 1'b0;
       key_tag[p] = next_tag[p];
-      take = key_valid[p] && key_ready[p] === 1'b1 && rst_core_n === 1'b1 && !skip && running;
+      take = key_valid[p] && key_ready[p] === 1'b1 && (running || closing);
       pool_held[p] = key_valid[p] && !take && !directed_pending[p];
       if (take) begin
         walk_result = walk(key_addr[p]);
@@ -620,13 +765,79 @@ module elgafar_lpm_tb;
 
   // Check pready and irq
   always @(negedge pclk) begin
-    if (monitor_on && presetn === 1'b1) begin
+    if (monitor_on && presetn === 1'b1 && pready_watch == 0) begin
       if ($isunknown({pready, irq}))
         fail($sformatf("pready %b or irq %b unknown", pready, irq));
       if (irq_must_stay_low && irq !== 1'b0)
         fail("irq asserted with no error expected");
     end
+    if (monitor_on)
+      watch_pready();
   end
+
+  // Note the pclk edge count at each edge of presetn
+  always @(presetn) begin
+    if (presetn === 1'b0 && monitor_on) begin
+      apb_fall_pclk = pclk_count;
+      pready_watch = 1;
+    end
+    else if (presetn === 1'b1)
+      apb_rise_pclk = pclk_count;
+  end
+
+  // Measure when pready falls and rises around an APB reset
+  // At power-up pready is unknown until the reset synchronizer has taken presetn, which takes up to three edges.
+  function automatic void watch_pready();
+    int since;
+    if (pready_watch == 1) begin
+      since = pclk_count - apb_fall_pclk;
+      if (pready === 1'b0) begin
+        if (since < 2 || since > 3)
+          fail($sformatf("pready fell %0d pclk edges after presetn fell, expected 2 or 3", since));
+        $display("[%s] pready fell %0d pclk edges after presetn fell", test_name, since);
+        pready_watch = 2;
+      end
+      else if (pready !== 1'b1 || since >= 3) begin
+        fail($sformatf("pready %b %0d pclk edges after presetn fell", pready, since));
+        pready_watch = 2;
+      end
+    end
+    if (pready_watch != 2)
+      return;
+    if (presetn !== 1'b1 || apb_rise_pclk < apb_fall_pclk) begin
+      if (pready !== 1'b0 && pclk_count - apb_fall_pclk >= 3)
+        fail($sformatf("pready %b during the APB reset", pready));
+      return;
+    end
+    since = pclk_count - apb_rise_pclk;
+    if (pready === 1'b1) begin
+      if (since < 4 || since > 5)
+        fail($sformatf("pready rose %0d pclk edges after presetn rose, expected 4 or 5", since));
+      $display("[%s] pready rose %0d pclk edges after presetn rose", test_name, since);
+      pready_watch = 0;
+    end
+    else if (pready !== 1'b0 || since >= 5) begin
+      fail($sformatf("pready %b %0d pclk edges after presetn rose", pready, since));
+      pready_watch = 0;
+    end
+  endfunction
+
+  // Judge a push by the pclk edge that completes it
+  // Pushes in the first three edges after rst_core_n falls may be accepted and then cleared with the FIFO.
+  // From the fourth edge until three edges after the release STATUS.core_reset is set, which refuses them.
+  localparam int PUSH_NORMAL = 0;
+  localparam int PUSH_LOST = 1;
+  localparam int PUSH_REFUSED = 2;
+
+  function automatic int push_window_at(int edge_count);
+    if (edge_count - core_fall_pclk >= 1 && edge_count - core_fall_pclk <= 3)
+      return PUSH_LOST;
+    if (core_in_reset)
+      return PUSH_REFUSED;
+    if (core_rise_pclk >= core_fall_pclk && edge_count - core_rise_pclk <= 3)
+      return PUSH_REFUSED;
+    return PUSH_NORMAL;
+  endfunction
 
   // Run APB transfers in one process
   // Each call then only posts a request, which keeps the compiled bench small.
@@ -673,12 +884,18 @@ module elgafar_lpm_tb;
       fail($sformatf("%s: register %03h reads %08h with pslverr %b, expected %08h under mask %08h", job_what,
                      job_address, job_read_data, job_error, job_value, job_mask));
 
-    // A reset right behind the transfer finds its command still in the FIFO
+    // Note where the completing edge lies against the core reset
     @(posedge pclk);
+    #(0.001);
+    job_edge = pclk_count;
+    job_window = push_window_at(job_edge);
+    job_closes = closes_done;
+
+    // A reset right behind the transfer finds its command still in the FIFO
     if (job_follow_up == 1)
       request_core_reset();
     if (job_follow_up == 2) begin
-      #(0.9);
+      #(0.899);
       apb_reset_fall();
       if (apb_reset_length < PCLK_PERIOD / 2.0) begin
         #(apb_reset_length);
@@ -773,17 +990,33 @@ module elgafar_lpm_tb;
     if (staged_target !== target_word)
       apb_write(CMD_TARGET, target_word);
     apb_access(1'b1, CMD_PUSH, 32'h0, ignored, push_error, push_follow_up);
-
-    // A core reset right behind the push clears it before the core side can see it
-    if (push_error === 1'b0 && push_follow_up != 1) begin
-      command.target = 4'(push_target);
-      command.row = 8'(push_row);
-      command.word = push_raw ? push_payload : encode(code, push_payload[119:0]);
-      command.optional = push_follow_up == 2;
-      commands[command_tail % COMMANDS] = command;
-      command_tail++;
-    end
+    command.target = 4'(push_target);
+    command.row = 8'(push_row);
+    command.word = push_raw ? push_payload : encode(code, push_payload[119:0]);
+    command.optional = push_follow_up == 2;
+    record_push(command, push_error);
   endtask
+
+  // Queue what an accepted push will write
+  // A command pushed before a core reset stays queued, because its bubble may still show before the ports
+  // close, and the close then clears it.
+  function automatic void record_push(command_t command, logic error);
+    push_edge = job_edge;
+    if (error !== 1'b0)
+      return;
+    if (job_window == PUSH_REFUSED) begin
+      fail($sformatf("push to target %0d row %0d accepted %0d pclk edges after rst_core_n fell and %0d after it rose",
+                     command.target, command.row, job_edge - core_fall_pclk, job_edge - core_rise_pclk));
+      return;
+    end
+    if (job_window == PUSH_LOST || job_closes != closes_done) begin
+      $display("[%s] push to target %0d row %0d accepted %0d pclk edges after rst_core_n fell, cleared with the FIFO",
+               test_name, command.target, command.row, job_edge - core_fall_pclk);
+      return;
+    end
+    commands[command_tail % COMMANDS] = command;
+    command_tail++;
+  endfunction
 
   task automatic push_command(input int target, input int row, input logic [127:0] payload, input bit raw,
                               output logic error, input int follow_up = 0);
@@ -1063,9 +1296,7 @@ module elgafar_lpm_tb;
   task automatic core_reset_rise();
     @(posedge clk_core);
     #(core_period / 4.0);
-    rst_core_n = 1'b1;
-    core_in_reset = 0;
-    release_cycle = cycle;
+    core_reset_raise();
   endtask
 
   task automatic wait_running(input int limit);
@@ -1100,12 +1331,10 @@ module elgafar_lpm_tb;
   endfunction
 
   // Release presetn
-  // A pulse shorter than half a pclk period has already ended in the APB driver.
+  // A pulse shorter than half a pclk period has already ended in the APB driver. The pclk monitor times
+  // pready against both edges of presetn.
   task automatic apb_reset_release();
     if (presetn === 1'b0) begin
-      if (pready !== 1'b0)
-        fail($sformatf("pready %b for the pclk edge %0.1f ns after presetn fell, so a transfer would end in reset",
-                       pready, $realtime - apb_reset_time + PCLK_PERIOD / 2.0));
       #(apb_reset_time + apb_reset_length - $realtime);
       presetn = 1'b1;
     end
@@ -1178,6 +1407,30 @@ module elgafar_lpm_tb;
   endtask
 
   // Reset and wait for init
+  // Split the run's test list at its colons
+  function automatic void split_tests();
+    string part;
+    part = "";
+    tests.delete();
+    foreach (test_name[i]) begin
+      if (test_name[i] == ":") begin
+        tests.push_back(part);
+        part = "";
+      end
+      else
+        part = {part, string'(test_name[i])};
+    end
+    tests.push_back(part);
+  endfunction
+
+  // Empty the table between the tests of one run
+  task automatic empty_table();
+    $display("[%s] core reset to empty the table", test_name);
+    core_reset_pulse(20);
+    wait_running(400);
+    repeat (4) @(negedge pclk);
+  endtask
+
   task automatic start_up();
     logic [31:0] info;
     $display("[%s] reset", test_name);
@@ -2196,9 +2449,9 @@ module elgafar_lpm_tb;
     wait_cycles(12);
     monitor_on = 1;
     irq_must_stay_low = 1;
+    wait_cycles(30);
     if (pready !== 1'b0)
       fail($sformatf("pready %b during the APB reset", pready));
-    wait_cycles(30);
     #(0.1);
     presetn = 1'b1;
     expect_register(INFO, 32'h0000_0805, '1, "INFO");
@@ -2286,6 +2539,333 @@ module elgafar_lpm_tb;
     check_error_state("after the lookups");
   endtask
 
+  // Drop rst_core_n at several points of a cycle in full traffic
+  // Results that leave before the ports close are checked against the loaded table.
+  task automatic test_reset_phases();
+    real leads [5];
+    int pulses [5];
+    leads = '{0.5, 0.05, 0.25, 0.95, 0.75};
+    pulses = '{3, 0, 20, -1, 1};
+    clear_pool();
+    load_keys("basic");
+    foreach (leads[i]) begin
+      use_reference = 0;
+      load_table("basic", 50, 1'b0);
+      use_reference = 1;
+      spread_pool();
+      start_traffic(100, 10);
+      wait_cycles(60 + 7 * i + seed);
+
+      // Pulse in traffic, without reference results after the fall
+      use_reference = 0;
+      reset_lead = leads[i];
+      if (pulses[i] == 0) begin
+        $display("[%s] short core reset %0.0f ps before an edge", test_name, 1000.0 * core_period * leads[i]);
+        reset_pulse_short = 1;
+        core_reset_pulse(0);
+        reset_pulse_short = 0;
+      end
+      else if (pulses[i] > 0) begin
+        $display("[%s] %0d-cycle core reset %0.0f ps before an edge", test_name, pulses[i],
+                 1000.0 * core_period * leads[i]);
+        core_reset_pulse(pulses[i]);
+      end
+      else begin
+        $display("[%s] held core reset %0.0f ps before an edge", test_name, 1000.0 * core_period * leads[i]);
+        core_reset_fall();
+        wait_cycles(40);
+        core_reset_rise();
+      end
+      wait_running(400);
+      wait_cycles(40);
+      stop_traffic();
+      expect_register(STATUS, 32'h9, '1, "status after the core reset");
+    end
+    reset_lead = 0.25;
+    check_error_state("after the core resets");
+  endtask
+
+  // Front trie runs after a prefix
+  // The table holds 10.1.0.0/16 alone. Slot 2 of front level 3 starts a run that no route covers, and slot 0
+  // takes the carried index 0.
+  task automatic test_no_route();
+    logic [56:0] nodes [5];
+    logic [63:0] codewords [5];
+    int targets [5];
+    logic [31:0] hits [$];
+    logic [31:0] misses [$];
+    logic [127:0] word;
+    nodes = '{57'h1, 57'h400, 57'h1, 57'h0100_0006_0000, 57'h100_0101};
+    codewords = '{64'h0e00_0000_0000_0001, 64'h4600_0000_0000_0400, 64'h0e00_0000_0000_0001,
+                  64'h7000_0100_0006_0000, 64'h8100_0101};
+    targets = '{TARGET_FRONT_ROOT, 2, 3, 4, TARGET_NEXT_HOP};
+
+    // Check the bench's encoder on known codewords, then push the data through the top's encoder
+    $display("[%s] 10.1.0.0/16 alone, without a default route", test_name);
+    foreach (nodes[i]) begin
+      word = encode(code_of(targets[i], hash_ways), 120'(nodes[i]));
+      if (word !== 128'(codewords[i]))
+        fail($sformatf("bench encodes target %0d data %015h as %016h, expected %016h", targets[i],
+                       nodes[i], word, codewords[i]));
+      push(targets[i], (targets[i] == TARGET_NEXT_HOP) ? 1 : 0, 128'(nodes[i]), 1'b0);
+    end
+    wait_commands(400);
+
+    hits = '{32'h0a01_0000, 32'h0a01_0005, 32'h0a01_8009, 32'h0a01_ffff, 32'h0a01_4d01};
+    misses = '{32'h0a02_0001, 32'h0a02_0000, 32'h0a00_ffff, 32'h0a0f_ffff, 32'h0b00_0001, 32'h0000_0000,
+               32'h0a00_0000, 32'h0a03_0405, 32'h0a10_0000, 32'h0aff_ffff, 32'h09ff_ffff, 32'hffff_ffff,
+               32'h1a01_0001, 32'h8a01_0001};
+    clear_pool();
+    foreach (hits[i])
+      add_pool(hits[i], 1, {1'b1, 24'h000101});
+    foreach (misses[i])
+      add_pool(misses[i], 1, 25'h0);
+    check_keys_with_walk(0, pool_size, "10.1.0.0/16");
+    use_reference = 1;
+    spread_pool();
+    run_traffic(2 * pool_size, 100, 0);
+
+    // Let the run index of slot 2 wrap to 0 with raw rows
+    // Next-hop row 0 holds a route, which a lookup with index 0 must never read.
+    $display("[%s] front level 3 leaf base 255 with leaf bits 1 and 2, written raw", test_name);
+    push(4, 0, encode(CODE_NODE, 120'hff00_0006_0000), 1'b1);
+    push(TARGET_NEXT_HOP, 255, encode(CODE_NEXT_HOP, 120'h100_ff55), 1'b1);
+    push(TARGET_NEXT_HOP, 0, encode(CODE_NEXT_HOP, 120'h1ba_d000), 1'b1);
+    wait_commands(400);
+    clear_pool();
+    foreach (hits[i])
+      add_pool(hits[i], 1, {1'b1, 24'h00ff55});
+    foreach (misses[i])
+      add_pool(misses[i], 1, 25'h0);
+    check_keys_with_walk(0, pool_size, "leaf base 255");
+    spread_pool();
+    run_traffic(2 * pool_size, 100, 0);
+    check_error_state("after the front trie runs");
+  endtask
+
+  // Push distinct commands back to back from the first pclk cycle after a short core reset
+  // Each push is refused, lost when it completes in the first three pclk edges after the fall, or written.
+  // A written one must arrive as a bubble and show in lookups. In the first and last trials the pulse holds a
+  // pclk edge, so the third edge after the release is the fourth after the fall, where a push must be refused.
+  task automatic test_core_push();
+    int rises [5];
+    bit push_first [5];
+    logic [31:0] ignored;
+    logic error;
+    command_t command;
+    logic [31:0] data;
+    int row;
+    int queued;
+    real fall_delay;
+    rises = '{3, 8, -2, -7, 3};
+    push_first = '{1, 0, 1, 0, 0};
+    clear_pool();
+    for (int n = 1; n < 16; n++)
+      add_pool({4'(n), 28'h010_0001}, 0, '0);
+    foreach (rises[trial]) begin
+      data = {7'b0, 1'b1, 8'h5a, 8'(trial), 8'h3c};
+      row = 1;
+      queued = command_tail;
+      apb_write(CMD_DATA0, data);
+      apb_write(CMD_TARGET, {16'h0, 8'(push_first[trial] ? 1 : 15), 8'h08});
+
+      // Place the 5 ns pulse against the first access, whose setup starts at the second falling edge
+      fall_delay = PCLK_PERIOD + rises[trial];
+      @(negedge pclk);
+      fork
+        begin
+          #(fall_delay);
+          core_reset_drop();
+          #(5.0);
+          core_reset_raise();
+        end
+      join_none
+      @(negedge pclk);
+      apb_edge_time = $realtime;
+      $display("[%s] trial %0d: 5 ns core reset, rising %0.0f ns after the first access's setup edge", test_name,
+               trial, rises[trial] * 1.0);
+      for (int step = 0; step < 9; step++) begin
+        if ((step % 2 == 0) == push_first[trial]) begin
+          apb_access(1'b1, CMD_PUSH, 32'h0, ignored, error);
+          command.target = 4'(TARGET_NEXT_HOP);
+          command.row = 8'(row);
+          command.word = encode(CODE_NEXT_HOP, 120'(data));
+          command.optional = 0;
+          record_push(command, error);
+          $display("[%s] push of row %0d at pclk edge %0d after rst_core_n fell, %0d after it rose: pslverr %b",
+                   test_name, row, push_edge - core_fall_pclk, push_edge - core_rise_pclk, error);
+          row++;
+        end
+        else
+          apb_write(CMD_TARGET, {16'h0, 8'(row), 8'h08});
+      end
+      if (command_tail - queued > 4)
+        fail($sformatf("%0d pushes accepted into a FIFO of four before the replicas initialized",
+                       command_tail - queued));
+
+      // Wait for the bubbles, then point key nibbles 1 to 15 at next-hop rows 1 to 15
+      wait_running(600);
+      wait_commands(600);
+      $display("[%s] trial %0d: %0d of %0d pushes written", test_name, trial, command_tail - queued, row - 1);
+      push(TARGET_FRONT_ROOT, 0, {72'h0, 8'h01, 8'h00, 16'hfffe, 16'h0000}, 1'b0);
+      wait_commands(400);
+      spread_pool();
+      run_traffic(2 * pool_size, 100, 0);
+      expect_register(STATUS, 32'h9, '1, "status after the pushes");
+    end
+    check_error_state("after the pushes at the core reset");
+  endtask
+
+  // Write through an APB reset
+  // The access waits in its access phase while presetn rises just after a pclk edge.
+  task automatic write_across_apb_reset(input logic [11:0] address, input logic [31:0] data);
+    int rise;
+    int since;
+    @(negedge pclk);
+    #(3.0);
+    apb_reset_fall();
+    @(negedge pclk);
+    psel = 1'b1;
+    penable = 1'b0;
+    pwrite = 1'b1;
+    paddr = address;
+    pwdata = data;
+    @(negedge pclk);
+    penable = 1'b1;
+    repeat (2) @(negedge pclk);
+    if (pready !== 1'b0)
+      fail($sformatf("pready %b in an access during the APB reset", pready));
+    @(posedge pclk);
+    #(0.1);
+    presetn = 1'b1;
+    rise = pclk_count;
+
+    // Wait in the access phase
+    since = 0;
+    while (since <= 8) begin
+      @(negedge pclk);
+      since = pclk_count - rise;
+      if (pready === 1'b1)
+        break;
+      if (pready !== 1'b0)
+        fail($sformatf("pready %b %0d pclk edges after presetn rose", pready, since));
+    end
+    if (since < 4 || since > 5)
+      fail($sformatf("write to %03h held through presetn saw pready rise %0d pclk edges after it, expected 4 or 5",
+                     address, since));
+    if (pslverr !== 1'b0)
+      fail($sformatf("pslverr %b on a write to %03h held through presetn", pslverr, address));
+    @(posedge pclk);
+    @(negedge pclk);
+    psel = 1'b0;
+    penable = 1'b0;
+    apb_edge_time = $realtime;
+    note_write(address & 12'hffc, data);
+    $display("[%s] write to %03h held through presetn completed %0d pclk edges after it rose", test_name, address,
+             since + 1);
+    check_apb_registers("after a write held through presetn");
+  endtask
+
+  // Write in the first pclk cycle in which pready is high after presetn
+  // The setup phase starts after the third edge, while pready is still low.
+  task automatic write_after_apb_reset(input logic [11:0] address, input logic [31:0] data);
+    int rise;
+    int since;
+    @(negedge pclk);
+    #(6.0);
+    apb_reset_fall();
+    repeat (4) @(negedge pclk);
+    #(2.0);
+    presetn = 1'b1;
+    rise = pclk_count;
+    while (pclk_count - rise < 3)
+      @(negedge pclk);
+    if (pready !== 1'b0)
+      fail($sformatf("pready %b 3 pclk edges after presetn rose", pready));
+    psel = 1'b1;
+    penable = 1'b0;
+    pwrite = 1'b1;
+    paddr = address;
+    pwdata = data;
+    @(negedge pclk);
+    penable = 1'b1;
+    since = pclk_count - rise;
+    while (pready !== 1'b1 && since <= 8) begin
+      @(negedge pclk);
+      since = pclk_count - rise;
+    end
+    if (since < 4 || since > 5)
+      fail($sformatf("pready rose %0d pclk edges after presetn rose, expected 4 or 5", since));
+    if (pslverr !== 1'b0)
+      fail($sformatf("pslverr %b on a write to %03h after presetn", pslverr, address));
+    @(posedge pclk);
+    @(negedge pclk);
+    psel = 1'b0;
+    penable = 1'b0;
+    apb_edge_time = $realtime;
+    note_write(address & 12'hffc, data);
+    $display("[%s] write to %03h completed at pclk edge %0d after presetn rose, the first with pready high",
+             test_name, address, since + 1);
+    check_apb_registers("after a write in the first ready cycle");
+  endtask
+
+  // Write in the first pclk cycle after rst_core_n rises, then read STATUS
+  task automatic access_after_core_reset();
+    use_reference = 0;
+    core_reset_fall();
+    repeat (6) @(negedge pclk);
+    psel = 1'b1;
+    penable = 1'b0;
+    pwrite = 1'b1;
+    paddr = IRQ_ENABLE;
+    pwdata = 32'h0000_0200;
+    @(posedge pclk);
+    #(2.0);
+    core_reset_raise();
+    @(negedge pclk);
+    penable = 1'b1;
+    if (pready !== 1'b1 || pslverr !== 1'b0)
+      fail($sformatf("pready %b pslverr %b in the first pclk cycle after rst_core_n rose", pready, pslverr));
+    @(posedge pclk);
+    @(negedge pclk);
+    psel = 1'b0;
+    penable = 1'b0;
+    apb_edge_time = $realtime;
+    note_write(IRQ_ENABLE, 32'h0000_0200);
+    $display("[%s] write in the first pclk cycle after rst_core_n rose", test_name);
+    expect_register(STATUS, 32'h2, 32'h3, "STATUS three pclk edges after rst_core_n rose");
+    check_apb_registers("after the write at the end of the core reset");
+    wait_running(400);
+    repeat (4) @(negedge pclk);
+    apb_edge_time = $realtime;
+    expect_register(STATUS, 32'h9, '1, "status after the core reset");
+  endtask
+
+  task automatic test_apb_access();
+    clear_pool();
+    load_keys("basic");
+    load_table("basic", 0, 1'b0);
+    check_keys_with_walk(0, pool_size, "basic");
+    irq_must_stay_low = 1;
+
+    // APB resets in traffic, which runs on with the table
+    use_reference = 1;
+    spread_pool();
+    start_traffic(100, 10);
+    wait_cycles(50);
+    write_across_apb_reset(IRQ_ENABLE, 32'h0000_0300);
+    write_across_apb_reset(CMD_DATA0 + 12'h4, 32'h1234_5678);
+    write_after_apb_reset(CMD_TARGET, 32'h8000_2a04);
+    wait_cycles(50);
+    drop_optional_commands();
+
+    // Core reset in traffic
+    access_after_core_reset();
+    wait_cycles(50);
+    stop_traffic();
+    check_error_state("after the accesses at the resets");
+  endtask
+
   // Main sequence
   initial begin
     rst_core_n = 1'b0;
@@ -2305,7 +2885,6 @@ module elgafar_lpm_tb;
     errors = 0;
     finished = 0;
     test_started = 0;
-    test_id = 0;
     test_finished = 0;
     monitor_on = 0;
     core_in_reset = 1;
@@ -2318,11 +2897,25 @@ module elgafar_lpm_tb;
     max_latency = 0;
     results_seen = 0;
     reset_request = 0;
-    reset_falling = 0;
     reset_done = 0;
     reset_released = 0;
     reset_pulse_cycles = 0;
     reset_pulse_short = 0;
+    reset_lead = 0.25;
+    closing = 0;
+    fall_cycle = 0;
+    closes_done = 0;
+    close_edges_min = 1000;
+    close_edges_max = 0;
+    fall_time = 0;
+    core_edge_time = 0;
+    fall_lead = 0;
+    pclk_count = 0;
+    core_fall_pclk = 0;
+    core_rise_pclk = -1000;
+    apb_fall_pclk = 0;
+    apb_rise_pclk = -1000;
+    pready_watch = 2;
     apb_reset_time = 0;
     apb_reset_length = PCLK_PERIOD;
     irq_must_stay_low = 0;
@@ -2373,30 +2966,30 @@ module elgafar_lpm_tb;
       seed = 1;
     traffic_random = 32'h9e37_79b9 ^ (32'(seed) * 32'h0101_0101);
     sequence_random = 32'h6a09_e667 ^ (32'(seed) * 32'h0001_0001);
-    case (test_name)
-      "workload", "updates": watchdog_ns = 4.0e5;
-      "ecc": watchdog_ns = 2.0e5;
-      "routes": watchdog_ns = 1.5e5;
-      default: watchdog_ns = 6.0e4;
-    endcase
+    split_tests();
+    watchdog_ns = 0;
+    foreach (tests[i]) begin
+      case (tests[i])
+        "workload", "updates": watchdog_ns += 4.0e5;
+        "ecc": watchdog_ns += 2.0e5;
+        "reset_phases", "core_push": watchdog_ns += 1.0e5;
+        "routes": watchdog_ns += 1.5e5;
+        "core_reset", "apb_reset", "empty", "fifo", "registers", "no_route", "apb_access": watchdog_ns += 6.0e4;
+        default: begin
+          fail($sformatf("unknown test %s", tests[i]));
+          finish_run();
+        end
+      endcase
+    end
     $display("[%s] seed %0d, clk_core period %0.3f ns", test_name, seed, core_period);
 
-    case (test_name)
-      "workload": test_id = 1;
-      "updates": test_id = 2;
-      "core_reset": test_id = 3;
-      "apb_reset": test_id = 4;
-      "empty": test_id = 5;
-      "routes": test_id = 6;
-      "ecc": test_id = 7;
-      "fifo": test_id = 8;
-      "registers": test_id = 9;
-      default: begin
-        fail($sformatf("unknown test %s", test_name));
+    // The register test starts from power-up, so it can only come first
+    foreach (tests[i])
+      if (tests[i] == "registers" && i > 0) begin
+        fail("the registers test must be the first of its run");
         finish_run();
       end
-    endcase
-    if (test_name != "registers")
+    if (tests[0] != "registers")
       start_up();
     test_started = 1;
     wait (test_finished);
@@ -2404,58 +2997,30 @@ module elgafar_lpm_tb;
     finish_run();
   end
 
-  // Run each test in its own process
+  // Run the tests of the run in order
+  // Each test after the first starts on an empty table, which a core reset gives.
   initial begin
-    wait (test_started && test_id == 1);
-    test_workload();
-    test_finished = 1;
-  end
-
-  initial begin
-    wait (test_started && test_id == 2);
-    test_updates();
-    test_finished = 1;
-  end
-
-  initial begin
-    wait (test_started && test_id == 3);
-    test_core_reset();
-    test_finished = 1;
-  end
-
-  initial begin
-    wait (test_started && test_id == 4);
-    test_apb_reset();
-    test_finished = 1;
-  end
-
-  initial begin
-    wait (test_started && test_id == 5);
-    test_empty();
-    test_finished = 1;
-  end
-
-  initial begin
-    wait (test_started && test_id == 6);
-    test_routes();
-    test_finished = 1;
-  end
-
-  initial begin
-    wait (test_started && test_id == 7);
-    test_ecc();
-    test_finished = 1;
-  end
-
-  initial begin
-    wait (test_started && test_id == 8);
-    test_fifo();
-    test_finished = 1;
-  end
-
-  initial begin
-    wait (test_started && test_id == 9);
-    test_registers();
+    wait (test_started);
+    foreach (tests[i]) begin
+      if (i > 0)
+        empty_table();
+      $display("[%s] test %s", test_name, tests[i]);
+      case (tests[i])
+        "workload": test_workload();
+        "updates": test_updates();
+        "core_reset": test_core_reset();
+        "apb_reset": test_apb_reset();
+        "empty": test_empty();
+        "routes": test_routes();
+        "ecc": test_ecc();
+        "fifo": test_fifo();
+        "registers": test_registers();
+        "reset_phases": test_reset_phases();
+        "no_route": test_no_route();
+        "core_push": test_core_push();
+        "apb_access": test_apb_access();
+      endcase
+    end
     test_finished = 1;
   end
 

@@ -73,6 +73,37 @@ def test_empty_back_nibble():
     assert port_result(image, "10.2.0.5") == (False, 0)
 
 
+def test_no_route_after_prefix():
+    prefix_only = build(routes_of([("10.1.0.0/16", 0x101)])).image
+
+    # Load the codewords of the /16 alone
+    example = Image()
+    for target, row, codeword in ((0, 0, 0x0E00_0000_0000_0001), (2, 0, 0x4600_0000_0000_0400),
+                                  (3, 0, 0x0E00_0000_0000_0001), (4, 0, 0x7000_0100_0006_0000),
+                                  (layout.NEXT_HOP, 1, 0x8100_0101)):
+        example.write(target, row, codeword)
+        assert example.read(target, row)[1] == CLEAN
+
+    hits = ("10.1.0.0", "10.1.0.5", "10.1.128.9", "10.1.255.255")
+    misses = ("10.2.0.1", "10.2.0.0", "10.0.255.255", "10.15.255.255", "11.0.0.1", "0.0.0.0", "10.0.0.0",
+              "10.16.0.0", "10.255.255.255", "9.255.255.255", "26.1.0.1")
+    for image in (prefix_only, example):
+        for text in hits:
+            assert port_result(image, text) == (True, 0x101), text
+        for text in misses:
+            result = lookup(image, parse_address(text))
+            assert (result.hit, result.error, result.next_hop) == (False, False, 0), text
+
+    # Let slot 2's run index wrap past 255 to 0, with a route in next-hop row 0 that must stay unread
+    node = CODES["node"].encode(layout.pack_node(0, 0b110, 0, 255))
+    example.write(4, 0, node)
+    example.write(layout.NEXT_HOP, 255, CODES["next_hop"].encode(layout.pack_next_hop(0xFF55)))
+    example.write(layout.NEXT_HOP, 0, CODES["next_hop"].encode(layout.pack_next_hop(0xBAD000)))
+    assert port_result(example, "10.1.2.3") == (True, 0xFF55)
+    for text in ("10.2.0.1", "10.15.255.255", "10.0.255.255"):
+        assert port_result(example, text) == (False, 0), text
+
+
 def test_default_route_and_full_back_length():
     routes = routes_of([("0.0.0.0/0", 0x1), ("10.1.0.0/16", 0x100), ("10.1.130.0/24", 0x124),
                         ("10.1.130.5/32", 0x132)])
