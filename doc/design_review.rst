@@ -68,10 +68,11 @@ commit it ran on, or says that it has not run yet.
        ``key_ready`` is still 1 at the next edge, so a key is taken while the
        logic goes into reset and never returns.
      - serious
-     - Each key port is closed from the fall of ``rst_core_n`` until the
-       replica is in reset, by a reset synchronizer of its own that asserts
-       with the raw reset and a registered flag from the broadcast. Keys in
-       flight at a reset are dropped and their results held back.
+     - Each key port is closed by a registered open flag one cycle before the
+       replica's reset asserts. A key taken after the fall of ``rst_core_n``
+       and before the port closes is dropped with the lookups in flight, and
+       no result leaves once the port is closed. The first fix closed the
+       port with the raw reset, which DR-16 showed to be unsafe.
      - ``+test=core_reset`` and ``+test=apb_reset``, each with a key in the
        first cycle after the reset ends
      - pass at 5c06937
@@ -156,3 +157,49 @@ commit it ran on, or says that it has not run yet.
        159 x 159 um and 686 x 358 um with five ways.
      - the utilization check of the floorplan script at placement
      - pass at 2ac1bb3: 53.6%
+   * - DR-15, front trie returns a route for an uncovered run
+     - Only 10.1.0.0/16 is loaded, with no default route. Key 10.2.0.1 reads
+       slot 2 of the /16's level 3 node. Without a leaf bit there it takes
+       the /16's index, and with one it takes the next index, so either way
+       ``result_hit`` is 1. Index 0 is reached only by wrapping at 255.
+     - serious
+     - The next-hop row has a route bit, and ``result_hit`` is taken from it.
+       A run that no route covers after a covered run starts a run of its own
+       whose row has the route bit clear.
+     - ``+test=empty:no_route:core_push`` (the /16 alone on every pipeline,
+       and a raw level 3 node whose leaf base wraps to 0), and the model test
+       ``test_no_route_after_prefix``
+     - not yet run
+   * - DR-16, key port gated by the raw core reset
+     - ``keyP_ready`` is high and ``rst_core_n`` falls 500 ps before an edge.
+       The raw reset passes through the port's gate to ``keyP_ready``, which
+       changes inside the setup window of the parser's flops, so the parser
+       can see the key as both taken and not taken. Zero-delay simulation
+       passes, and the output budget does not time a path from an
+       asynchronous input.
+     - serious
+     - Every reset synchronizer takes the assertion into its clock as well as
+       the release, behind a first flop that holds a pulse of any width. The
+       key ports are gated by a ``clk_core`` flag that falls one cycle before
+       the replica's reset, so they change only just after an edge.
+     - ``+test=core_reset:reset_phases`` (two seeds), with the reset falling
+       950 to 50 ps before an edge in full traffic and the close counted at
+       each fall, and a check in every run that the key and result ports
+       change only just after an edge
+     - not yet run
+   * - DR-17, APB transfers accepted just after a reset and lost
+     - A 5 ns core reset ends, the core side runs again, and the FIFO's
+       ``pclk`` side is still in reset. A push gets no PSLVERR and is lost.
+       In a second case ``presetn`` rises just after a ``pclk`` edge with
+       ``psel`` high, and a zero-wait slave completes the write at an edge
+       at which its registers still see the reset.
+     - serious
+     - A push is refused with PSLVERR while the FIFO's write side is in
+       reset, whichever reset caused it. ``pready`` is 0 while the
+       synchronized APB reset is active and for one cycle after it.
+     - ``+test=fifo:core_push`` and ``+test=empty:no_route:core_push``, with
+       pushes back to back after 5 ns core resets, and
+       ``+test=apb_reset:apb_access`` (two seeds), with writes waiting in
+       their access phase as ``presetn`` rises and ``pready`` timed at every
+       edge of ``presetn``
+     - not yet run

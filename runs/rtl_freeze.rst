@@ -28,3 +28,14 @@ failing test, written in its commit.
    * - spine
      - 24.06 um
      - top placement
+
+Change after the freeze
+-----------------------
+
+The top's reset scheme changed after the freeze, because a review of the plan
+showed that the raw ``rst_core_n`` reached ``keyP_ready`` through the key
+port's gate and could change it inside a parser's setup window. Every reset
+synchronizer now takes the assertion into its clock as well as the release,
+and the key ports are gated by a registered flag of the broadcast. The
+replica's RTL did not change, so its layout and views stand. The top was
+synthesized and laid out again from the new RTL, with the same outlines.
