@@ -117,6 +117,64 @@ foreach pin $sram_clocks {
 # Legalize the tree buffers
 detailed_placement
 
+# Find the strap pairs, each a VDD and a VSS strap side by side
+proc straps {net} {
+  set found {}
+  foreach wire [$net getSWires] {
+    foreach box [$wire getWires] {
+      if {[$box isVia] || [[$box getTechLayer] getName] ne [setting MAX_ROUTING_LAYER]} continue
+      lappend found [list [expr {([$box xMin] + [$box xMax]) / 2}] [$box yMin] [$box yMax]]
+    }
+  }
+  return $found
+}
+set reach [dbu [expr {[setting STRAP_WIDTH] + [setting STRAP_SPACING]}]]
+set pairs {}
+foreach power [straps [$block findNet VDD]] {
+  lassign $power power_x power_bottom power_top
+  foreach ground [straps [$block findNet VSS]] {
+    lassign $ground ground_x ground_bottom ground_top
+    if {abs($power_x - $ground_x) <= $reach} {
+      lappend pairs [list [expr {($power_x + $ground_x) / 2}] \
+        [expr {max($power_bottom, $ground_bottom)}] [expr {min($power_top, $ground_top)}]]
+    }
+  }
+}
+
+# Set each clock buffer on the nearest strap pair of its stretch of row
+# Clock buffers draw more current than any other cell, and the rails beside a macro halo run up to
+# 5.6 um from the last strap, fed from one end only, where one SRAM clock buffer took VSS past its
+# drop limit. A buffer stays in its own stretch of row.
+set moves {}
+foreach inst [$block getInsts] {
+  set output [$inst findITerm Y]
+  if {$output eq "NULL" || [$output getNet] eq "NULL" || [[$output getNet] getSigType] ne "CLOCK"} continue
+  if {![string match BUF* [[$inst getMaster] getName]]} continue
+  set width [[$inst getMaster] getWidth]
+  lassign [$inst getLocation] x y
+  set center [expr {$x + $width / 2}]
+  set best ""
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {$y < [$box yMin] || $y >= [$box yMax] || $center < [$box xMin] || $center > [$box xMax]} continue
+    foreach pair $pairs {
+      lassign $pair pair_x pair_bottom pair_top
+      if {$pair_x < [$box xMin] + $width / 2 || $pair_x > [$box xMax] - $width / 2} continue
+      if {$y < $pair_bottom || $y + [$box dy] > $pair_top} continue
+      if {$best eq "" || abs($pair_x - $center) < abs($best - $center)} {
+        set best $pair_x
+      }
+    }
+  }
+  if {$best ne ""} {
+    $inst setLocation [expr {$best - $width / 2}] $y
+    lappend moves [microns [expr {abs($best - $center)}]]
+  }
+}
+puts [format "cts: %d clock buffers set on strap pairs, moved %.2f um at most" [llength $moves] \
+  [tcl::mathfunc::max 0 {*}$moves]]
+detailed_placement
+
 # Time both modes at both corners on the built tree
 add_corners
 read_constraints_on_tree

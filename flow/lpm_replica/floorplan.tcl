@@ -208,6 +208,48 @@ define_pdn_grid -name sram -voltage_domains CORE -macro -cells [lsort -unique [l
 add_pdn_connect -grid sram -layers {M4 M5}
 pdngen
 
+# Split the SRAM supply vias into rows of one cut each
+# The SRAMs' layouts are empty, so each via's M4 stands alone in the merged GDS, and pdngen draws it
+# over the whole 96 nm supply bar, an even multiple of 24 nm that breaks the kit's rule M4.W.3. It
+# does so for every via that it generates or arrays, and a single fixed VIA45 would keep 1/18 of the
+# cut area. Each row of cuts becomes a via of its own, with M4 only as high as the cut.
+set tall {}
+foreach net {VDD VSS} {
+  foreach wire [[$block findNet $net] getSWires] {
+    foreach box [$wire getWires] {
+      if {![$box isVia] || [set via [$box getBlockVia]] eq "NULL"} continue
+      if {[[$via getBottomLayer] getName] eq "M4" && [[$via getViaParams] getNumCutRows] > 1} {
+        lappend tall [list $wire $box $via]
+      }
+    }
+  }
+}
+foreach entry $tall {
+  lassign $entry wire box via
+  set row_via [$block findVia [$via getName]_row]
+  if {$row_via eq "NULL"} {
+    set params [$via getViaParams]
+    $params setNumCutRows 1
+    $params setYBottomEnclosure 0
+    $params setYTopEnclosure 0
+    set row_via [odb::dbVia_create $block [$via getName]_row]
+    $row_via setViaGenerateRule [$via getViaGenerateRule]
+    $row_via setViaParams $params
+  }
+  set rows {}
+  foreach cut [$via getBoxes] {
+    if {[[$cut getTechLayer] getType] eq "CUT"} {
+      lappend rows [expr {([$cut yMin] + [$cut yMax]) / 2}]
+    }
+  }
+  lassign [$box getViaXY] x y
+  foreach row [lsort -unique -integer $rows] {
+    odb::dbSBox_create $wire $row_via $x [expr {$y + $row}] [$box getWireShapeType]
+  }
+  odb::dbSBox_destroy $box
+}
+puts "split [llength $tall] SRAM supply vias into rows"
+
 # Place the pins
 # Key and result pins go on the north edge, the rest on the south edge, which faces the spine.
 # Stretches of edge above macros stay closed, so that no pin wire has to cross an SRAM.
