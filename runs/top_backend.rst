@@ -115,3 +115,72 @@ the time), IR drop (3.72% on VDD and 3.94% on VSS against 2.5%), DRC (7,050
 markers of rule M4.W.3 in 497 of the die's 2,484 windows, which were not
 analysed), levels (the replica's own run is FAIL) and record (no row in
 ``runs/signoff.csv``).
+
+R11: the new reset scheme
+-------------------------
+
+The top was synthesized and laid out again after the reset change (every
+reset synchronizer takes the assertion into its clock, and the key ports are
+gated by the broadcast's open flag). The replica and its views did not
+change. With the new netlist the placer left the column stage of the error
+return in the middle of the spine, 300 um from replica 0's error pins, and
+the routed layout missed setup on ``u_broadcast.column_row[0]``::
+
+   u_replica0/err_row[0] (lpm_replica)        564.5  858.4
+   ... 16 repair buffers along the spine ...
+   u_broadcast.column_row[0]$_DFF_P_/D               1420.6
+   slack (VIOLATED)                                    -5.3   after one ECO round
+
+Global placement now puts each pipeline's column stage beside its replica's
+error pins, and the ECO stage repeats its repair on the extracted layout until
+nothing misses, at most three times. The build was then met without an ECO
+round.
+
+.. list-table:: Routed top at SS (setup) and FF (hold), functional mode
+   :header-rows: 1
+
+   * - Figure
+     - R10
+     - R11, first build
+     - R11
+   * - setup, flow
+     - +29.2 ps
+     - -131.2 ps (-5.3 ps after ECO)
+     - +10.4 ps
+   * - setup, sign-off
+     - +29.1 ps
+     - not run
+     - +25.2 ps
+   * - hold, sign-off
+     - +11.7 ps
+     - not run
+     - +7.5 ps
+   * - replica pin spread at SS
+     - 30.5 ps
+     - 5.0 ps
+     - 5.9 ps
+   * - flat insertion and skew at SS
+     - 603.4 ps, 105.5 ps
+     - not run
+     - 566.4 ps, 69.8 ps
+   * - cells (hold buffers)
+     - 28,253 (12,038)
+     - 28,648
+     - 29,070 (12,682)
+
+The worst setup path of R11 is the mirror's copy of the error location into
+``pclk`` (``u_mirror.held_location[2]`` to ``mirror_location[2]``), a
+crossing bounded at 1 ns, on which the hold repair of the ``pclk`` feedback
+path has put 800 ps of delay cells. The sign-off run of R11 with every check
+but the bench passed crossings (the raw resets now reach only the
+synchronizers' first flops and the kept bypass), slack, clocks, electrical,
+LVS and equivalence. IR drop read 3.72% on VDD and 3.94% on VSS as before,
+and DRC again found 6,982 markers of rule M4.W.3. Those are the M4 part of
+the replica's own power vias (``VIA_via4_5_216_96``, 96 nm high) where its M5
+straps cross the SRAMs' supply bars. The replica's own DRC run does not see
+them because it does not judge shapes over its SRAMs.
+
+A build that sized the spare groups on twice the placed cell area reached
+2.80% of cell area, left one repair buffer out of reach of a spare flop and
+met setup by only 4.2 ps, so it was not kept. R11 has 1.87% with one cell
+(``load_slew22376``) out of reach.
