@@ -73,10 +73,10 @@
       "+test=workload",
       "+test=updates",
       "+test=updates +seed=2",
-      "+test=core_reset:reset_phases",
-      "+test=core_reset:reset_phases +seed=2",
-      "+test=apb_reset:apb_access",
-      "+test=apb_reset:apb_access +seed=2",
+      "+test=core_reset:reset_phases:reset_bypass",
+      "+test=core_reset:reset_phases:reset_bypass +seed=2",
+      "+test=apb_reset:apb_access:rearm_reset",
+      "+test=apb_reset:apb_access:rearm_reset +seed=2",
       "+test=empty:no_route:core_push +seed=2",
       "+test=routes",
       "+test=ecc",

@@ -3,9 +3,10 @@
 # Runs, one plusargs entry each, with commas between plusargs
 # A run can hold several tests, named with colons between them, and each test after the first starts on an empty
 # table.
-BENCH_RUNS := test=workload test=updates test=updates,seed=2 test=core_reset:reset_phases \
-  test=core_reset:reset_phases,seed=2 test=apb_reset:apb_access test=apb_reset:apb_access,seed=2 \
-  test=empty:no_route:core_push,seed=2 test=routes test=ecc test=fifo:core_push test=registers
+BENCH_RUNS := test=workload test=updates test=updates,seed=2 test=core_reset:reset_phases:reset_bypass \
+  test=core_reset:reset_phases:reset_bypass,seed=2 test=apb_reset:apb_access:rearm_reset \
+  test=apb_reset:apb_access:rearm_reset,seed=2 test=empty:no_route:core_push,seed=2 test=routes test=ecc \
+  test=fifo:core_push test=registers
 BENCH_PERIOD_NS := 1
 
 BENCH_TOP := elgafar_lpm_tb

@@ -176,6 +176,9 @@ module elgafar_lpm_tb;
   bit close_low_before;
   int close_edges_min;
   int close_edges_max;
+  int close_earliest;
+  int close_latest;
+  int ready_rise_exact;
   realtime fall_time;
   realtime core_edge_time;
   real fall_lead;
@@ -187,6 +190,10 @@ module elgafar_lpm_tb;
   int apb_fall_pclk;
   int apb_rise_pclk;
   int pready_watch;
+  int pready_fall_earliest;
+  int pready_fall_latest;
+  int pready_rise_earliest;
+  int pready_rise_latest;
   realtime apb_reset_time;
   real apb_reset_length;
   bit irq_must_stay_low;
@@ -302,6 +309,12 @@ module elgafar_lpm_tb;
 
   function automatic logic [31:0] sequence_word();
     return next_random(sequence_random);
+  endfunction
+
+  function automatic string edge_range(int earliest, int latest);
+    if (earliest == latest)
+      return $sformatf("%0d", earliest);
+    return $sformatf("%0d or %0d", earliest, latest);
   endfunction
 
   function automatic int lowest_bit(logic [15:0] bits);
@@ -496,8 +509,9 @@ module elgafar_lpm_tb;
         close_edges_min = edges;
       if (edges > close_edges_max)
         close_edges_max = edges;
-      if (edges < 4 || edges > 5)
-        fail($sformatf("pipeline %0d key port closed %0d edges after rst_core_n fell, expected 4 or 5", p, edges));
+      if (edges < close_earliest || edges > close_latest)
+        fail($sformatf("pipeline %0d key port closed %0d edges after rst_core_n fell, expected %s", p, edges,
+                       edge_range(close_earliest, close_latest)));
       if (close_missing[p] != 0 && close_missing[p] < edges)
         fail($sformatf("pipeline %0d result missing %0d edges after rst_core_n fell, before the port closed", p,
                        close_missing[p]));
@@ -650,6 +664,9 @@ module elgafar_lpm_tb;
         if (cycle - release_cycle < 256 || cycle - release_cycle > 300)
           fail($sformatf("key_ready rose %0d cycles after the core reset ended, expected 256 to 300",
                          cycle - release_cycle));
+        else if (ready_rise_exact != 0 && cycle - release_cycle != ready_rise_exact)
+          fail($sformatf("key_ready rose %0d cycles after the core reset ended, expected %0d", cycle - release_cycle,
+                         ready_rise_exact));
         $display("[%s] key_ready rose %0d cycles after the core reset ended", test_name, cycle - release_cycle);
         running = 1;
         ready_was_low = 0;
@@ -792,12 +809,13 @@ module elgafar_lpm_tb;
     if (pready_watch == 1) begin
       since = pclk_count - apb_fall_pclk;
       if (pready === 1'b0) begin
-        if (since < 2 || since > 3)
-          fail($sformatf("pready fell %0d pclk edges after presetn fell, expected 2 or 3", since));
+        if (since < pready_fall_earliest || since > pready_fall_latest)
+          fail($sformatf("pready fell %0d pclk edges after presetn fell, expected %s", since,
+                         edge_range(pready_fall_earliest, pready_fall_latest)));
         $display("[%s] pready fell %0d pclk edges after presetn fell", test_name, since);
         pready_watch = 2;
       end
-      else if (pready !== 1'b1 || since >= 3) begin
+      else if (pready !== 1'b1 || since >= pready_fall_latest) begin
         fail($sformatf("pready %b %0d pclk edges after presetn fell", pready, since));
         pready_watch = 2;
       end
@@ -811,12 +829,13 @@ module elgafar_lpm_tb;
     end
     since = pclk_count - apb_rise_pclk;
     if (pready === 1'b1) begin
-      if (since < 4 || since > 5)
-        fail($sformatf("pready rose %0d pclk edges after presetn rose, expected 4 or 5", since));
+      if (since < pready_rise_earliest || since > pready_rise_latest)
+        fail($sformatf("pready rose %0d pclk edges after presetn rose, expected %s", since,
+                       edge_range(pready_rise_earliest, pready_rise_latest)));
       $display("[%s] pready rose %0d pclk edges after presetn rose", test_name, since);
       pready_watch = 0;
     end
-    else if (pready !== 1'b0 || since >= 5) begin
+    else if (pready !== 1'b0 || since >= pready_rise_latest) begin
       fail($sformatf("pready %b %0d pclk edges after presetn rose", pready, since));
       pready_watch = 0;
     end
@@ -1326,6 +1345,9 @@ module elgafar_lpm_tb;
     location_valid = 0;
     location_dropped = 0;
     location_cleared = 1;
+    location_pipeline = '0;
+    location_target = '0;
+    location_row = '0;
     sticky_corrected = 0;
     sticky_uncorrected = 0;
   endfunction
@@ -2866,6 +2888,226 @@ module elgafar_lpm_tb;
     check_error_state("after the accesses at the resets");
   endtask
 
+  // Expect the reset timing of the synchronizers, or of test_mode
+  // With test_mode high every reset reaches the logic at once. The key ports then close after the second edge,
+  // because only the broadcast root and the open flag lie on the way, and key_ready rises after the 257th edge
+  // on which the replica's reset, three stages behind the raw one, is high. pready is watched at falling pclk
+  // edges, so a fall at once shows after zero or one rising edge.
+  function automatic void select_test_mode(bit bypass);
+    test_mode = bypass;
+    close_earliest = bypass ? 2 : 4;
+    close_latest = bypass ? 2 : 5;
+    ready_rise_exact = bypass ? 260 : 0;
+    pready_fall_earliest = bypass ? 0 : 2;
+    pready_fall_latest = bypass ? 1 : 3;
+    pready_rise_earliest = bypass ? 1 : 4;
+    pready_rise_latest = bypass ? 1 : 5;
+  endfunction
+
+  // Hold presetn over a few pclk edges, then release it just after an edge
+  task automatic hold_apb_reset(input int edges);
+    @(negedge pclk);
+    #(3.0);
+    apb_reset_fall();
+    #(0.1);
+    if (pready !== !test_mode)
+      fail($sformatf("pready %b just after presetn fell with test_mode %b", pready, test_mode));
+    repeat (edges) @(posedge pclk);
+    #(0.9);
+    presetn = 1'b1;
+    apb_edge_time = -1;
+    $display("[%s] presetn held over %0d pclk edges with test_mode %b", test_name, edges, test_mode);
+  endtask
+
+  // Toggle the raw resets with test_mode high and both clocks running
+  task automatic test_reset_bypass();
+    logic [31:0] address;
+    address = 32'h5a5a_0f0f;
+    irq_must_stay_low = 0;
+    use_reference = 0;
+
+    // Count a corrected and an uncorrectable root
+    write_raw(TARGET_FRONT_ROOT, 0, check_flips(TARGET_FRONT_ROOT));
+    write_raw(TARGET_BACK_ROOT, 0, 128'h1 << 11);
+    apb_write(IRQ_ENABLE, 32'h300);
+    lookup(8'h04, address);
+    check_error_state("root errors before test_mode");
+    write_raw(TARGET_FRONT_ROOT, 0, '0);
+    write_raw(TARGET_BACK_ROOT, 0, '0);
+    select_test_mode(1'b1);
+    wait_cycles(4);
+    $display("[%s] test_mode high", test_name);
+
+    // Pulse presetn across one pclk edge
+    // The pulse spans one or two clk_core edges, fewer than a synchronizer needs to pass it, so the error
+    // counters clear only through the bypass.
+    @(posedge pclk);
+    #(PCLK_PERIOD - 0.6);
+    apb_reset_fall();
+    #(0.1);
+    if (pready !== 1'b0)
+      fail($sformatf("pready %b just after presetn fell with test_mode high", pready));
+    #(1.4);
+    presetn = 1'b1;
+    apb_edge_time = -1;
+    $display("[%s] 1.5 ns presetn pulse across a pclk edge", test_name);
+    check_apb_registers("after a presetn pulse with test_mode high");
+    check_error_state("after a presetn pulse with test_mode high");
+
+    // Send a command through the FIFO that the pulse cleared
+    push(TARGET_NEXT_HOP, 1, 128'h0100_0001, 1'b0);
+    wait_commands(400);
+
+    // Hold presetn
+    apb_write(IRQ_ENABLE, 32'h100);
+    apb_write(CMD_DATA0, 32'h2468_ace0);
+    hold_apb_reset(3);
+    check_apb_registers("after presetn held with test_mode high");
+
+    // Hold rst_core_n in traffic, starting just after a pclk edge
+    // STATUS.core_reset must already read 1 in an access that completes at the first pclk edge after the fall.
+    start_traffic(100, 100);
+    wait_cycles(40);
+    @(posedge pclk);
+    #(0.1);
+    core_reset_fall();
+    expect_register(STATUS, 32'h2, 32'h2, "STATUS.core_reset one pclk edge after rst_core_n fell with test_mode high");
+    wait_cycles(20);
+    core_reset_rise();
+    expect_register(STATUS, 32'h0, 32'h2, "STATUS.core_reset just after rst_core_n rose with test_mode high");
+    wait_running(400);
+    wait_cycles(40);
+    stop_traffic();
+    expect_register(STATUS, 32'h9, '1, "status after the core reset with test_mode high");
+
+    // Return to the synchronized resets
+    select_test_mode(1'b0);
+    wait_cycles(4);
+    $display("[%s] test_mode low again", test_name);
+    start_traffic(100, 100);
+    wait_cycles(40);
+    core_reset_pulse(20);
+    wait_running(400);
+    wait_cycles(40);
+    stop_traffic();
+    apb_write(IRQ_ENABLE, 32'h300);
+    hold_apb_reset(4);
+    check_apb_registers("after presetn held with test_mode low again");
+    expect_register(STATUS, 32'h9, '1, "status after test_mode");
+    check_error_state("after test_mode");
+  endtask
+
+  // Rearm once, reset the APB side, and let one uncorrectable row reach the collector near the reset's end
+  // A level 1 flag follows edge t + 3 of a key taken at edge t and passes the column and half stages, so the
+  // collector takes it at edge t + 6. The APB reset in clk_core rises three or four edges after presetn, so an
+  // error that arrives from the fifth edge on must be counted and must stay in ERR_LOCATION. Earlier ones may
+  // be lost, but never counted without their location. Each pass has an odd number of trials, so every offset
+  // follows an odd count of rearms since power-up in one pass and an even count in the other.
+  task automatic test_rearm_reset();
+    logic [31:0] addresses [4];
+    int rows [4];
+    walk_t walk_result;
+    int trial;
+    int pipe;
+    int key;
+    int arrival;
+    int taken;
+    int rise_cycle;
+    logic [31:0] uncorrected;
+    logic [31:0] corrected;
+    logic [31:0] location;
+    logic [31:0] recorded;
+    irq_must_stay_low = 0;
+    use_reference = 0;
+
+    // Point the front root at level 1 and make four of its rows uncorrectable
+    push(TARGET_FRONT_ROOT, 0, 128'h0040_0000_ffff, 1'b0);
+    wait_commands(200);
+    for (int i = 0; i < 4; i++) begin
+      addresses[i] = {4'(3 * i + 3), 28'h2c0_5a17};
+      walk_result = walk(addresses[i]);
+      rows[i] = walk_result.rows[2];
+      write_raw(2, rows[i], check_flips(2));
+      walk_result = walk(addresses[i]);
+      if (walk_result.uncorrected != 16'h0004 || walk_result.corrected != 0)
+        fail($sformatf("key %08h does not meet level 1 row %0d alone uncorrectable", addresses[i], rows[i]));
+    end
+    $display("[%s] level 1 rows %0d, %0d, %0d and %0d uncorrectable", test_name, rows[0], rows[1], rows[2], rows[3]);
+
+    for (int pass = 0; pass < 2; pass++)
+      for (int offset = -4; offset <= 6; offset++) begin
+        trial = 11 * pass + offset + 4;
+        pipe = trial % PIPELINES;
+        key = trial % 4;
+        arrival = offset + 6;
+        rearm_location();
+        repeat (4) @(negedge pclk);
+
+        // Release presetn a quarter period before edge 1 and take the key at edge offset
+        @(negedge pclk);
+        #(3.0);
+        apb_reset_fall();
+        repeat (2) @(posedge pclk);
+        @(posedge clk_core);
+        fork
+          begin
+            repeat (6) @(posedge clk_core);
+            #(core_period * 0.75);
+            rise_cycle = cycle;
+            presetn = 1'b1;
+          end
+          begin
+            repeat (5 + offset) @(posedge clk_core);
+            #(core_period * 0.1);
+            directed_address[pipe] = addresses[key];
+            directed_pending = 8'h01 << pipe;
+          end
+        join
+        apb_edge_time = -1;
+        drain_results();
+        taken = int'(expected[pipe][(expect_tail[pipe] - 1) % QUEUE].cycle) - rise_cycle;
+        if (taken != offset)
+          fail($sformatf("key taken %0d edges after presetn rose, expected %0d", taken, offset));
+
+        // Read the copies once they have settled
+        repeat (16) @(negedge pclk);
+        apb_edge_time = $realtime;
+        apb_read(UNCORRECTED_COUNT, uncorrected);
+        apb_read(CORRECTED_COUNT, corrected);
+        apb_read(ERR_LOCATION, location);
+        recorded = {1'b1, 16'b0, 3'(pipe), 4'd2, 8'(rows[key])};
+        $display("[%s] error at edge %0d after presetn rose on pipeline %0d: uncorrected count %0d, location %08h",
+                 test_name, arrival, pipe, uncorrected, location);
+        if (corrected !== 32'h0 || uncorrected > 1 || (uncorrected == 0 && arrival >= 5))
+          fail($sformatf("error at edge %0d after presetn rose: counts %0d corrected and %0d uncorrected, expected %s",
+                         arrival, corrected, uncorrected, (arrival >= 5) ? "0 and 1" : "0 and 0 or 1"));
+        else if (uncorrected == 1 && location !== recorded)
+          fail($sformatf("error at edge %0d after presetn rose and counted: ERR_LOCATION %08h, expected %08h",
+                         arrival, location, recorded));
+        else if (uncorrected == 0 && location !== 32'h0)
+          fail($sformatf("error at edge %0d after presetn rose and not counted: ERR_LOCATION %08h, expected 0",
+                         arrival, location));
+
+        // Take what was read into the model
+        model_corrected = corrected;
+        model_uncorrected = uncorrected;
+        location_valid = location[31];
+        location_dropped = location[30];
+        location_pipeline = location[14:12];
+        location_target = location[11:8];
+        location_row = location[7:0];
+        location_cleared = 1;
+        clear_sticky(32'h300);
+      end
+
+    // Restore the rows
+    for (int i = 0; i < 4; i++)
+      write_raw(2, rows[i], '0);
+    rearm_location();
+    lookup(8'hff, addresses[0]);
+    check_error_state("after the rearms around APB resets");
+  endtask
+
   // Main sequence
   initial begin
     rst_core_n = 1'b0;
@@ -2907,6 +3149,9 @@ module elgafar_lpm_tb;
     closes_done = 0;
     close_edges_min = 1000;
     close_edges_max = 0;
+    close_earliest = 4;
+    close_latest = 5;
+    ready_rise_exact = 0;
     fall_time = 0;
     core_edge_time = 0;
     fall_lead = 0;
@@ -2916,6 +3161,10 @@ module elgafar_lpm_tb;
     apb_fall_pclk = 0;
     apb_rise_pclk = -1000;
     pready_watch = 2;
+    pready_fall_earliest = 2;
+    pready_fall_latest = 3;
+    pready_rise_earliest = 4;
+    pready_rise_latest = 5;
     apb_reset_time = 0;
     apb_reset_length = PCLK_PERIOD;
     irq_must_stay_low = 0;
@@ -2974,7 +3223,8 @@ module elgafar_lpm_tb;
         "ecc": watchdog_ns += 2.0e5;
         "reset_phases", "core_push": watchdog_ns += 1.0e5;
         "routes": watchdog_ns += 1.5e5;
-        "core_reset", "apb_reset", "empty", "fifo", "registers", "no_route", "apb_access": watchdog_ns += 6.0e4;
+        "core_reset", "apb_reset", "empty", "fifo", "registers", "no_route", "apb_access", "reset_bypass",
+        "rearm_reset": watchdog_ns += 6.0e4;
         default: begin
           fail($sformatf("unknown test %s", tests[i]));
           finish_run();
@@ -3019,6 +3269,8 @@ module elgafar_lpm_tb;
         "no_route": test_no_route();
         "core_push": test_core_push();
         "apb_access": test_apb_access();
+        "reset_bypass": test_reset_bypass();
+        "rearm_reset": test_rearm_reset();
       endcase
     end
     test_finished = 1;
