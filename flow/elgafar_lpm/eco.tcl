@@ -11,14 +11,15 @@ read_spef $results/6_final_SS.spef
 set block [ord::get_db_block]
 
 # Count the ends and limits that miss
-# An end counts when it misses setup or hold in either mode at either corner.
+# An end counts when it misses hold, or setup by less than ECO_SETUP_MARGIN, in either mode at either corner. The
+# margin covers the sign-off command's own extraction and derates, which read a scan hop of layout R11 26 ps worse.
 proc count_misses {} {
   set setup 0
   set hold 0
   foreach scene {func_SS func_FF shift_SS shift_FF} {
     with_output_to_variable text {
       report_checks -path_delay max -scenes [get_scenes $scene] -group_path_count 1000000 -endpoint_path_count 1 \
-        -slack_max 0 -format end
+        -slack_max [setting ECO_SETUP_MARGIN] -format end
     }
     incr setup [llength [endpoint_slacks $text]]
     with_output_to_variable text {
@@ -51,7 +52,7 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   global_route -start_incremental
   repair_design
   if {$setup} {
-    repair_timing -setup
+    repair_timing -setup -setup_margin [setting ECO_SETUP_MARGIN]
   }
   set delay_cells [get_lib_cells {*/HB*xp67_ASAP7_75t_*}]
   unset_dont_use $delay_cells

@@ -91,6 +91,7 @@ $(top): private FILL_CELLS = FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASA
 # ECO
 # Each round repairs what still misses on the extracted layout and routes the changed nets again.
 $(top): private ECO_ROUNDS = 3
+$(top): private ECO_SETUP_MARGIN = 30
 
 # Final views
 $(top): private RCX_RULES = $(PLATFORM_DIR)/rcx_patterns.rules
