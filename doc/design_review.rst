@@ -122,7 +122,7 @@ commit it ran on, or says that it has not run yet.
        latency plus the replica's internal latency.
      - the flat timing run and the skew script over all flops
        (``make check-flat-timing``)
-     - open on the final layouts of ea98b46: skew 105.5 ps over 21,786 sinks
+     - pass on the final layouts of d83fe28: skew 75.2 ps over 21,759 sinks
    * - DR-11, clock insertion over 600 ps
      - 330 ps plus 250 ps is 580 ps, 609 ps with the 5% derate and 634 ps
        with the port's driver, against 600 ps.
@@ -131,7 +131,7 @@ commit it ran on, or says that it has not run yet.
        about 571 ps in all.
      - the flat timing run and the insertion script
        (``make check-flat-timing``)
-     - open on the final layouts of ea98b46: 603.4 ps
+     - pass on the final layouts of d83fe28: 580.4 ps
    * - DR-12, cell count taken at synthesis
      - Choosing the hash ways at synthesis misses about 5,000 hold buffers on
        1,047 SRAM inputs and the growth in repair, so about 260,000 cells
@@ -149,7 +149,7 @@ commit it ran on, or says that it has not run yet.
      - 0.5% in the replica and 2.5% at the top, pad-sized bump sources, and
        M6 straps that cross the replicas' M5 straps often.
      - the sign-off IR check at both levels, and ``make check-ir``
-     - open: replica 0.532% on VSS in its sign-off run 3; top 3.94% on VSS (2.5% allowed) in its first whole run
+     - replica pass at d83fe28 (0.291%); top open, 3.94% on VSS in its run on layout R11
    * - DR-14, replica outline too large for 54%
      - 160 x 160 um with four ways gives 47% utilization, not 54%.
      - minor
@@ -169,7 +169,7 @@ commit it ran on, or says that it has not run yet.
      - ``+test=empty:no_route:core_push`` (the /16 alone on every pipeline,
        and a raw level 3 node whose leaf base wraps to 0), and the model test
        ``test_no_route_after_prefix``
-     - not yet run
+     - pass at cd624ca
    * - DR-16, key port gated by the raw core reset
      - ``keyP_ready`` is high and ``rst_core_n`` falls 500 ps before an edge.
        The raw reset passes through the port's gate to ``keyP_ready``, which
@@ -182,11 +182,11 @@ commit it ran on, or says that it has not run yet.
        the release, behind a first flop that holds a pulse of any width. The
        key ports are gated by a ``clk_core`` flag that falls one cycle before
        the replica's reset, so they change only just after an edge.
-     - ``+test=core_reset:reset_phases`` (two seeds), with the reset falling
-       950 to 50 ps before an edge in full traffic and the close counted at
-       each fall, and a check in every run that the key and result ports
-       change only just after an edge
-     - not yet run
+     - ``+test=core_reset:reset_phases:reset_bypass`` (two seeds), with the
+       reset falling 950 to 50 ps before an edge in full traffic and the
+       close counted at each fall, and a check in every run that the key and
+       result ports change only just after an edge
+     - pass at cd624ca (close at 4 edges on every fall)
    * - DR-17, APB transfers accepted just after a reset and lost
      - A 5 ns core reset ends, the core side runs again, and the FIFO's
        ``pclk`` side is still in reset. A push gets no PSLVERR and is lost.
@@ -199,7 +199,7 @@ commit it ran on, or says that it has not run yet.
        synchronized APB reset is active and for one cycle after it.
      - ``+test=fifo:core_push`` and ``+test=empty:no_route:core_push``, with
        pushes back to back after 5 ns core resets, and
-       ``+test=apb_reset:apb_access`` (two seeds), with writes waiting in
-       their access phase as ``presetn`` rises and ``pready`` timed at every
-       edge of ``presetn``
-     - not yet run
+       ``+test=apb_reset:apb_access:rearm_reset`` (two seeds), with writes
+       waiting in their access phase as ``presetn`` rises and ``pready`` timed
+       at every edge of ``presetn``
+     - pass at cd624ca

@@ -504,6 +504,13 @@ clock of its own flops. No chain crosses a clock domain, and the reset
 synchronizers are on no chain. The chains are stitched in layout, so in the
 RTL the replica's ``scan_out`` is 0, and so are all six top-level scan outputs.
 
+With ``test_mode`` high the logic behind every port sees the raw resets, with
+no synchronizer in between. ``pready`` then falls as soon as ``presetn``
+falls and rises one ``pclk`` edge after it rises, and the key ports close two
+``clk_core`` edges after ``rst_core_n`` falls. A reset pulse in this mode must
+span a rising edge of both clocks, because the command FIFO's read side
+opens only after its write side has been seen in reset.
+
 .. list-table::
    :header-rows: 1
    :widths: 12 18 70

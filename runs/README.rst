@@ -122,6 +122,36 @@ The records beside this table explain the runs that decided something.
      - 0
      - not recorded
      - ``top_backend.rst``
+   * - replica, final (sign-off run 4)
+     - d83fe28
+     - GDS, sign-off PASS
+     - +53.2 ps
+     - 0
+     - +8.5 ps (FF)
+     - not recorded
+     - 0
+     - 2,199 um2
+     - ``replica_backend.rst``
+   * - top R11, first build
+     - c849668
+     - GDS
+     - -131.2 ps (-5.3 ps after one ECO round)
+     - -336.0 ps
+     - +12.7 ps (FF)
+     - not recorded
+     - 0
+     - not recorded
+     - ``top_backend.rst``
+   * - top R11
+     - d83fe28
+     - GDS, sign-off
+     - +10.4 ps
+     - 0
+     - +13.1 ps (FF)
+     - not recorded
+     - 0
+     - 3,350 um2
+     - ``top_backend.rst``
 
 Cell area counts placed standard cells without taps, end caps and macros.
 The "copy" rows ran the committed flow in a copy of the checkout with

@@ -129,6 +129,9 @@ Sign-off
      - FAIL
      - ir (VSS 0.532% against 0.5%); record (no row in
        ``runs/signoff.csv``)
+   * - 4
+     - PASS
+     - none; recorded in ``runs/signoff.csv``
 
 Run 3 passed the other 26 checks, DRC and LVS among them. Its figures:
 setup +73.2 ps, hold +10.9 ps, clock latency 210.8 ps, skew 35.6 ps, port skew
@@ -138,3 +141,53 @@ setup +73.2 ps, hold +10.9 ps, clock latency 210.8 ps, skew 35.6 ps, port skew
 beside the back trie's column, where no M5 strap runs. Run 2's layout read
 0.487%, so the drop follows where that buffer lands. No fix was tried.
 ``runs/signoff.csv`` needs a whole run with ``--record``, which was not made.
+
+Run 4: IR drop and the SRAM supply vias
+---------------------------------------
+
+The drop of run 3 was not a missing strap. The rails beside each SRAM
+column's pin edge end at the macro halo, 5.1 to 5.6 um from the last strap
+and fed from one end only, and the tree builder puts each SRAM clock buffer
+midway between its leaf buffer and the SRAM's clock pin, which is in that
+dead end. ``clkbuf_sram_1`` drew about 45 uA through a via 4.5 um away. The
+clock tree stage now moves each clock buffer onto the nearest strap pair of
+its row (125 buffers, at most 5.48 um) and legalizes again.
+
+The top's DRC found about 7,000 markers of rule M4.W.3 in the replicas. They
+were the M4 of the vias between the M5 straps and the SRAMs' 96 nm M4 supply
+bars, which the power grid generator draws over the whole bar. The SRAMs'
+layouts are empty, so that M4 stands alone in the merged GDS, 96 nm high, an
+even multiple of the 24 nm width. No option of the generator avoided it
+(fixed vias, one row, cut pitch, split cuts), so the floorplan script
+replaces each of the 2,857 vias by one via per cut row with M4 only as high
+as the cut. The cuts and their area are unchanged. The replica's own DRC run
+does not judge shapes over its SRAMs, which is why it passed before.
+
+.. list-table:: Run 3 against run 4, sign-off figures
+   :header-rows: 1
+
+   * - Figure
+     - Run 3
+     - Run 4
+   * - IR drop, VDD / VSS
+     - 0.485% / 0.532%
+     - 0.290% / 0.291%
+   * - worst drop
+     - 3.72 mV at ``clkbuf_sram_1``
+     - 2.04 mV at the back level 1 SRAM
+   * - M4.W.3 in the replica's GDS, kit deck (V3 to V9 sections)
+     - 5,714 marker edges
+     - 0
+   * - setup at SS / hold at FF
+     - +73.2 ps / +10.9 ps
+     - +53.2 ps / +8.5 ps
+   * - placed cells
+     - 14,018
+     - 13,962
+
+The setup path that now binds runs into the back level 3 SRAM's address.
+The rails beside the halos are still dead ends, so a later high-current
+cell there could raise the drop again. The full kit deck did not finish in
+two hours on the replica's GDS, so the M4.W.3 count above comes from its
+via and upper metal sections, and the sign-off command's DRC passed on the
+windows that it drew.
