@@ -126,9 +126,9 @@ proc uncovered_cells {} {
   return $uncovered
 }
 
-# Splice a spare flop into the chain of the nearest flop on the same clock net
-# The chain hop is followed through the hold buffers that repair put on it, and the spare flop takes the last of
-# them, so the hop from the spare flop to the next one needs hold repair again.
+# Splice a spare flop into the chain right after the nearest flop on the same clock net
+# The spare flop takes that flop's output, and the hop to the next chain flop, with the hold buffers that repair put
+# on it, now starts at the spare flop. Both hops then stay as short as the distance between the two neighbours.
 proc splice_spare_flop {flop} {
   set block [ord::get_db_block]
   set clock_net [[$flop findITerm CLK] getNet]
@@ -138,7 +138,9 @@ proc splice_spare_flop {flop} {
   foreach iterm [$clock_net getITerms] {
     set inst [$iterm getInst]
     if {$inst eq $flop || ![string match SDFH* [[$inst getMaster] getName]]} continue
-    set output [[$inst findITerm QN] getNet]
+    set first [[$inst findITerm QN] getNet]
+    set output $first
+    set start ""
     set next ""
     while {$output ne "NULL" && $next eq ""} {
       set buffer ""
@@ -149,16 +151,19 @@ proc splice_spare_flop {flop} {
           set buffer [$load getInst]
         }
       }
+      if {$start eq ""} {
+        set start [expr {$next ne "" ? $next : ($buffer ne "" ? [$buffer findITerm A] : "")}]
+      }
       if {$next ne "" || $buffer eq ""} break
       set output [[$buffer findITerm Y] getNet]
     }
-    if {$next eq ""} continue
+    if {$next eq "" || $start eq ""} continue
     set other [$inst getBBox]
     set distance [expr {abs([$other xMin] - [$box xMin]) + abs([$other yMin] - [$box yMin])}]
     if {$best eq "" || $distance < $best_distance} {
-      set best $next
+      set best $start
       set best_distance $distance
-      set previous $output
+      set previous $first
     }
   }
   if {$best eq ""} {
