@@ -126,6 +126,32 @@ proc uncovered_cells {} {
   return $uncovered
 }
 
+# Find where a flop's scan hop starts: its next flop's SI pin, or the first of the buffers that feed that pin alone
+# A buffer counts only when it and every buffer after it drive one pin, so that no functional load is taken.
+proc hop_start {inst} {
+  set first [[$inst findITerm QN] getNet]
+  foreach load [$first getITerms] {
+    if {[[$load getMTerm] getName] eq "SI"} {
+      return $load
+    }
+  }
+  foreach load [$first getITerms] {
+    if {![$load isInputSignal] || ![regexp {^(BUF|HB)} [[[$load getInst] getMaster] getName]]} continue
+    set buffer [$load getInst]
+    while {1} {
+      set loads [lmap iterm [[[$buffer findITerm Y] getNet] getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+      if {[llength $loads] != 1} break
+      set only [lindex $loads 0]
+      if {[[$only getMTerm] getName] eq "SI"} {
+        return $load
+      }
+      if {![regexp {^(BUF|HB)} [[[$only getInst] getMaster] getName]]} break
+      set buffer [$only getInst]
+    }
+  }
+  return ""
+}
+
 # Splice a spare flop into the chain right after the nearest flop on the same clock net
 # The spare flop takes that flop's output, and the hop to the next chain flop, with the hold buffers that repair put
 # on it, now starts at the spare flop. Both hops then stay as short as the distance between the two neighbours.
@@ -138,32 +164,14 @@ proc splice_spare_flop {flop} {
   foreach iterm [$clock_net getITerms] {
     set inst [$iterm getInst]
     if {$inst eq $flop || ![string match SDFH* [[$inst getMaster] getName]]} continue
-    set first [[$inst findITerm QN] getNet]
-    set output $first
-    set start ""
-    set next ""
-    while {$output ne "NULL" && $next eq ""} {
-      set buffer ""
-      foreach load [$output getITerms] {
-        if {[[$load getMTerm] getName] eq "SI"} {
-          set next $load
-        } elseif {[$load isInputSignal] && [regexp {^(BUF|HB)} [[[$load getInst] getMaster] getName]]} {
-          set buffer [$load getInst]
-        }
-      }
-      if {$start eq ""} {
-        set start [expr {$next ne "" ? $next : ($buffer ne "" ? [$buffer findITerm A] : "")}]
-      }
-      if {$next ne "" || $buffer eq ""} break
-      set output [[$buffer findITerm Y] getNet]
-    }
-    if {$next eq "" || $start eq ""} continue
+    set start [hop_start $inst]
+    if {$start eq ""} continue
     set other [$inst getBBox]
     set distance [expr {abs([$other xMin] - [$box xMin]) + abs([$other yMin] - [$box yMin])}]
     if {$best eq "" || $distance < $best_distance} {
       set best $start
       set best_distance $distance
-      set previous $first
+      set previous [[$inst findITerm QN] getNet]
     }
   }
   if {$best eq ""} {
