@@ -122,7 +122,7 @@ commit it ran on, or says that it has not run yet.
        latency plus the replica's internal latency.
      - the flat timing run and the skew script over all flops
        (``make check-flat-timing``)
-     - pass on the final layouts of d83fe28: skew 75.2 ps over 21,759 sinks
+     - pass on the final layouts of e0ffb86: skew 63.0 ps over 21,756 sinks
    * - DR-11, clock insertion over 600 ps
      - 330 ps plus 250 ps is 580 ps, 609 ps with the 5% derate and 634 ps
        with the port's driver, against 600 ps.
@@ -131,7 +131,7 @@ commit it ran on, or says that it has not run yet.
        about 571 ps in all.
      - the flat timing run and the insertion script
        (``make check-flat-timing``)
-     - pass on the final layouts of d83fe28: 580.4 ps
+     - pass on the final layouts of e0ffb86: 559.9 ps
    * - DR-12, cell count taken at synthesis
      - Choosing the hash ways at synthesis misses about 5,000 hold buffers on
        1,047 SRAM inputs and the growth in repair, so about 260,000 cells

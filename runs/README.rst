@@ -142,15 +142,25 @@ The records beside this table explain the runs that decided something.
      - 0
      - not recorded
      - ``top_backend.rst``
-   * - top R11
+   * - top R11, 8 threads
      - d83fe28
-     - GDS, sign-off
+     - GDS, sign-off (slack failed)
      - +10.4 ps
      - 0
      - +13.1 ps (FF)
      - not recorded
      - 0
      - 3,350 um2
+     - ``top_backend.rst``
+   * - top R11, final
+     - e0ffb86
+     - GDS, sign-off
+     - +35.0 ps
+     - 0
+     - +12.9 ps (FF)
+     - not recorded
+     - 0
+     - 3,339 um2
      - ``top_backend.rst``
 
 Cell area counts placed standard cells without taps, end caps and macros.

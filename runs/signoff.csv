@@ -1,4 +1,21 @@
 name,figure,value
+elgafar_lpm,bench_latency_cycles,13
+elgafar_lpm,bench_lookups_per_cycle,8
+elgafar_lpm,bench_steady_end_ns,179106
+elgafar_lpm,bench_steady_start_ns,177106
+elgafar_lpm,cell_area_um2,3338.67
+elgafar_lpm,core_area_um2,243542
+elgafar_lpm,die_area_um2,245793
+elgafar_lpm,excepted_endpoints,940
+elgafar_lpm,exceptions,26
+elgafar_lpm,hold_slack_ns,0.011675
+elgafar_lpm,max_delays_ns,1
+elgafar_lpm,period_ns,1
+elgafar_lpm,power_mw,342.997
+elgafar_lpm,setup_slack_ns,0.032437
+elgafar_lpm,synth_cells,7071
+elgafar_lpm,timed_endpoints,15231
+elgafar_lpm,wire_length_um,423766
 lpm_replica,bench_latency_cycles,13
 lpm_replica,bench_lookups_per_cycle,8
 lpm_replica,bench_steady_end_ns,179106

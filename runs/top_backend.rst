@@ -133,8 +133,31 @@ the routed layout missed setup on ``u_broadcast.column_row[0]``::
 
 Global placement now puts each pipeline's column stage beside its replica's
 error pins, and the ECO stage repeats its repair on the extracted layout until
-nothing misses, at most three times. The build was then met without an ECO
-round.
+nothing misses, at most three times. That build (on the replica of run 4, 8
+threads) met the flow's own setup by 10.4 ps without an ECO round, but the
+whole sign-off run found two ends short::
+
+   fail setup/func/SS: -0.015764 ns (at least 0),
+     u_broadcast.column_uncorrected[98]$_DFF_P_/QN to spare_route2_sdfhx1_6/SI
+
+This is a scan hop into a spare flop that the route stage added for reach,
+which the command times in the functional mode. The ECO stage now counts an
+end as missing when its setup slack is under 30 ps and repairs to that
+margin, but a build with that margin (6 threads, the Makefile's default)
+still failed on the same hop by 15.8 ps in its sign-off run, where the flow
+read +49.1 ps: the command's delays on that 950 ps path of repair buffers
+came out 65 ps longer. The cause was the splice of a later spare flop. It
+took the end of its nearest chain flop's hop, next to the following chain
+flop, so both of its hops ran across the spine. The spare flop now takes its
+neighbour's output, and the old hop with its hold buffers starts at the
+spare flop. A first version of that splice took the first buffer on the
+neighbour's output even where it also fed functional logic, and the
+sign-off command's equivalence check found 712 registers and two outputs
+changed, so the hop now starts only at the next SI pin or at a run of
+buffers that each drive one pin and end there. The final R11 is equivalent
+to its synthesized netlist, and its worst scan hop in the functional mode
+had 158.6 ps to spare in the flow's report of the build before that
+correction.
 
 .. list-table:: Routed top at SS (setup) and FF (hold), functional mode
    :header-rows: 1
@@ -142,45 +165,53 @@ round.
    * - Figure
      - R10
      - R11, first build
-     - R11
+     - R11, 8 threads
+     - R11, final
    * - setup, flow
      - +29.2 ps
      - -131.2 ps (-5.3 ps after ECO)
      - +10.4 ps
+     - +35.0 ps after two ECO rounds
    * - setup, sign-off
      - +29.1 ps
      - not run
-     - +25.2 ps
+     - -15.8 ps
+     - +32.4 ps
    * - hold, sign-off
      - +11.7 ps
      - not run
-     - +7.5 ps
+     - not finished
+     - +11.7 ps
    * - replica pin spread at SS
      - 30.5 ps
      - 5.0 ps
      - 5.9 ps
-   * - flat insertion and skew at SS
-     - 603.4 ps, 105.5 ps
-     - not run
-     - 566.4 ps, 69.8 ps
+     - 8.6 ps
    * - cells (hold buffers)
      - 28,253 (12,038)
      - 28,648
      - 29,070 (12,682)
+     - 29,250 (12,895)
 
-The worst setup path of R11 is the mirror's copy of the error location into
-``pclk`` (``u_mirror.held_location[2]`` to ``mirror_location[2]``), a
-crossing bounded at 1 ns, on which the hold repair of the ``pclk`` feedback
-path has put 800 ps of delay cells. The sign-off run of R11 with every check
-but the bench passed crossings (the raw resets now reach only the
-synchronizers' first flops and the kept bypass), slack, clocks, electrical,
-LVS and equivalence. IR drop read 3.72% on VDD and 3.94% on VSS as before,
-and DRC again found 6,982 markers of rule M4.W.3. Those are the M4 part of
-the replica's own power vias (``VIA_via4_5_216_96``, 96 nm high) where its M5
-straps cross the SRAMs' supply bars. The replica's own DRC run does not see
-them because it does not judge shapes over its SRAMs.
+The worst setup path of the 8-thread build in the flow's report is the
+mirror's copy of the error location into ``pclk``
+(``u_mirror.held_location[2]`` to ``mirror_location[2]``), a crossing bounded
+at 1 ns, on which the hold repair of the ``pclk`` feedback path has put
+800 ps of delay cells. A run of the sign-off command on the first layout of
+this build, on the replica views of run 3, with every check but the bench
+passed crossings (the raw resets now reach only the synchronizers' first
+flops and the kept bypass), slack, clocks, electrical, LVS and equivalence.
+IR drop read 3.72% on VDD and 3.94% on VSS as before, and DRC found 6,982
+markers of rule M4.W.3, all in the replica's SRAM supply vias
+(``runs/replica_backend.rst``, run 4).
 
 A build that sized the spare groups on twice the placed cell area reached
 2.80% of cell area, left one repair buffer out of reach of a spare flop and
-met setup by only 4.2 ps, so it was not kept. R11 has 1.87% with one cell
-(``load_slew22376``) out of reach.
+met setup by only 4.2 ps, so it was not kept. The final R11 has 1.87%, and
+every cell has a full group within reach.
+
+The whole sign-off run of the final R11 (excerpt in
+``signoff_elgafar_lpm.txt``, recorded in ``signoff.csv``) ended SIGNOFF OPEN:
+28 checks passed, DRC and LVS among them, with setup +32.4 ps and hold
++11.7 ps, and the only open check is IR drop, 3.72% on VDD and 3.94% on VSS
+against 2.5%, as before. The levels check passed on the replica's run 4.
