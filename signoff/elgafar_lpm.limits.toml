@@ -1,6 +1,8 @@
 # Elgafar-LPM top level: the specification's limits
 kind = "block"
 kit = "asap7"
+# Ceiling for synthesized cells, twice the estimate of about 12,000, because synthesis settings alone move
+# the count by half. The planned size stands in the specification.
 cells = 24000
 
 [limits]
@@ -57,3 +59,8 @@ min = 8.0
 [[goal]]
 figure = "bench_max_latency_cycles"
 max = 14
+
+# Outline at RTL freeze: 686.016 x 358.290 um, two rows of four replicas with 10 um channels and the spine
+[[goal]]
+figure = "die_area_um2"
+max = 245793
