@@ -10,6 +10,7 @@ include flow/elgafar_lpm/settings.mk
 include tb/bench.mk
 include tools/sim.mk
 include tests/checks.mk
+include flow/handoff.mk
 
 REPLICA := $(BUILD)/lpm_replica
 TOP_LEVEL := $(BUILD)/elgafar_lpm

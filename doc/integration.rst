@@ -1,0 +1,405 @@
+=============================
+Elgafar-LPM integration notes
+=============================
+
+Elgafar-LPM is delivered as one hard block, ``elgafar_lpm``, of 686.016 x
+358.290 um in ASAP7. It contains eight copies of the lookup block
+``lpm_replica`` in two rows of four, with the APB registers, the command FIFO
+and the broadcast tree on the spine between the rows. It is closed for
+``clk_core`` at 1.0 GHz and ``pclk`` at 100 MHz at the slow corner (SS,
+0.63 V, 100 C). Signals use M1 to M7, and M8 and M9 carry only power. What
+you see at the ports and registers is given in the Elgafar-LPM interface.
+
+The replica is signed off. The top is not: its whole sign-off run on layout
+R11 ended open on static IR drop (3.72% on VDD and 3.94% on VSS against the
+top's 2.5%), with every other check passed, setup +32.4 ps and hold +11.7 ps.
+Figures marked H1 come from ``make handoff``, ``make check-scan-top`` and
+``make xor-base-layers`` on the A0 databases that were current when these
+notes were written. Their top holds 28,858 cells and differs slightly from
+layout R11.
+
+Pins
+====
+
+Every signal pin lies on the die edge, as the abstract of H1 places it. The
+key and result pins of each
+pipeline stand on the edge beside its replica, so pipeline P and pipeline
+P + 4 have their pins at the same x, one on the north edge and one on the
+south edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 50 10 28
+
+   * - Edge
+     - Pins
+     - Layer
+     - Place
+   * - north
+     - key and result ports of pipelines 0 to 3
+     - M5
+     - above replicas 0 to 3, west to east
+   * - south
+     - key and result ports of pipelines 4 to 7
+     - M5
+     - below replicas 4 to 7, west to east
+   * - south
+     - ``clk_core``
+     - M5
+     - x = 5.53 um
+   * - south
+     - ``rst_core_n``
+     - M5
+     - x = 343.02 um
+   * - west
+     - APB ports, ``pclk``, ``presetn``, ``irq``
+     - M4
+     - y = 167.2 to 191.1 um
+   * - east
+     - ``scan_in``, ``scan_out``, ``scan_en``, ``test_mode``
+     - M4
+     - y = 167.2 to 191.2 um
+
+Supplies
+========
+
+The block has two supplies, ``VDD`` at 0.63 V and ``VSS``. Their pins are the
+vertical M9 straps of the block's mesh, 1.6 um wide and running the full
+height of the die, one ``VDD`` and one ``VSS`` strap in every 12.5 um (55
+straps of each rail). Below the mesh, M8 runs at the same pitch, M7 straps
+at 10.8 um and M6 straps at 5.4 um reach down to the replicas' M5 straps.
+
+The block was analysed with each rail fed by 16 um bumps on every fourth of
+its M9 straps, 50 um apart along the strap, 98 bumps a rail. You must place
+the chip's bumps on these sites, or on a denser grid, because the drop was
+only analysed for them. Coordinates are the bump centres, in um from the
+die's lower left corner.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 44 44
+
+   * - Rail
+     - x
+     - y
+   * - ``VDD``
+     - 13.58 + 50k, for k = 0 to 13
+     - 26.071 + 50j, for j = 0 to 6
+   * - ``VSS``
+     - 19.83 + 50k, for k = 0 to 13
+     - 26.071 + 50j, for j = 0 to 6
+
+The block drew 343.0 mW in the top's whole sign-off run on layout R11, from
+the activity of the sustained-workload testbench run, of which the SRAMs are
+assumed to draw 232 mW. The static drop allowed is 3% for each rail, shared
+as 0.5% inside a replica and 2.5% from the bumps to the replicas. The chip's
+own drop above the bumps is not part of that budget.
+
+Clocks
+======
+
+``clk_core`` enters at the southwest corner, where the chip's clock spine
+ends. A double-width trunk takes it along the spine to a buffered H-tree,
+which gives every replica clock pin the same wire length, and each replica
+builds its own tree from its pin. The top's own ``clk_core`` flops hang on
+taps delayed to the replicas' flop latency. ``pclk`` has a small tree at the
+west end of the spine. The block assumes a ``BUFx8_ASAP7_75t_L`` driving each
+clock pin.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 16 14 24
+
+   * - Figure at SS
+     - Measured
+     - Limit or budget
+     - Run
+   * - ``clk_core`` insertion, port to any sink, with 5% derate and the
+       port's driver
+     - 559.9 ps
+     - 600 ps
+     - ``make check-flat-timing`` on commit e0ffb86
+   * - skew over the replicas' and the top's flops
+     - 63.0 ps
+     - 100 ps
+     - the same
+   * - spread between the eight replica clock pins
+     - 8.6 ps
+     - 30 ps
+     - layout R11
+
+The registers therefore see ``clk_core`` about 430 to 530 ps after it reaches
+the pin at SS (the abstracts' clock tree paths under `Using the abstracts`_),
+and the port budgets below count from that arrival. The chip's clock
+tree must balance the block's pin against the pipelines' own flops with this
+insertion, so that the neighbouring pipelines' registers and the block's
+registers take the same edge within the chip's skew budget.
+
+Port budgets
+============
+
+The table gives the maximum delay outside the block in each mode. Every
+budget is counted from the mean clock arrival at the block's registers of the
+port's clock, not from the clock pin, and the minimum delay of every port is
+0. Each input is assumed to be driven by a ``BUFx4_ASAP7_75t_L``, and each
+output drives 5 fF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - Ports
+     - Clock
+     - ``func``
+     - ``shift``
+   * - ``keyP_valid``, ``keyP_addr``, ``keyP_tag`` (inputs)
+     - ``clk_core``
+     - 450 ps
+     - 450 ps
+   * - ``keyP_ready``, ``resultP_*`` (outputs)
+     - ``clk_core``
+     - 500 ps
+     - 500 ps
+   * - ``paddr``, ``psel``, ``penable``, ``pwrite``, ``pwdata`` (inputs)
+     - ``pclk``
+     - 4 ns
+     - 4 ns
+   * - ``prdata``, ``pready``, ``pslverr``, ``irq`` (outputs)
+     - ``pclk``
+     - 4 ns
+     - 4 ns
+   * - ``scan_in[4:0]``, ``scan_out[4:0]``
+     - ``clk_core``
+     - 200 ps
+     - 4 ns
+   * - ``scan_in[5]``, ``scan_out[5]``
+     - ``pclk``
+     - 200 ps
+     - 4 ns
+
+``prdata`` and ``pslverr`` are combinational from ``paddr``, ``psel``,
+``pwrite`` and ``penable`` inside the block, so the chip's APB bridge sees a
+path from its own outputs back to its inputs within one ``pclk`` cycle. The
+4 ns budgets on each side hold that path inside the 10 ns period. Every other
+output changes only just after a rising edge of its clock.
+
+Resets
+======
+
+Both resets are active low and asynchronous. Each raw reset reaches only the
+first flop of its reset synchronizers, so the block bounds its wire inside the
+block by 1 ns and checks no removal on it. You need not time the resets to a
+clock, but you must keep them free of glitches, because a pulse of any width
+is taken as a reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - Rule
+     - ``rst_core_n``
+     - ``presetn``
+   * - ports closed
+     - ``keyP_ready`` and ``resultP_valid`` fall four or five ``clk_core``
+       edges after the fall, and lookups in flight are dropped
+     - ``pready`` falls two or three ``pclk`` edges after the fall
+   * - after the release
+     - the table is emptied, and ``keyP_ready`` rises about 264 ``clk_core``
+       cycles later. Wait for ``keyP_ready`` or ``STATUS.init_done`` rather
+       than counting.
+     - ``pready`` rises four or five ``pclk`` edges after the release
+   * - clocks needed
+     - ``clk_core`` and ``pclk`` must both run during and after the pulse,
+       because the command FIFO leaves reset by a handshake between its two
+       sides
+     - the same
+   * - kept
+     - APB registers, counters and ``ERR_LOCATION``
+     - the table, and lookups go on
+
+The full behaviour of each reset alone, and at its edges, is given in the
+Elgafar-LPM interface, sections Resets and Where requests meet.
+
+Scan
+====
+
+The block is full scan, with six chains. Every flop except the reset
+synchronizers' is a scan flop, and no chain crosses a clock domain. In
+``shift`` both clocks run at 100 MHz, ``scan_en`` and ``test_mode`` are 1 and
+both resets are held high. ``test_mode`` only hands the raw resets past the
+synchronizers, so a reset pulse in test mode must span a rising edge of both
+clocks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 14 58
+
+   * - Mode
+     - ``scan_en``
+     - ``test_mode``
+     - Clocks
+   * - ``func``
+     - 0
+     - 0
+     - ``clk_core`` at 1.0 GHz, ``pclk`` at 100 MHz
+   * - ``shift``
+     - 1
+     - 1
+     - both at 100 MHz
+
+The chain lengths below are from ``make check-scan-top`` on the databases of
+H1, which shifted every chain clean. Chains 4 and 5 invert, because the kit's
+scan flop has only an inverting output.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 14 16 16 44
+
+   * - Chain
+     - Clock
+     - Flops
+     - Output
+     - Path
+   * - 0
+     - ``clk_core``
+     - 4,880
+     - as sent
+     - ``scan_in[0]``, chain 0 of replicas 3, 2, 1, 0, 4, 5, 6 and 7,
+       ``scan_out[0]``
+   * - 1 to 3
+     - ``clk_core``
+     - 4,888 each
+     - as sent
+     - the same for chain k
+   * - 4
+     - ``clk_core``
+     - 2,011
+     - inverted
+     - the top's own ``clk_core`` flops
+   * - 5
+     - ``pclk``
+     - 879
+     - inverted
+     - the top's ``pclk`` flops
+
+Hand-off
+========
+
+``make handoff`` packs the routed A0 databases into ``build/handoff/A0/``.
+Build both levels to GDS and the replica's views first (``make
+replica-final replica-views top-final``), because the hand-off runs no flow
+stage and stops on an input that is missing or older than its level's final
+DEF. ``make handoff HANDOFF_STEPPING=B0`` does the same for the databases
+that the B0 ECO stage writes under ``build/b0/``, into ``build/handoff/B0/``.
+Each folder holds a ``README.rst`` with the sources and checksums of its
+files.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - File
+     - Contents
+   * - ``elgafar_lpm.gds``
+     - layout with the eight replicas merged (the SRAM macros are empty
+       cells, as the kit gives no layout for them)
+   * - ``elgafar_lpm.lef``
+     - abstract, every used layer blocked over the die
+   * - ``elgafar_lpm_SS.lib``, ``_TT.lib``, ``_FF.lib``
+     - timing abstracts of the whole block
+   * - ``elgafar_lpm.v``, ``lpm_replica.v``
+     - netlists of both levels, without taps and fillers
+   * - ``elgafar_lpm_SS.spef``, ``_TT.spef``, ``_FF.spef``
+     - parasitics of the top, the replicas being blocks
+   * - ``lpm_replica_SS.spef``, ``_TT.spef``, ``_FF.spef``
+     - parasitics of the replica
+   * - ``lpm_replica.lef``, ``lpm_replica_SS.lib``, ``_TT.lib``, ``_FF.lib``
+     - the replica's own views, which the top's abstracts and netlist use
+   * - ``elgafar_lpm_func.sdc``, ``elgafar_lpm_shift.sdc``
+     - constraints of each mode as read on the final layout
+
+Using the abstracts
+-------------------
+
+Read ``elgafar_lpm.lef`` with the kit's technology LEF, and time the chip
+with ``elgafar_lpm_SS.lib`` for setup and ``elgafar_lpm_FF.lib`` for hold.
+Each abstract was written in a session of its own, with the cells and the
+replicas' view of its corner and the top's parasitics, from the ``func``
+constraints without port drivers, so the chip's own drivers and loads apply.
+The abstracts carry the ``func`` mode only. Time scan shift on the netlists
+with the SPEF files and ``elgafar_lpm_shift.sdc``, reading each replica's
+parasitics into its instance (``read_spef -path u_replicaP``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - Figure of the abstracts, H1
+     - SS
+     - TT
+     - FF
+   * - ``clk_core`` minimum period
+     - 959.0 ps
+     - 687.3 ps
+     - 550.0 ps
+   * - ``clk_core`` clock tree path, rising, 20 ps input slew, min to max
+     - 427.3 to 527.7 ps
+     - 347.7 to 421.3 ps
+     - 302.4 to 363.8 ps
+   * - ``pclk`` clock tree path, the same
+     - 94.9 to 247.2 ps
+     - 73.4 to 187.3 ps
+     - 60.4 to 153.2 ps
+
+The minimum and maximum clock tree paths are the early and late arrivals with
+the 5% derate applied.
+
+Note these limits of the abstracts:
+
+* The model leaves out exceptions given with ``-to`` or ``-through``, so it
+  drops the 1 ns bound on the raw resets. ``rst_core_n`` and ``presetn`` then
+  carry ordinary setup and hold arcs against both clocks. Constrain them in the
+  chip as the block does (a 1 ns maximum delay from their source that
+  ignores clock latency, and no hold check), not by those arcs.
+* The SRAMs inside each replica have a typical Liberty view only, which the
+  views read at every corner. Every SRAM figure is therefore an estimate, and
+  so is the part of each clock tree path that the SRAM clock pins load. No
+  port arc passes through an SRAM.
+* The kit has one set of extraction rules, so the SPEF files of one level are
+  the same extraction at every corner. The top's TT file is a copy of its SS
+  file.
+* The SDC files name the register clock pin nearest the mean arrival as the
+  reference of each port budget, so they fit only the netlists of their own
+  folder.
+
+Base-layer XOR
+--------------
+
+``make xor-base-layers`` XORs the A0 and B0 GDS of the replica and of the
+merged top on every layer below M1, and fails on any difference, with its
+count for each layer. The layers come from the kit's layer map: every layer
+except M1 to M9 and V1 to V9, which covers the wells, fins, active, gate,
+gate cut, selects, local interconnect, V0, SDT, the threshold-voltage layers
+and the cell boundary. The four paths are the variables ``XOR_A0_REPLICA``,
+``XOR_B0_REPLICA``, ``XOR_A0_TOP`` and ``XOR_B0_TOP``, and the log is written
+to ``build/handoff/xor_base_layers.log``.
+
+On the databases of H1, A0 against itself passed with no difference, in
+26 s for the replica (9.0 million polygons below M1) and 121 s for the merged
+top (100.5 million polygons, about 1.6 GB of memory). ``make
+xor-base-layers-bad`` moves one NAND2 of the replica by a site in a copy of
+its GDS and passes only when the XOR fails on it, as it did with 55
+differences on twelve layers.
+
+B0 for software
+===============
+
+B0 is a metal-only stepping with the same pins, the same layout below M1 and
+the same timing budgets as A0. It adds two functions that software sees. A
+hash entry with its pending bit (bit 39) set never hits, so your table
+software can move routes make-before-break, and it must write the bit as 0 on
+A0 parts.
+``STATUS[16]`` becomes a sticky, write-one-to-clear bit that records a push
+lost to a full command FIFO. ``INFO`` reads the same in both steppings, so
+software cannot tell them apart from the registers. Both functions are
+specified in the Elgafar-LPM interface, section B0 stepping.
