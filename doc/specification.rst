@@ -853,6 +853,17 @@ least 40 ps of setup slack at SS for the B0 gate. Whether an SRAM access and its
 correction fit in one cycle rests on the typical-only SRAM model, so that
 margin is an estimate.
 
+In the ``func`` mode ``scan_en`` is held at 0, so every scan flop (SDFHx*)
+takes D, and nothing that reaches its SI pin is captured. The timer still
+checks hold at SI through the cell's unconditional hold arc, and under the
+300 ps ``pclk`` uncertainty that check put delay cells on every hop of chain 5.
+The ``func`` constraints therefore remove the hold check from ``pclk`` to the
+SI pins of the ``pclk`` registers (``set_false_path -hold``), and the
+``shift`` mode times the same hops with its own 10 ps. The exception is true
+only while ``scan_en`` stays 0 for the whole of functional operation, so the
+testbench must check that in every functional run. The ``clk_core`` chains
+keep their SI hold check in both modes.
+
 Scan
 ====
 

@@ -2,6 +2,7 @@
 
 source flow/elgafar_lpm/read_design.tcl
 source flow/elgafar_lpm/clock_report.tcl
+source flow/elgafar_lpm/hold_repair.tcl
 read_stage 3_place
 set db [ord::get_db]
 set block [ord::get_db_block]
@@ -305,19 +306,120 @@ read_constraints
 add_corner_scenes
 estimate_parasitics -placement
 
+# Find the nets that a crossing into pclk shares with a pclk path
+# A pclk register that loads a crossing's word through a mux (the mirror's copies) has one net into D for both paths.
+# Its feedback needs 300 ps of hold at FF, while the crossing has no hold check and is bounded by its maximum delay,
+# so delay cells on that net land on the crossing too. On layout R11 800 ps of them made the mirror's copy of the
+# error location the worst setup path. A net counts when paths from both clocks pass it on their way to a pclk
+# register's D pin.
+
+# Collect the nets on paths from the given output pins, up to the next register or block
+proc nets_ahead {iterms} {
+  set found [dict create]
+  set queue [lmap iterm $iterms { expr {[$iterm getNet] eq "NULL" ? [continue] : [$iterm getNet]} }]
+  for {set index 0} {$index < [llength $queue]} {incr index} {
+    set net [lindex $queue $index]
+    if {[dict exists $found $net]} continue
+    dict set found $net 1
+    foreach load [$net getITerms] {
+      set inst [$load getInst]
+      if {![$load isInputSignal] || [[$inst getMaster] isSequential]} continue
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend queue [$output getNet]
+        }
+      }
+    }
+  }
+  return $found
+}
+
+# Mark the nets that each clock's registers and the replicas reach
+set register_outputs [dict create clk_core {} pclk {}]
+set pclk_inputs {}
+foreach clock {clk_core pclk} {
+  foreach cell [all_registers -clock $clock -cells] {
+    set inst [$block findInst [get_full_name $cell]]
+    if {$inst eq "NULL"} {
+      error "register [get_full_name $cell] is not in the layout"
+    }
+    dict lappend register_outputs $clock {*}[lmap iterm [$inst getITerms] { expr {[$iterm isOutputSignal] ? $iterm : [continue]} }]
+    if {$clock eq "pclk" && [$inst findITerm D] ne "NULL" && [[$inst findITerm D] getNet] ne "NULL"} {
+      lappend pclk_inputs [[$inst findITerm D] getNet]
+    }
+  }
+}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    dict lappend register_outputs clk_core {*}[lmap iterm [$inst getITerms] { expr {[$iterm isOutputSignal] ? $iterm : [continue]} }]
+  }
+}
+set from_core [nets_ahead [dict get $register_outputs clk_core]]
+set from_pclk [nets_ahead [dict get $register_outputs pclk]]
+
+# Walk back from the pclk registers' D pins over nets that both clocks reach
+set shared [dict create]
+set queue $pclk_inputs
+for {set index 0} {$index < [llength $queue]} {incr index} {
+  set net [lindex $queue $index]
+  if {[dict exists $shared $net] || ![dict exists $from_core $net] || ![dict exists $from_pclk $net]} continue
+  dict set shared $net 1
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || [[[$driver getInst] getMaster] isSequential]} continue
+  foreach input [[$driver getInst] getITerms] {
+    if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+      lappend queue [$input getNet]
+    }
+  }
+}
+
+# Take placement's hold cells off these nets
+# Each hold cell's loads move to its input net, and its output net goes with it.
+set removed 0
+foreach net [dict keys $shared] {
+  if {![dict exists $shared $net]} continue
+  set hold_cells [lmap load [$net getITerms] {
+    expr {[$load isInputSignal] && [string match hold* [[$load getInst] getName]] ? [$load getInst] : [continue]}
+  }]
+  while {[llength $hold_cells]} {
+    set hold_cells [lassign $hold_cells inst]
+    set output [[$inst findITerm Y] getNet]
+    foreach iterm [$output getITerms] {
+      if {[$iterm getInst] eq $inst} continue
+      $iterm disconnect
+      $iterm connect $net
+      if {[$iterm isInputSignal] && [string match hold* [[$iterm getInst] getName]]} {
+        lappend hold_cells [$iterm getInst]
+      }
+    }
+    dict unset shared $output
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+    incr removed
+  }
+}
+
+# Keep repair off them
+# The flag stays in the database, so the later stages' repairs leave these nets alone too.
+dict for {net _} $shared {
+  $net setDoNotTouch 1
+}
+puts "cts: [dict size $shared] nets carry a crossing and a pclk path into pclk registers; $removed hold cells taken off them"
+estimate_parasitics -placement
+
 # Repair slew and load, then setup and hold
 repair_design
 detailed_placement
 repair_timing -setup
 detailed_placement
-repair_hold
+repair_hold_cells
 
 # Add spare groups where the leaf trees and hold repair put cells beyond reach
 # The new spare flops hang on the leaves of their nearest flops, and their chain hops need repair of their own.
 if {[add_spares_in_reach spare_leaf]} {
   estimate_parasitics -placement
   repair_design
-  repair_hold
+  repair_hold_cells
 }
 check_placement -verbose
 global_connect

@@ -1,6 +1,7 @@
 # Top routing
 
 source flow/elgafar_lpm/read_design.tcl
+source flow/elgafar_lpm/hold_repair.tcl
 source flow/report_modes.tcl
 set ::clock_tree_built 1
 read_stage 4_cts
@@ -30,14 +31,14 @@ puts [format "route: worst setup slack on global routes %.1f ps" $worst]
 if {$worst < [setting SETUP_MARGIN]} {
   repair_timing -setup -setup_margin [setting SETUP_MARGIN]
 }
-repair_hold
+repair_hold_cells
 
 # Add spare groups where repair put cells beyond reach
 source flow/elgafar_lpm/spare_groups.tcl
 if {[add_spares_in_reach spare_route]} {
   estimate_parasitics -global_routing
   repair_design
-  repair_hold
+  repair_hold_cells
 }
 
 # Repair the scan enable and test mode trees

@@ -2,9 +2,10 @@
 
 # Sort each domain's scan flops into its chain
 # Chain 4 holds the clk_core flops and chain 5 the pclk flops, spares included. Each chain leaves its scan_in port on
-# the east edge, runs west through the upper half of the die in 20 um columns, and comes back east through the lower
-# half to its scan_out port.
-set column [dbu 20.0]
+# the east edge. Through the flops of each clock net it runs west through the upper half of the die in 4 um columns,
+# up and down in turn, and comes back east through the lower half. The columns are narrow because the pclk flops
+# stand packed a few microns apart, and a wider column makes each hop cross it.
+set column [dbu 4.0]
 set middle [expr {([[$block getDieArea] yMin] + [[$block getDieArea] yMax]) / 2}]
 set chain_clocks [setting SCAN_CHAINS]
 set flop_clock [dict create]
@@ -39,7 +40,7 @@ foreach inst [$block getInsts] {
   } else {
     set order [list 1 $strip [expr {$strip % 2 ? -$y : $y}]]
   }
-  dict lappend members [dict get $flop_clock $name] [list {*}$order $inst]
+  dict lappend members [dict get $flop_clock $name] [list {*}$order $inst [[[$inst findITerm CLK] getNet] getName] $x]
 }
 
 # Connect each chain
@@ -48,9 +49,30 @@ foreach inst [$block getInsts] {
 # unsynchronized.
 set port_buffer [$db findMaster [setting PORT_BUFFER]]
 foreach {chain clock} $chain_clocks {
-  set flops [lmap entry [lsort -integer -index 2 [lsort -integer -index 1 [lsort -integer -index 0 [dict get $members $chain]]]] {
-    lindex $entry 3
-  }]
+  # Keep the flops of each clock net together
+  # Each FIFO entry and each APB data word has a clock gate of its own, and a hop between two gated branches sees
+  # their skew, which in the shift mode cost hold cells on most such hops. The flops of one clock net follow each
+  # other, and the nets follow from east to west by the mean x of their flops.
+  set x_sums [dict create]
+  set counts [dict create]
+  foreach entry [dict get $members $chain] {
+    lassign [lrange $entry 4 5] net x
+    dict incr x_sums $net $x
+    dict incr counts $net
+  }
+  set nets [lsort -integer -decreasing -index 1 [lmap {net sum} $x_sums { list $net [expr {$sum / [dict get $counts $net]}] }]]
+  set ranks [dict create]
+  foreach entry $nets {
+    dict set ranks [lindex $entry 0] [dict size $ranks]
+  }
+  set entries [lmap entry [dict get $members $chain] { list [dict get $ranks [lindex $entry 4]] {*}[lrange $entry 0 3] }]
+
+  # Sort by clock net, then half, then column, then height
+  # lsort is stable, so the last sort takes the first key.
+  foreach index {3 2 1 0} {
+    set entries [lsort -integer -index $index $entries]
+  }
+  set flops [lmap entry $entries { lindex $entry 4 }]
   if {![llength $flops]} {
     error "chain $chain has no flops"
   }
@@ -81,6 +103,14 @@ foreach {chain clock} $chain_clocks {
     }
   }
 
+  # Measure the hops
+  set hops {}
+  foreach from [lrange $flops 0 end-1] to [lrange $flops 1 end] {
+    set a [$from getBBox]
+    set b [$to getBBox]
+    lappend hops [microns [expr {abs([$a xMin] - [$b xMin]) + abs([$a yMin] - [$b yMin])}]]
+  }
+
   set scan_out_net [[$block findBTerm "scan_out\[$chain\]"] getNet]
   set driver ""
   foreach iterm [$scan_out_net getITerms] {
@@ -98,5 +128,9 @@ foreach {chain clock} $chain_clocks {
     odb::dbInst_destroy $tie
     odb::dbNet_destroy $tie_net
   }
-  puts "scan: chain $chain on $clock holds [llength $flops] flops, from [[lindex $flops 0] getName] to [[lindex $flops end] getName]"
+  puts "scan: chain $chain on $clock holds [llength $flops] flops on [dict size $ranks] clock nets, from [[lindex $flops 0] getName] to [[lindex $flops end] getName]"
+  if {[llength $hops]} {
+    puts [format "scan: chain %d hops %.0f um in all, %.1f um on average, %.1f um at most" $chain \
+      [tcl::mathop::+ {*}$hops] [expr {[tcl::mathop::+ {*}$hops] / [llength $hops]}] [tcl::mathfunc::max {*}$hops]]
+  }
 }

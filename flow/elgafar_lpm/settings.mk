@@ -80,6 +80,9 @@ $(top): private CTS_CLUSTER_SIZE = 24
 $(top): private CTS_CLUSTER_DIAMETER = 40
 $(top): private HOLD_MARGIN = 10
 $(top): private HOLD_BUFFER_PERCENT = 80
+# Hold repair after the tree uses the slowest hold cell alone: HB4xp67 gives about 37 ps at FF, so a pclk path's
+# 300 ps takes eight of them.
+$(top): private HOLD_BUFFER_CELLS = HB4xp67_ASAP7_75t_R
 
 # Routing
 # With a quarter of the tracks held back, the hold cells around the pclk registers left the global route 769 tracks
@@ -100,8 +103,8 @@ $(top): private RCX_RULES = $(PLATFORM_DIR)/rcx_patterns.rules
 $(BUILD)/elgafar_lpm/2_floorplan.odb: flow/elgafar_lpm/pdn.tcl
 $(BUILD)/elgafar_lpm/3_1_global_place.odb: flow/elgafar_lpm/spare_groups.tcl
 $(BUILD)/elgafar_lpm/3_place.odb: flow/elgafar_lpm/spare_groups.tcl
-$(BUILD)/elgafar_lpm/4_cts.odb: flow/elgafar_lpm/clock_report.tcl flow/elgafar_lpm/spare_groups.tcl
-$(BUILD)/elgafar_lpm/5_route.odb: flow/elgafar_lpm/spare_groups.tcl
+$(BUILD)/elgafar_lpm/4_cts.odb: flow/elgafar_lpm/clock_report.tcl flow/elgafar_lpm/spare_groups.tcl flow/elgafar_lpm/hold_repair.tcl
+$(BUILD)/elgafar_lpm/5_route.odb: flow/elgafar_lpm/spare_groups.tcl flow/elgafar_lpm/hold_repair.tcl
 $(BUILD)/elgafar_lpm/6_final.odb: flow/elgafar_lpm/clock_report.tcl
 $(BUILD)/elgafar_lpm/7_eco.odb: flow/elgafar_lpm/clock_report.tcl
 

@@ -37,6 +37,14 @@ set_input_delay {*}$apb_outside -min 0 [get_ports {scan_in[5]}]
 set_output_delay {*}$apb_outside -max 200 [get_ports {scan_out[5]}]
 set_output_delay {*}$apb_outside -min 0 [get_ports {scan_out[5]}]
 
+# Scan hops of chain 5
+# With scan_en at 0 every scan flop (SDFHx*) takes D, so nothing that reaches an SI pin is captured in this mode. The
+# timer still checks hold at SI through the cell's unconditional arc, which under the 300 ps pclk uncertainty put a
+# run of delay cells on every hop of the pclk chain. The hold check is removed here for SI pins of pclk registers
+# only, and from pclk registers only, so that scan_in[5] keeps the hold check of a clocked port. The shift mode times
+# the same hops with its own 10 ps uncertainty.
+set_false_path -hold -from [all_registers -clock pclk -clock_pins] -to [get_pins -of_objects [all_registers -clock pclk -cells] -filter "name == SI"]
+
 # Resets
 # Each raw reset clears the first flop of its synchronizers at once, and two plain flops then take the assertion and
 # the release into the clock, so the raw reset needs no more than a bound on its wire to those first flops.
