@@ -36,41 +36,23 @@
     "sync": true
   },
   "bench": {
-    "top": "elgafar_lpm_tb",
+    "top": "lpm_replica_tb",
     "files": [
-      "rtl/elgafar_lpm.sv",
-      "rtl/lpm_reset_sync.sv",
-      "rtl/lpm_sync.sv",
-      "rtl/lpm_top_apb.sv",
-      "rtl/lpm_top_broadcast.sv",
-      "rtl/lpm_top_encoder.sv",
-      "rtl/lpm_top_errors.sv",
-      "rtl/lpm_top_fifo.sv",
-      "rtl/lpm_top_mirror.sv",
-      "rtl/lpm_top_sender.sv",
       "tb/lpm_tb_code.sv",
       "tb/lpm_tb_table.sv",
-      "tb/elgafar_lpm_tb.sv"
+      "tb/lpm_replica_tb.sv"
     ],
     "inc": [],
     "data": [
       "tests/cases"
     ],
     "seconds": 40,
-    "instance": "dut.u_replica0",
     "plusargs": [
       "+test=workload",
-      "+test=updates",
-      "+test=updates +seed=2",
-      "+test=core_reset",
-      "+test=core_reset +seed=2",
-      "+test=apb_reset",
-      "+test=apb_reset +seed=2",
-      "+test=empty",
-      "+test=routes",
-      "+test=ecc",
-      "+test=fifo",
-      "+test=registers"
+      "+test=walk",
+      "+test=walk +seed=2",
+      "+test=errors",
+      "+test=errors +seed=2"
     ]
   },
   "spec": "doc/specification.rst",

@@ -61,13 +61,7 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are put in after the floorplan and stitched after global placement"
 
-# Replica testbench on the replica's own ports, for its error outputs and single-bit errors in every memory
-[[extra_bench]]
-top = "lpm_replica_tb"
-files = ["tb/lpm_tb_code.sv", "tb/lpm_tb_table.sv", "tb/lpm_replica_tb.sv"]
-plusargs = ["+test=walk", "+test=errors", "+test=errors +seed=2"]
-
-# Activity for power: the workload run's steady window, eight keys a cycle and no table command
+# Activity for power: the workload run's steady window, one key a cycle and no table command
 [power]
 workload = "test=workload"
 from_ns = "steady_start_ns"

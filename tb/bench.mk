@@ -15,7 +15,7 @@ BENCH_MODELS := $(sort $(wildcard tb/models/*.sv))
 BENCH_TB := tb/lpm_tb_code.sv tb/lpm_tb_table.sv tb/elgafar_lpm_tb.sv
 BENCH_FILES := $(BENCH_RTL) $(BENCH_MODELS) $(BENCH_TB)
 
-BENCH_DIR := build/bench
+BENCH_DIR := $(BUILD)/bench
 BENCH_BIN := $(BENCH_DIR)/V$(BENCH_TOP)
 
 # Judge a log by its last line before the simulator's closing lines, and by any failure it shows
@@ -26,12 +26,13 @@ if [ $$code -eq 0 ] && [ "$$last" = "BENCH PASS" ] \
 else verdict=FAIL; status=1; fi
 endef
 
-# Replica testbench, which drives the replica's own ports
-REPLICA_RUNS := test=walk test=errors test=errors,seed=2
+# Replica testbench, which drives the replica's own ports and is the replica's bench in sign-off
+# Its runs must agree with the plusargs of designs/lpm_replica.json.
+REPLICA_RUNS := test=workload test=walk test=walk,seed=2 test=errors test=errors,seed=2
 REPLICA_TOP := lpm_replica_tb
 REPLICA_TB := tb/lpm_tb_code.sv tb/lpm_tb_table.sv tb/lpm_replica_tb.sv
 REPLICA_FILES := $(BENCH_RTL) $(BENCH_MODELS) $(REPLICA_TB)
-REPLICA_DIR := build/bench_replica
+REPLICA_DIR := $(BUILD)/bench_replica
 REPLICA_BIN := $(REPLICA_DIR)/V$(REPLICA_TOP)
 
 .PHONY: bench-verilator bench-verilator-build bench-replica
@@ -50,7 +51,7 @@ bench-verilator: $(BENCH_BIN)
 	  args="+$$(echo $$run | sed 's/,/ +/g')"; \
 	  log=$(BENCH_DIR)/$$(echo $$run | tr '=,:' '-__').log; \
 	  start=$$(date +%s%N); \
-	  ./$(BENCH_BIN) $$args +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1; code=$$?; \
+	  $(BENCH_BIN) $$args +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1; code=$$?; \
 	  seconds=$$(awk "BEGIN { print ($$(date +%s%N) - $$start) / 1e9 }"); \
 	  $(bench_verdict); \
 	  printf '%-24s %s %6.1f s   %s\n' "$$run" $$verdict $$seconds "$$(grep '^FIGURE' $$log | tr '\n' ' ')"; \
@@ -69,7 +70,7 @@ bench-replica: $(REPLICA_BIN)
 	  args="+$$(echo $$run | sed 's/,/ +/g')"; \
 	  log=$(REPLICA_DIR)/$$(echo $$run | tr '=,' '-_').log; \
 	  start=$$(date +%s%N); \
-	  ./$(REPLICA_BIN) $$args +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1; code=$$?; \
+	  $(REPLICA_BIN) $$args +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1; code=$$?; \
 	  seconds=$$(awk "BEGIN { print ($$(date +%s%N) - $$start) / 1e9 }"); \
 	  $(bench_verdict); \
 	  printf '%-24s %s %6.1f s   %s\n' "$$run" $$verdict $$seconds "$$(grep '^FIGURE' $$log | tr '\n' ' ')"; \

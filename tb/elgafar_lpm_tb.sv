@@ -368,6 +368,13 @@ module elgafar_lpm_tb;
     end
   end
 
+  // Hold scan_en low in every run
+  // The functional constraints drop the hold checks at the SI pins of pclk flops because scan_en is 0 in that
+  // mode. Every change of scan_en and every clock edge is checked, so a pulse between edges is caught too.
+  always @(scan_en or posedge clk_core or posedge pclk)
+    assert (scan_en === 1'b0)
+    else fail($sformatf("scan_en %b in a functional run", scan_en));
+
   // Watchdog
   initial begin
     #1;

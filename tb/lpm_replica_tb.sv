@@ -17,6 +17,14 @@ module lpm_replica_tb;
   localparam int POOL_KEYS = 500;
   localparam int BACK_SAMPLES = 3000;
   localparam int ROW_KEYS = 4;
+  localparam int MAX_WORDS = 8192;
+  localparam int STEADY_WINDOW = 2000;
+
+  // Vector end markers and buffer fill
+  // The buffer is filled before each read with a word that no file holds, so a missing marker is found.
+  localparam logic [139:0] ROWS_END = '1;
+  localparam logic [139:0] KEYS_END = 140'({64{1'b1}});
+  localparam logic [139:0] WORDS_FILL = {12'h5a5, {4{32'hdeadbeef}}};
 
   // Edge after the key edge at which each memory raises its flag
   localparam int FLAG_DELAY [MEMORIES] = '{2, 2, 3, 5, 7, 3, 5, 7, 13, 10, 10, 10, 10, 10};
@@ -141,6 +149,10 @@ module lpm_replica_tb;
   int hit_keys;
   int multi_hit_keys;
   int tie_keys;
+
+  // Vectors
+  logic [139:0] words [MAX_WORDS];
+  int word_count;
 
   function automatic void fail(string message);
     errors++;
@@ -829,7 +841,82 @@ module lpm_replica_tb;
       key_queue.push_back(next_random());
   endfunction
 
+  // Read a vector file up to its end marker, all ones in the file's width
+  task automatic load_words(input string path, input logic [139:0] marker);
+    for (int i = 0; i < MAX_WORDS; i++)
+      words[i] = WORDS_FILL;
+    $readmemh(path, words);
+    word_count = -1;
+    for (int i = 0; i < MAX_WORDS; i++) begin
+      if (words[i] === marker) begin
+        word_count = i;
+        break;
+      end
+      if (words[i] === WORDS_FILL || $isunknown(words[i]))
+        break;
+    end
+    if (word_count < 0) begin
+      fail($sformatf("%s has no end marker", path));
+      word_count = 0;
+    end
+    $display("[%s] %s: %0d lines", test_name, path, word_count);
+  endtask
+
   // Tests
+
+  // Sustained lookups, one key every cycle, on the table of the large vector set
+  task automatic test_workload();
+    logic [31:0] keys [$];
+    walk_t walk_result;
+    int mismatches;
+    int results;
+
+    // Load the rows in push order
+    load_words("tests/cases/large.rows", ROWS_END);
+    for (int i = 0; i < word_count; i++)
+      queue_row(int'(words[i][139:136]), int'(words[i][135:128]), words[i][119:0]);
+    wait_bubbles(40000);
+    wait_edges(LATENCY + 2);
+
+    // Check the key file against the shadow rows
+    load_words("tests/cases/large.keys", KEYS_END);
+    mismatches = 0;
+    for (int i = 0; i < word_count; i++) begin
+      keys.push_back(words[i][63:32]);
+      walk_result = walk(words[i][63:32]);
+      if ({walk_result.hit, walk_result.next_hop} !== words[i][24:0] || walk_result.error) begin
+        mismatches++;
+        if (mismatches <= 4)
+          fail($sformatf("key %08h: key file expects %07h, walk over the rows gives %07h", words[i][63:32],
+                         words[i][24:0], {walk_result.hit, walk_result.next_hop}));
+      end
+    end
+    $display("[%s] %0d keys walked over the shadow rows, %0d differ from the key file", test_name, keys.size(),
+             mismatches);
+
+    // Look up every key once
+    key_percent = 100;
+    foreach (keys[i])
+      key_queue.push_back(keys[i]);
+    wait_idle(20000);
+
+    // Measure the steady window
+    foreach (keys[i])
+      key_queue.push_back(keys[i]);
+    wait_edges(LATENCY + 2);
+    results = 0;
+    $display("FIGURE steady_start_ns %0.0f", $realtime);
+    repeat (STEADY_WINDOW) begin
+      @(negedge clk_core);
+      if (result_valid === 1'b1)
+        results++;
+    end
+    $display("FIGURE steady_end_ns %0.0f", $realtime);
+    $display("FIGURE lookups_per_cycle %0.3f", real'(results) / real'(STEADY_WINDOW));
+    if (results != STEADY_WINDOW)
+      fail($sformatf("%0d results in a %0d-cycle window, expected one a cycle", results, STEADY_WINDOW));
+    wait_idle(20000);
+  endtask
 
   task automatic test_walk();
     int keys_before;
@@ -1116,6 +1203,7 @@ module lpm_replica_tb;
     wait_running(400);
 
     case (test_name)
+      "workload": test_workload();
       "walk": test_walk();
       "errors": test_errors();
       default: fail($sformatf("unknown test %s", test_name));
