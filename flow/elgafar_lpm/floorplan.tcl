@@ -144,10 +144,9 @@ foreach bterm [$block getBTerms] {
 place_pin -pin_name clk_core -layer [setting EDGE_PIN_LAYER] \
   -location [list [expr {$margin + $edge_x / 2}] 0] -force_to_die_boundary
 
-# Bring rst_core_n in at the south end of the middle channel
-# The raw core reset gates every key port directly, and from here the farthest port is nearest.
+# Bring rst_core_n in beside clk_core
 place_pin -pin_name rst_core_n -layer [setting EDGE_PIN_LAYER] \
-  -location [list [expr {$margin + $edge_x + 2 * $pitch_x - ($pitch_x - $replica_width) / 2}] 0] -force_to_die_boundary
+  -location [list [expr {$margin + $edge_x / 2 + 2}] 0] -force_to_die_boundary
 
 # Place APB and presetn on the west edge and scan on the east edge, level with the spine
 set spine_low [expr {$south_y + $replica_height}]

@@ -1,6 +1,7 @@
 # Top repair and detailed placement
 
 source flow/elgafar_lpm/read_design.tcl
+source flow/elgafar_lpm/hold_repair.tcl
 read_stage 3_1_global_place
 set db [ord::get_db]
 set block [ord::get_db_block]
@@ -38,13 +39,10 @@ check_placement -verbose
 
 # Repair hold in both modes
 # The shift mode times the chains, which the functional mode holds still. Hold repair keeps the setup slack of both
-# modes. The delay cells are freed for it, because every pclk path, chain hops included, needs 300 ps of hold.
+# modes.
 add_shift_mode
 estimate_parasitics -placement
-unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_*}]
-repair_timing -hold
-set_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_*}]
-detailed_placement
+repair_hold_cells
 check_placement -verbose
 
 # Add spare groups where repair put cells beyond reach

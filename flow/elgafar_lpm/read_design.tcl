@@ -84,19 +84,6 @@ proc add_corner_scenes {} {
   set_mode func
 }
 
-# Repair hold with the delay cells freed, and legalize
-# Every pclk path, chain hops included, needs 300 ps of hold at FF, which takes more buffers than the repair allows
-# by default. Thousands of them gather around the pclk registers, and packed tight they drove the router into detours
-# there, through which the H-tree runs too, so they get a site of padding on each side.
-proc repair_hold {} {
-  set delay_cells [get_lib_cells {*/HB*xp67_ASAP7_75t_*}]
-  unset_dont_use $delay_cells
-  repair_timing -hold -hold_margin [setting HOLD_MARGIN] -max_buffer_percent [setting HOLD_BUFFER_PERCENT]
-  set_dont_use $delay_cells
-  set_placement_padding -masters [lsort -unique [lmap cell $delay_cells { get_name $cell }]] -left 1 -right 1
-  detailed_placement
-}
-
 # Stop on an unconstrained endpoint or an unclocked register
 # Inputs without a delay are left to the sign-off check, which accepts the asynchronous resets under their bound.
 proc check_timing_constraints {} {

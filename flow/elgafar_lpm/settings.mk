@@ -102,7 +102,7 @@ $(top): private RCX_RULES = $(PLATFORM_DIR)/rcx_patterns.rules
 # Stage scripts that the shared rules don't name
 $(BUILD)/elgafar_lpm/2_floorplan.odb: flow/elgafar_lpm/pdn.tcl
 $(BUILD)/elgafar_lpm/3_1_global_place.odb: flow/elgafar_lpm/spare_groups.tcl
-$(BUILD)/elgafar_lpm/3_place.odb: flow/elgafar_lpm/spare_groups.tcl
+$(BUILD)/elgafar_lpm/3_place.odb: flow/elgafar_lpm/spare_groups.tcl flow/elgafar_lpm/hold_repair.tcl
 $(BUILD)/elgafar_lpm/4_cts.odb: flow/elgafar_lpm/clock_report.tcl flow/elgafar_lpm/spare_groups.tcl flow/elgafar_lpm/hold_repair.tcl
 $(BUILD)/elgafar_lpm/5_route.odb: flow/elgafar_lpm/spare_groups.tcl flow/elgafar_lpm/hold_repair.tcl
 $(BUILD)/elgafar_lpm/6_final.odb: flow/elgafar_lpm/clock_report.tcl
