@@ -880,19 +880,34 @@ Spare cells
 ===========
 
 Spare groups are placed by script after global placement. A group holds a
-NAND2, a NOR2, two inverters, an AO22 and a scan flop. The kit has no 2:1 mux
-cell, so the AO22 with one inverter serves as the mux.
+NAND2, a NOR2, two inverters, an AO22 and a scan flop, with a tie cell that
+holds their inputs low. The kit has no 2:1 mux cell, so the AO22 with one
+inverter serves as the mux. A spare flop has its data input tied, its clock
+on its domain's clock net before the tree is built, or on an existing leaf
+after it, and its scan input in a chain. The groups in the APB block hold
+``pclk`` flops.
 
-Each level aims at 2% of its cell area in spares, and the groups stand on a
-grid that puts a full group within 25 um of every cell. A group that falls on
-a macro moves to the nearest free site, and groups are added after repair
-wherever a cell is still out of reach. The replica came out at 61 groups and
-2.27% of its cell area. The top needs 75 groups, 2.70% of its cell area,
-because its cells lie in thin strips (the spine and the channels) where the
-25 um reach, not the area, sets the count. The reach is the requirement that
-B0 depends on, so the top's share stays above 2%. The groups in the APB block
-hold ``pclk`` flops. A spare flop has its data input tied, its clock on its
-domain's clock net before the tree is built, and its scan input in a chain.
+Each level holds at least 2% of its cell area in spares, and every cell must
+have a full group within 25 um. The replica's groups stand on a grid over its
+free core, and it came out at 61 groups and 2.27% of its cell area.
+
+At the top, the groups are placed for the rows, not for the cells of the
+moment. Repair, the clock trees and the ECO stage can put a cell on any free
+row, including the edge strips and channels that hold no cell at global
+placement. Every 2.5 um bin that a row crosses must therefore be reached by a
+group, judged from the bin's far corner, with half the group's width and
+1 um of legalization taken off the reach. The share is sized on the cell area
+that the routed layout will have, which is the placed cell area times
+``SPARE_AREA_GROWTH`` (1.4, the growth from global placement to the routed
+layout R12). If you change the hold repair, measure the growth again. Each
+round of the ECO stage checks the reach and the share again after its repair
+and adds groups where either falls short, so a growth set too high costs area
+and one set too low costs a round, but neither costs reach.
+
+The top's rows form strips 7 to 24 um wide, so reach rather than area sets
+the count. The routed top of the record "Top ECO timing and spare groups"
+has 133 groups, 3.21% of its cell area (4.54% at placement), and no cell is
+farther than 22.2 um from a spare of each kind.
 
 B0 stepping
 ===========

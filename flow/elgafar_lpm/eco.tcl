@@ -4,15 +4,12 @@ source flow/elgafar_lpm/read_design.tcl
 source flow/elgafar_lpm/clock_report.tcl
 source flow/report_modes.tcl
 set ::clock_tree_built 1
-read_stage 6_final
-add_corner_scenes
-set_routing_layers -signal [setting MIN_ROUTING_LAYER]-[setting MAX_ROUTING_LAYER] -clock [setting CLOCK_TRUNK_LAYERS]
-read_spef $results/6_final_SS.spef
-set block [ord::get_db_block]
+set round [setting ECO_ROUND]
+set state $results/7_eco_round.odb
+set outcome [open $results/7_eco_round.txt w]
 
 # Count the ends and limits that miss
-# An end counts when it misses hold, or setup by less than ECO_SETUP_MARGIN, in either mode at either corner. The
-# margin covers the sign-off command's own extraction and derates, which read a scan hop of layout R11 26 ps worse.
+# An end counts when it misses hold, or setup by less than ECO_SETUP_MARGIN, in either mode at either corner.
 proc count_misses {} {
   set setup 0
   set hold 0
@@ -33,17 +30,93 @@ proc count_misses {} {
   }
   list $setup $hold [regexp -all -line {\(VIOLATED\)} $text]
 }
-# Repair them in incremental rounds
-# Cells that keep their master and place are locked around legalization, so only new and resized cells move. Each
-# net with a new or moved pin loses its wire and is routed again from fresh guides. A round's repair is judged on
-# the extracted layout that the next round reads, and the rounds stop once nothing misses.
-set eco_rounds [setting ECO_ROUNDS]
-for {set round 1} {$round <= $eco_rounds} {incr round} {
-  lassign [count_misses] setup hold limits
-  puts "eco: round $round starts with $setup setup ends, $hold hold ends and $limits limits missing"
-  if {!($setup + $hold + $limits)} {
-    break
+
+# Repair hold with the hold cells alone
+# Every other buffer is barred meanwhile, as in the route stage. The hold cells get no padding here, because the
+# locked hold cells of the placement stage abut their neighbours and would fail the placement check.
+proc repair_hold_eco {} {
+  set buffers [get_lib_cells {*/BUF* */HB*}]
+  set hold_cells [get_lib_cells [lmap name [setting HOLD_BUFFER_CELLS] { string cat */ $name }]]
+  set_dont_use $buffers
+  unset_dont_use $hold_cells
+  repair_timing -hold -hold_margin [setting HOLD_MARGIN] -max_buffer_percent [setting HOLD_BUFFER_PERCENT]
+  unset_dont_use $buffers
+  set_dont_use [setting DONT_USE]
+}
+
+# Lock the cells that keep their master and place since the round began
+# Legalizing then moves only new and resized cells.
+proc lock_unchanged {before} {
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName] &&
+        [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
   }
+  return $locked
+}
+
+proc unlock {insts} {
+  foreach inst $insts {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+if {$round == 0} {
+
+  # Write the routed layout for the first extraction
+  # A former run of this stage may have rewritten the DEF that the sign-off command reads.
+  read_libraries
+  read_db $results/6_final.odb
+  write_db $state
+  write_routed 6_final
+  puts $outcome start
+
+} else {
+
+  # Read the layout with the sign-off command's parasitics
+  # The command times each mode at each corner in a session of its own, and the port budgets take their reference
+  # register by the clock arrivals of that session when the constraints are read. Each mode and corner is therefore
+  # a mode of its own here, named as its scene, and its parasitics go in ahead of its constraints.
+  set parasitics [setting ECO_PARASITICS]
+  read_libraries
+  read_libraries FF
+  read_db $state
+  foreach corner {SS FF} {
+    foreach mode {func shift} {
+      set_mode ${mode}_$corner
+      define_scene ${mode}_$corner -mode ${mode}_$corner -liberty [corner_libraries $corner]
+      read_spef -corner ${mode}_$corner $parasitics/$corner.spef
+      read_checked_sdc -mode ${mode}_$corner [setting SDC_[string toupper $mode]]
+      set_propagated_clock [all_clocks]
+    }
+  }
+  source [setting SETRC_TCL]
+  set_dont_use [setting DONT_USE]
+  foreach pattern [setting KEEP_NAMES] {
+    set_dont_touch [get_nets -quiet $pattern]
+  }
+  set_routing_layers -signal [setting MIN_ROUTING_LAYER]-[setting MAX_ROUTING_LAYER] -clock [setting CLOCK_TRUNK_LAYERS]
+  set db [ord::get_db]
+  set block [ord::get_db_block]
+  source flow/elgafar_lpm/spare_groups.tcl
+
+  # Count what misses, and the spares that the last repair left short
+  lassign [count_misses] setup hold limits
+  set far [llength [uncovered_cells]]
+  set share [spare_share]
+  puts [format "eco: round %d starts with %d setup ends, %d hold ends and %d limits missing, %d cells out of reach of\
+    a spare group, spares %.2f%% of cell area" $round $setup $hold $limits $far $share]
+  set short [expr {$setup + $hold + $limits + $far + ($share < [setting SPARE_SHARE])}]
+  set repair [expr {$round <= [setting ECO_ROUNDS] && $short > 0}]
+}
+
+if {$round > 0 && $repair} {
+
+  # Repair in an incremental session
   set before [dict create]
   foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
@@ -54,25 +127,32 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   if {$setup} {
     repair_timing -setup -setup_margin [setting ECO_SETUP_MARGIN]
   }
-  set delay_cells [get_lib_cells {*/HB*xp67_ASAP7_75t_*}]
-  unset_dont_use $delay_cells
-  repair_timing -hold -hold_margin [setting HOLD_MARGIN] -max_buffer_percent [setting HOLD_BUFFER_PERCENT]
-  set_dont_use $delay_cells
 
-  set locked {}
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName] &&
-        [$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
+  # Repair hold only where an end misses it
+  # The repair also pads ends that meet hold narrowly, which put 350 hold cells into a round that repaired setup alone.
+  if {$hold} {
+    repair_hold_eco
   }
+
+  # Legalize the new and resized cells alone
+  set locked [lock_unchanged $before]
   detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
 
+  # Add spare groups for reach and share
+  # The groups join the locked layout, so the cells that repair added get a group within reach, and the share is
+  # taken of the cell area that repair has left. A new spare flop takes over a chain hop without its hold cells, so
+  # hold is repaired again where it now misses.
+  set added [expr {[add_spares_in_reach spare_eco] + [add_spares_for_share spare_share]}]
+  unlock $locked
+  if {$added && [sta::worst_slack -min] < 0} {
+    repair_hold_eco
+  }
+  set locked [lock_unchanged $before]
+  detailed_placement
+  unlock $locked
+
+  # Route the changed nets again
+  # Each net with a new or moved pin loses its wire and is routed again from fresh guides.
   set touched [dict create]
   foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -97,31 +177,37 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   global_connect
   check_placement -verbose
   check_supplies
-  extract_parasitics -ext_model_file [setting RCX_RULES]
-}
-if {$round == 1} {
-  puts "eco: nothing left to repair, so the routed layout stays as it is"
-}
 
-# Write the outputs again
-# The final DEF, netlist and parasitics are rewritten, because sign-off and the hand-off read those names. The final
-# database is left as it is, so that it stays older than this stage's.
-write_db $results/7_eco.odb
-write_routed 7_eco
-write_routed 6_final
-extract_parasitics -ext_model_file [setting RCX_RULES]
-foreach corner {SS FF} {
-  write_spef $results/6_final_$corner.spef
-}
-read_spef $results/6_final_SS.spef
+  # Write the layout for the next extraction
+  write_db $state
+  write_routed 6_final
+  puts $outcome repaired
 
-# Report the clock trees and both modes at both corners
-report_clock_trees 7_eco
-report_check_types -max_slew -max_capacitance -max_fanout -violators
-foreach corner {SS FF} {
-  foreach mode {func shift} {
-    report_mode 7_eco $mode $corner
+} elseif {$round > 0} {
+
+  # Write the outputs
+  # The final DEF, netlist and parasitics are written again, because sign-off and the hand-off read those names. The
+  # parasitics are the sign-off command's own, extracted from this layout. The final database is left as it is, so
+  # that it stays older than this stage's.
+  if {$round == 1} {
+    puts "eco: nothing left to repair, so the routed layout stays as it is"
   }
+  write_db $results/7_eco.odb
+  write_routed 6_final
+  foreach corner {SS FF} {
+    file copy -force $parasitics/$corner.spef $results/6_final_$corner.spef
+  }
+
+  # Report the clock trees and both modes at both corners
+  report_clock_trees 7_eco
+  report_check_types -max_slew -max_capacitance -max_fanout -violators
+  foreach corner {SS FF} {
+    foreach mode {func shift} {
+      report_mode 7_eco $mode $corner
+    }
+  }
+  puts [format "eco: after %d rounds %d setup ends, %d hold ends and %d limits miss, %d cells are out of reach of a\
+    spare group, spares %.2f%% of cell area" [expr {$round - 1}] $setup $hold $limits $far $share]
+  puts $outcome done
 }
-lassign [count_misses] setup hold limits
-puts "eco: after the round $setup setup ends, $hold hold ends and $limits limits miss"
+close $outcome

@@ -54,6 +54,10 @@ $(top): private PLACE_DENSITY = 0.45
 $(top): private APB_BLOCK_WIDTH = 60
 $(top): private SPARE_SHARE = 2
 $(top): private SPARE_REACH = 25
+# The spare share is sized on the routed cell area. Cell area grew 2.0 times from global placement to the routed R11
+# (1,638 to 3,278 um2 without spares), most of it hold cells on pclk paths, and about 1.4 times to R12 (2,327 um2),
+# whose hold repair left two thirds of them out.
+$(top): private SPARE_AREA_GROWTH = 1.4
 $(top): private SPARE_CELLS = NAND2x1_ASAP7_75t_R NOR2x1_ASAP7_75t_R INVx1_ASAP7_75t_R INVx1_ASAP7_75t_R AO22x1_ASAP7_75t_R SDFHx1_ASAP7_75t_R
 $(top): private TIE_LOW = TIELOx1_ASAP7_75t_R
 $(top): private SCAN_CHAINS = 4 clk_core 5 pclk
@@ -92,9 +96,11 @@ $(top): private SETUP_MARGIN = 10
 $(top): private FILL_CELLS = FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
 
 # ECO
-# Each round repairs what still misses on the extracted layout and routes the changed nets again.
+# Each round times the sign-off command's own extraction of the routed layout, repairs what misses and routes the
+# changed nets again. With those parasitics the two timers differed by at most 4 ps of setup on the ends within
+# 200 ps of failing, which the setup margin covers.
 $(top): private ECO_ROUNDS = 3
-$(top): private ECO_SETUP_MARGIN = 30
+$(top): private ECO_SETUP_MARGIN = 10
 
 # Final views
 $(top): private RCX_RULES = $(PLATFORM_DIR)/rcx_patterns.rules
@@ -106,7 +112,7 @@ $(BUILD)/elgafar_lpm/3_place.odb: flow/elgafar_lpm/spare_groups.tcl flow/elgafar
 $(BUILD)/elgafar_lpm/4_cts.odb: flow/elgafar_lpm/clock_report.tcl flow/elgafar_lpm/spare_groups.tcl flow/elgafar_lpm/hold_repair.tcl
 $(BUILD)/elgafar_lpm/5_route.odb: flow/elgafar_lpm/spare_groups.tcl flow/elgafar_lpm/hold_repair.tcl
 $(BUILD)/elgafar_lpm/6_final.odb: flow/elgafar_lpm/clock_report.tcl
-$(BUILD)/elgafar_lpm/7_eco.odb: flow/elgafar_lpm/clock_report.tcl
+$(BUILD)/elgafar_lpm/7_eco.odb: flow/elgafar_lpm/clock_report.tcl flow/elgafar_lpm/spare_groups.tcl
 
 # Floorplan and scan checks
 $(top): private REPLICAS = u_replica*
@@ -118,6 +124,6 @@ $(top): private SOUTH_PINS = key4_* key5_* key6_* key7_* result4_* result5_* res
 $(top): private WEST_PINS = pclk presetn paddr* psel penable pwrite pwdata* prdata* pready pslverr irq
 $(top): private EAST_PINS = scan_* test_mode
 $(top): private MAX_SUPPLY_LAYER = M9
-# The top's cells stand in thin strips and channels around the replicas, where a group reaches less area than its
-# share pays for, so reach takes the spares to about 3% of the top's cell area.
-$(top): private SPARE_EXCESS = 1.0
+# The groups reach every row of the top's thin strips and channels, which takes about 130 groups whatever the cell
+# area, so at placement they take 4.5% of the cell area or more.
+$(top): private SPARE_EXCESS = 4.0

@@ -199,36 +199,59 @@ proc ungated_clock {inst} {
   return 0
 }
 
-# Add spare groups where later steps put cells beyond reach
-# Each new group stands at an uncovered cell. Its flop takes the clock net and scan enable of the nearest scan flop
-# whose clock no gate stops, and joins the chain of the nearest flop on that net. Legalizing can push a cell out of
-# reach again, so this is done a few rounds. The new groups' names start with the prefix.
-proc add_spares_in_reach {prefix} {
-  set block [ord::get_db_block]
+# Add a spare group at a point and splice its flop into a chain
+# The flop takes the clock net and scan enable of the nearest scan flop whose clock no gate stops, and joins the
+# chain of the nearest flop on that net.
+proc add_spare_group_near {name x y flops} {
+  set nearest ""
+  foreach inst $flops {
+    set other [$inst getBBox]
+    set distance [expr {abs([$other xMin] - $x) + abs([$other yMin] - $y)}]
+    if {$nearest eq "" || $distance < $nearest_distance} {
+      set nearest $inst
+      set nearest_distance $distance
+    }
+  }
+  splice_spare_flop [add_spare_group $name $x $y [[$nearest findITerm CLK] getNet] [[$nearest findITerm SE] getNet]]
+}
+
+# List the scan flops whose clock no gate stops
+proc free_clock_flops {} {
   set flops {}
-  foreach inst [$block getInsts] {
+  foreach inst [[ord::get_db_block] getInsts] {
     if {[string match SDFH* [[$inst getMaster] getName]] && [ungated_clock $inst]} {
       lappend flops $inst
     }
   }
+  return $flops
+}
+
+# Give the first group number that is free under a prefix
+# A stage that adds groups more than once, such as the ECO stage in each round, goes on from the last number.
+proc next_spare_index {prefix} {
+  set next 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp "^${prefix}(\\d+)_" [$inst getName] -> number]} {
+      set next [expr {max($next, $number + 1)}]
+    }
+  }
+  return $next
+}
+
+# Add spare groups where later steps put cells beyond reach
+# Each new group stands at an uncovered cell. Legalizing can push a cell out of reach again, so this is done a few
+# rounds. The new groups' names start with the prefix.
+proc add_spares_in_reach {prefix} {
+  set flops [free_clock_flops]
+  set first [next_spare_index $prefix]
   set added 0
   for {set round 0} {$round < 4} {incr round} {
     set uncovered [uncovered_cells]
     if {![llength $uncovered]} break
     while {[llength $uncovered]} {
       set box [[lindex $uncovered 0] getBBox]
-      set x [expr {([$box xMin] + [$box xMax]) / 2}]
-      set y [expr {([$box yMin] + [$box yMax]) / 2}]
-      set nearest ""
-      foreach inst $flops {
-        set other [$inst getBBox]
-        set distance [expr {abs([$other xMin] - $x) + abs([$other yMin] - $y)}]
-        if {$nearest eq "" || $distance < $nearest_distance} {
-          set nearest $inst
-          set nearest_distance $distance
-        }
-      }
-      splice_spare_flop [add_spare_group $prefix$added $x $y [[$nearest findITerm CLK] getNet] [[$nearest findITerm SE] getNet]]
+      add_spare_group_near $prefix[expr {$first + $added}] [expr {([$box xMin] + [$box xMax]) / 2}] \
+        [expr {([$box yMin] + [$box yMax]) / 2}] $flops
       incr added
       set uncovered [uncovered_cells]
     }
@@ -240,5 +263,70 @@ proc add_spares_in_reach {prefix} {
     puts "spares: [$inst getName] has no full group within [setting SPARE_REACH] um"
   }
   puts "spares: $added groups added, [llength $uncovered] cells without a full group within reach"
+  return $added
+}
+
+# Give the spare groups' share of the top's cell area
+# Cell area counts every cell but the replicas, taps and fillers, as the spare check counts it.
+proc spare_share {} {
+  set cell_area 0.0
+  set spare_area 0.0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] in {CORE_WELLTAP CORE_SPACER} || [string match ENDCAP* [$master getType]] ||
+        [regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} continue
+    set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+    set cell_area [expr {$cell_area + $area}]
+    if {[regexp {^spare_[a-z]*\d+_} [$inst getName]]} {
+      set spare_area [expr {$spare_area + $area}]
+    }
+  }
+  expr {100.0 * $spare_area / $cell_area}
+}
+
+# Add spare groups until they hold their share of the top's cell area
+# Each group goes to the 25 um tile with the most cells for each group already in it, beside the cell nearest the
+# tile's centre of cells. The new groups' names start with the prefix.
+proc add_spares_for_share {prefix} {
+  set block [ord::get_db_block]
+  set flops [free_clock_flops]
+  set tile [dbu [setting SPARE_REACH]]
+  set first [next_spare_index $prefix]
+  set added 0
+  while {[spare_share] < [setting SPARE_SHARE]} {
+    set cells [dict create]
+    set groups [dict create]
+    foreach inst [$block getInsts] {
+      set master [$inst getMaster]
+      if {[$master isBlock] || [$master getType] ne "CORE"} continue
+      set box [$inst getBBox]
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+      set key [list [expr {$x / $tile}] [expr {$y / $tile}]]
+      if {[regexp {^(spare_[a-z]*\d+)_} [$inst getName] -> group]} {
+        dict set groups $key $group 1
+      } else {
+        dict lappend cells $key [list $x $y]
+      }
+    }
+    set best ""
+    set best_score 0.0
+    dict for {key points} $cells {
+      set score [expr {[llength $points] / double(1 + ([dict exists $groups $key] ? [dict size [dict get $groups $key]] : 0))}]
+      if {$score > $best_score} {
+        set best $key
+        set best_score $score
+      }
+    }
+    set points [dict get $cells $best]
+    set mean_x [expr {[tcl::mathop::+ {*}[lmap point $points { lindex $point 0 }]] / double([llength $points])}]
+    set mean_y [expr {[tcl::mathop::+ {*}[lmap point $points { lindex $point 1 }]] / double([llength $points])}]
+    set spot [lindex [lsort -real -index 2 [lmap point $points {
+      list {*}$point [expr {hypot([lindex $point 0] - $mean_x, [lindex $point 1] - $mean_y)}]
+    }]] 0]
+    add_spare_group_near $prefix[expr {$first + $added}] [lindex $spot 0] [lindex $spot 1] $flops
+    incr added
+  }
+  puts [format "spares: %d groups added for the share, which is now %.2f%% of cell area" $added [spare_share]]
   return $added
 }

@@ -3,15 +3,14 @@
 source flow/elgafar_lpm/spare_groups.tcl
 
 # Bin the top's own cells and flops
-# Coverage is judged on 2.5 um bins, each from its far corner, so that a group that reaches a bin's far corner
-# reaches every cell in it. The timer drops the backslashes that the database keeps in escaped names.
+# The timer drops the backslashes that the database keeps in escaped names.
 set pclk_flops [dict create]
 foreach cell [all_registers -clock pclk -cells] {
   dict set pclk_flops [get_full_name $cell] 1
 }
 set bin [dbu 2.5]
 set cell_area 0
-set bins [dict create]
+set cells [dict create]
 set pclk_count [dict create]
 set core_count [dict create]
 foreach inst [$block getInsts] {
@@ -20,7 +19,7 @@ foreach inst [$block getInsts] {
   set cell_area [expr {$cell_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
   set box [$inst getBBox]
   set key [list [expr {([$box xMin] + [$box xMax]) / 2 / $bin}] [expr {([$box yMin] + [$box yMax]) / 2 / $bin}]]
-  dict incr bins $key
+  dict incr cells $key
   if {[$master isSequential]} {
     if {[dict exists $pclk_flops [string map {\\ ""} [$inst getName]]]} {
       dict incr pclk_count $key
@@ -29,14 +28,33 @@ foreach inst [$block getInsts] {
     }
   }
 }
-set wanted [expr {int(ceil([setting SPARE_SHARE] / 100.0 * $cell_area / $group_area))}]
-puts [format "spares: %.1f um2 of cells in %d bins, %.3f um2 a group, %d groups make %s%% of the cell area" \
-  $cell_area [dict size $bins] $group_area $wanted [setting SPARE_SHARE]]
 
-# Pick one candidate point in every 5 um square that holds cells
+# Bin the free rows
+# Repair, the clock trees and the ECO stage can put a cell on any row, including the edge strips and channels that
+# hold no cell yet, so every 2.5 um bin that a row crosses must be reached. Coverage is judged from each bin's far
+# corner, so that a group that reaches it reaches every site in the bin.
+set bins [dict create]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set by [expr {([$box yMin] + [$box yMax]) / 2 / $bin}]
+  for {set bx [expr {[$box xMin] / $bin}]} {$bx * $bin < [$box xMax]} {incr bx} {
+    dict set bins [list $bx $by] 1
+  }
+}
+
+# Size the share on the final cell area
+# Hold and timing repair add most of the top's cells after global placement, so the share is taken of the placed
+# cell area times the growth that the later stages showed.
+set final_area [expr {$cell_area * [setting SPARE_AREA_GROWTH]}]
+set wanted [expr {int(ceil([setting SPARE_SHARE] / 100.0 * $final_area / $group_area))}]
+puts [format "spares: %.1f um2 of cells placed, %.1f um2 expected in the final layout, %d free bins, %.3f um2 a group,\
+  %d groups make %s%% of the final cell area" $cell_area $final_area [dict size $bins] $group_area $wanted \
+  [setting SPARE_SHARE]]
+
+# Pick one candidate point in every 5 um square of free rows
 # A candidate is the centre of the square's bin nearest the square's centre, so it lies in a row.
 set candidates [dict create]
-dict for {key count} $bins {
+dict for {key value} $bins {
   lassign $key bx by
   set square [list [expr {$bx / 2}] [expr {$by / 2}]]
   set offset [expr {abs($bx % 2 - 0.5) + abs($by % 2 - 0.5)}]
@@ -70,12 +88,13 @@ dict for {square candidate} $candidates {
   dict set reached $key $list
 }
 
-# Choose points until every bin is reached, then spread the rest of the share over the densest bins
-set cover [dict map {key count} $bins {expr {0}}]
+# Choose points until every free bin is reached, then spread the rest of the share over the cells
+# While bins are left uncovered a point scores the uncovered bins that it reaches. After that it scores the cells
+# that it reaches, each weighted down by the groups that already reach it.
+set cover [dict map {key value} $bins {expr {0}}]
+set uncovered [dict size $bins]
 set points {}
-while {1} {
-  set uncovered [llength [lsearch -all -exact [dict values $cover] 0]]
-  if {$uncovered == 0 && [llength $points] >= $wanted} break
+while {$uncovered || [llength $points] < $wanted} {
   set best ""
   set best_gain 0.0
   dict for {key list} $reached {
@@ -86,8 +105,8 @@ while {1} {
         if {$times == 0} {
           set gain [expr {$gain + 1.0}]
         }
-      } else {
-        set gain [expr {$gain + [dict get $bins $other] / double(($times + 1) * ($times + 1))}]
+      } elseif {[dict exists $cells $other]} {
+        set gain [expr {$gain + [dict get $cells $other] / double(($times + 1) * ($times + 1))}]
       }
     }
     if {$gain > $best_gain} {
@@ -100,12 +119,16 @@ while {1} {
   }
   lappend points $best
   foreach other [dict get $reached $best] {
+    if {[dict get $cover $other] == 0} {
+      incr uncovered -1
+    }
     dict incr cover $other
   }
 }
 puts "spares: [llength $points] groups, [expr {max(0, [llength $points] - $wanted)}] of them beyond the share for reach"
 
 # Give each group the clock of most flops within its reach
+# A group with no flop in reach, as in an edge strip, takes clk_core.
 set domains {}
 set most_pclk -1
 foreach key $points {
