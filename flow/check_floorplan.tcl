@@ -303,6 +303,19 @@ foreach chain $numbers {
   lappend lengths $length
 }
 puts "check: scan chains of $lengths flops"
+# Only the reset synchronizers' flops, found by name, may stay plain flops
+proc is_reset_synchronizer {inst} {
+  if {![given RESET_SYNCHRONIZERS]} {
+    return 0
+  }
+  set name [string map {\\ ""} [$inst getName]]
+  foreach pattern [setting RESET_SYNCHRONIZERS] {
+    if {[string match $pattern $name]} {
+      return 1
+    }
+  }
+  return 0
+}
 set flops 0
 set synchronizers 0
 foreach inst [$block getInsts] {
@@ -312,11 +325,16 @@ foreach inst [$block getInsts] {
     if {![dict exists $chained $inst]} {
       fail "scan flop [$inst getName] is in no chain" unchained
     }
-  } elseif {[string match DFFASR* $master]} {
-    incr synchronizers
   } elseif {[regexp {^(DFF|DHL|DLL)} $master]} {
-    fail "flop [$inst getName] ($master) is no scan flop" plain
+    if {[is_reset_synchronizer $inst]} {
+      incr synchronizers
+    } else {
+      fail "flop [$inst getName] ($master) is no scan flop" plain
+    }
   }
+}
+if {[given RESET_SYNCHRONIZER_FLOPS] && $synchronizers != [setting RESET_SYNCHRONIZER_FLOPS]} {
+  fail "found $synchronizers reset synchronizer flops, expected [setting RESET_SYNCHRONIZER_FLOPS]"
 }
 if {$synchronizers} {
   puts "check: $synchronizers reset synchronizer flops stay off the chains"
