@@ -89,11 +89,11 @@ top-final: $(TOP_LEVEL)/7_eco.odb $(TOP_LEVEL)/6_final.gds
 # Whole sign-off from a clean checkout
 # Both levels go to GDS, then each is signed off in a run of its own, the replica first because the
 # top's run reads its verdict, and the design's own checks run on the final layouts. A failure is
-# noted and the later steps still run.
+# noted and the later steps still run. SIGNOFF_FLAGS=--record writes the runs' figures into runs/signoff.csv.
 .PHONY: signoff
 signoff: replica-final replica-views top-final
 	rm -f $(BUILD)/signoff.failed
-	$(SIGNOFF) run signoff/lpm_replica.toml --out $(BUILD)/signoff_lpm_replica || touch $(BUILD)/signoff.failed
-	$(SIGNOFF) run signoff/elgafar_lpm.toml --out $(BUILD)/signoff_elgafar_lpm || touch $(BUILD)/signoff.failed
+	$(SIGNOFF) run signoff/lpm_replica.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff_lpm_replica || touch $(BUILD)/signoff.failed
+	$(SIGNOFF) run signoff/elgafar_lpm.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff_elgafar_lpm || touch $(BUILD)/signoff.failed
 	$(MAKE) -k checks CHECK_STAGE=6_final || touch $(BUILD)/signoff.failed
 	test ! -e $(BUILD)/signoff.failed
