@@ -11,6 +11,7 @@ include tb/bench.mk
 include tools/sim.mk
 include tests/checks.mk
 include flow/handoff.mk
+include eco/b0.mk
 
 REPLICA := $(BUILD)/lpm_replica
 TOP_LEVEL := $(BUILD)/elgafar_lpm

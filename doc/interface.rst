@@ -650,9 +650,9 @@ register that are not listed. No access other than a refused push sets
      - sticky, set when ``UNCORRECTED_COUNT`` changes
    * - 16
      - ``push_while_full``
-     - RO 0 in A0, W1C in B0
+     - W1C, B0 only (reads 0 in A0)
      - 0
-     - sticky in B0, set by a push that finds the FIFO full
+     - sticky, set by a push that finds the FIFO full (see `B0 stepping`_)
 
 Bits 0 and 1 of ``STATUS`` reflect the core's state after an APB reset, so
 ``STATUS`` reads 0x0000_0009 after both resets have ended and the replicas
@@ -740,8 +740,8 @@ Where requests meet
      - The order is free. The push is either refused with ``pslverr = 1`` or
        accepted and then cleared with the FIFO. The command is lost either
        way.
-   * - A W1C write to ``STATUS[9:8]`` (or ``[16]`` in B0) in the ``pclk``
-       cycle in which the bit is set
+   * - A W1C write to ``STATUS[9:8]`` in the ``pclk`` cycle in which the bit
+       is set
      - The set wins, and the bit stays 1.
    * - A rearm and an uncorrected error in the same ``clk_core`` cycle
      - The error is recorded, and ``ERR_LOCATION.valid`` is 1 after the
@@ -779,3 +779,84 @@ Where requests meet
      - ``ERR_LOCATION.dropped`` is set. That happens when the location is
        already valid, when another uncorrected error arrives in the same
        cycle, and when the recorded replica also raises ``err_dropped``.
+
+B0 stepping
+===========
+
+B0 is a metal-only stepping of A0 that adds two functions, described here.
+Everything else that you can see at the ports and registers is the same in
+both steppings: the ports and their timing, the latency, the row formats, the
+target numbers and every other register and bit. ``INFO`` reads the same in
+both, so software cannot tell the steppings apart from the registers.
+
+Pending hash entries (B0 only)
+------------------------------
+
+Bit 39 of a hash entry is its pending bit. A0 stores it and ignores it, so in
+A0 an entry hits whatever the bit holds. In B0 an entry with the bit set never
+hits, and the lookup goes on as if the entry were not there:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 45
+
+   * - Matching entries for the key
+     - Result in B0
+   * - a pending entry and a shorter committed entry
+     - the shorter entry's next hop
+   * - a pending entry and a front route that covers it, no committed entry
+     - the front route's next hop
+   * - a pending entry, and no other route covers the key
+     - no route (``resultP_hit = 0``, ``resultP_error = 0``)
+   * - the same entry after you clear its pending bit
+     - that entry, when it is the longest match
+
+The pending bit is covered by the row's check bits like any other data bit,
+so an error in it is corrected or reported in the usual way. You move a route
+without a gap by writing the new entries with the bit set, then rewriting each
+row with the bit clear, and only then removing the route that they replace.
+Each row write is one command, so lookups see each entry either pending or
+committed, never half written. Your table software must treat a pending entry
+as absent when it merges pushed groups, so that the route it replaces stays in
+the group until the entry is committed. On A0 parts, write the bit as 0.
+
+Command FIFO overflow bit (B0 only)
+-----------------------------------
+
+``STATUS[16]`` (``push_while_full``) records that a push was lost because the
+command FIFO was full.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Event
+     - ``STATUS[16]``
+   * - a write to ``CMD_PUSH`` that finds the FIFO full
+     - set to 1, and the push is refused with ``pslverr = 1`` as in A0
+   * - a write to ``STATUS`` with bit 16 set
+     - cleared to 0
+   * - a write to ``STATUS`` with bit 16 clear, a read, an accepted push
+     - unchanged
+   * - a push refused only because of a core reset (``STATUS.core_reset``
+       set, or the FIFO's write side in reset, with the FIFO not full)
+     - unchanged
+   * - ``presetn`` alone
+     - cleared to 0, its reset value
+   * - ``rst_core_n`` alone
+     - unchanged
+   * - a clear in the transfer right after the push that set the bit
+     - 0
+   * - a push into the full FIFO in the transfer right after a clear
+     - 1
+
+A push and a write to ``STATUS`` never complete in the same ``pclk`` cycle,
+because the APB port completes one transfer at a time. Should a set and a
+clear ever meet, the set wins, as it does for bits 8 and 9. The bit does not
+drive ``irq``, and ``IRQ_ENABLE`` has no bit for it.
+
+The bit takes the APB inputs of a push or a clear at the falling edge of
+``pclk`` inside the access phase, half a cycle before the rising edge that
+completes the transfer. Those inputs must therefore be settled by that falling
+edge, which the 4 ns APB input budget (Elgafar-LPM specification, section
+Timing budgets) already requires.

@@ -912,34 +912,387 @@ farther than 22.2 um from a spare of each kind.
 B0 stepping
 ===========
 
-A0 ships first, and B0 follows as a metal-only change. B0 makes two changes,
-each of at most 30 gates built from spares only. No cell is added, moved or
-resized, and every layer below M1 stays as in A0.
+A0 ships first, and B0 follows as a metal-only stepping that adds two
+functions, each built from at most 30 spare cells. No cell is added, moved or
+resized, and every layer below M1 stays as in A0. Each change is a script
+on the routed A0 database. Its RTL is a patch in ``eco/`` that make applies to
+a copy of the frozen RTL (``make b0-copy``), the changed netlist is proved
+equal to that copy, and the result is signed off to the A0 limits with the
+base layers frozen, by ``signoff/lpm_replica_b0.toml`` and
+``signoff/elgafar_lpm_b0.toml``. The hand-off includes a layout XOR of A0 and
+B0, which must show no difference below M1.
 
 .. list-table::
    :header-rows: 1
-   :widths: 12 44 44
+   :widths: 10 28 34 18 10
 
    * - Level
      - Change
-     - What A0 keeps for it
+     - A0 flops and nets it starts from
+     - Spare cells
+     - Cells
    * - replica
-     - A pending entry never hits, which takes one gate for each of the
-       fifteen entries on the compare-select path. This makes route moves
-       make-before-break, once the customer has approved the table software.
-     - the fifteen corrected pending flops at edge 9 (``hash_pending_q``), and
-       40 ps of setup slack on the compare-select path
+     - a pending hash entry never hits
+     - ``u_hash.hash_pending_q[14:0]`` (edge 9), and each entry's miss net
+       ahead of ``u_select.hit_q``
+     - 15 NOR2
+     - 15
    * - top
-     - ``STATUS[16]``, a sticky write-one-to-clear bit, is set when a push
-       finds the FIFO full. It takes one spare flop and a few gates.
-     - the nets ``push_while_full``, ``status_read_select`` and
-       ``status_write_strobe``, and ``STATUS[31:10]`` reading 0
+     - ``STATUS[16]``, a sticky write-one-to-clear bit, set by a push that
+       finds the command FIFO full
+     - ``push_while_full``, ``status_write_strobe`` and
+       ``status_read_select`` of ``u_apb``, ``pwdata[16]``, the APB reset
+     - 2 scan flops, 3 AO22, 1 NAND2, 2 NOR2, 3 INV
+     - 11
 
-The kept flops and nets carry keep attributes through synthesis and layout.
-Each change is a script on the routed A0 database, with its RTL as a patch
-that is applied to a copy. The changed netlist is proved equal to the B0 RTL
-and signed off to the A0 limits with the base layers frozen. The hand-off
-includes a layout XOR of A0 and B0, which must show no difference below M1.
+The kept flops and nets carry keep attributes through synthesis and layout
+(DR-3). The instance names and distances below come from the routed A0
+layouts built from commit 702ac44 (``6_final.def`` of each level). Distances
+are Manhattan distances between cell centres. A new A0 layout gives other
+names, so the ECO script does not take them from here. It finds the kept nets
+and flops by name and the spare cells by query, nearest first, on the
+database that it is given, and uses only groups whose cells are all unused.
+
+Pending routes
+--------------
+
+In B0 the hit of hash entry e (way e / 3, slot e mod 3), registered at edge
+10, is::
+
+    hit_q[e] = used & (length[e] != 0) & (key[e] == front half) & (group[e] == G) & ~pending[e]
+
+where ``pending[e]`` is ``u_hash.hash_pending_q[e]``, bit 39 of the entry after
+correction, registered at edge 9. A pending entry therefore takes no part in
+the length-priority select at edge 11.
+
+In the A0 netlist each entry's compare ends in an OR4 that gathers the miss
+terms, and an inverter behind it drives the D pin of ``u_select.hit_q[e]``.
+The pending flop, a scan flop with only QN, drives the kept net
+``u_hash.hash_pending_q[e]`` through an inverter. For each entry the ECO takes
+one spare NOR2 with the miss net and ``hash_pending_q[e]`` as inputs, and
+moves the D pin of ``hit_q[e]`` from the old inverter to the NOR2. The old
+inverter stays in place with its output open, like a spare. Each group holds
+one NOR2, so the change takes one cell from each of 15 groups.
+
+.. list-table:: Spare NOR2 for each entry, distances in um, setup slack at
+   SS in ps
+   :header-rows: 1
+   :widths: 12 24 12 14 12 13 13
+
+   * - Entry (way, slot)
+     - Spare NOR2
+     - To the OR4
+     - To the pending inverter
+     - To ``hit_q[e]``
+     - A0 slack
+     - B0 estimate
+   * - 0 (0, 0)
+     - ``spare_group25_nor21``
+     - 7.8
+     - 12.6
+     - 30.9
+     - 349.3
+     - 304.3
+   * - 1 (0, 1)
+     - ``spare_group33_nor21``
+     - 23.3
+     - 39.3
+     - 44.3
+     - 328.2
+     - 262.4
+   * - 2 (0, 2)
+     - ``spare_group17_nor21``
+     - 11.4
+     - 4.5
+     - 47.5
+     - 358.7
+     - 276.8
+   * - 3 (1, 0)
+     - ``spare_group18_nor21``
+     - 17.8
+     - 15.0
+     - 37.1
+     - 377.2
+     - 277.7
+   * - 4 (1, 1)
+     - ``spare_group26_nor21``
+     - 11.9
+     - 8.2
+     - 17.0
+     - 386.9
+     - 328.8
+   * - 5 (1, 2)
+     - ``spare_group34_nor21``
+     - 17.8
+     - 34.4
+     - 23.1
+     - 370.4
+     - 299.6
+   * - 6 (2, 0)
+     - ``spare_group27_nor21``
+     - 6.6
+     - 12.6
+     - 9.0
+     - 394.0
+     - 361.0
+   * - 7 (2, 1)
+     - ``spare_group20_nor21``
+     - 20.9
+     - 12.3
+     - 32.2
+     - 229.2
+     - 126.1
+   * - 8 (2, 2)
+     - ``spare_group19_nor21``
+     - 16.2
+     - 7.6
+     - 20.0
+     - 242.7
+     - 163.1
+   * - 9 (3, 0)
+     - ``spare_group21_nor21``
+     - 18.5
+     - 5.0
+     - 36.1
+     - 191.9
+     - 107.6
+   * - 10 (3, 1)
+     - ``spare_group29_nor21``
+     - 3.9
+     - 2.7
+     - 19.5
+     - 211.1
+     - 169.8
+   * - 11 (3, 2)
+     - ``spare_group28_nor21``
+     - 19.6
+     - 28.2
+     - 2.8
+     - 208.6
+     - 177.7
+   * - 12 (4, 0)
+     - ``spare_group36_nor21``
+     - 23.1
+     - 30.0
+     - 32.3
+     - 198.2
+     - 110.4
+   * - 13 (4, 1)
+     - ``spare_group30_nor21``
+     - 11.9
+     - 9.5
+     - 32.2
+     - 201.8
+     - 125.6
+   * - 14 (4, 2)
+     - ``spare_group22_nor21``
+     - 24.3
+     - 8.7
+     - 48.8
+     - 198.7
+     - 82.8
+
+The NOR2 takes the place of the inverter at the end of the compare stage
+(edge 9 to edge 10). The A0 slacks above come from the routed A0 replica
+(``6_final.v`` with its SS SPEF and the functional constraints in OpenSTA, whose
+worst path, 47.7 ps at a back level 3 SRAM address, equals the flow's own
+report). The B0 estimate keeps each entry's A0 arrival at its OR4 input and
+times the OR4 and the NOR2 again from their SS Liberty, loaded by 0.173 fF/um
+of wire over the distances above, adds the wires' Elmore delay, and takes the
+setup time for the NOR2's output slew. The worst is 82.8 ps, at entry 14,
+whose NOR2 stands 48.8 um from its register. The select stage behind it (edge
+10 to edge 11, from ``hit_q`` to the next-hop SRAM's enable) does not change
+and keeps 84.4 ps. Both stay above the 40 ps that the plan reserves for the
+B0 gate. Hold at FF is met as well, because the pending inverters' outputs
+change at 166 ps at the earliest and the hit registers' hold requirement lies
+at 146 ps at the latest, before the NOR2's own delay is counted. These figures are
+estimates until the B0 layout is extracted and signed off.
+
+A pending entry counts as absent in the table software's merge of pushed
+groups (DR-9), so the route that it replaces stays in the group. A lookup that
+meets a pending entry as its longest match then gets the next route down:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 45
+
+   * - Matching routes for the key
+     - Result
+   * - a pending entry and a shorter committed entry (10.1.130.5/32 pending
+       over 10.1.130.0/24)
+     - the shorter entry
+   * - a pending entry and a covering front route only
+     - the front route
+   * - a pending entry and no covering route
+     - no route (``result_hit = 0``, ``result_error = 0``)
+   * - the entry after its pending bit is cleared
+     - the entry, when it is the longest match
+
+FIFO overflow bit
+-----------------
+
+``STATUS[16]`` (``push_while_full``) is set by a write to ``CMD_PUSH`` that
+finds the command FIFO full, the same push that A0 refuses with ``pslverr``.
+A write to ``STATUS`` with bit 16 set clears it. Its reset value is 0, the
+APB reset clears it, and a core reset alone leaves it, like the other APB
+registers. A push that only the core reset refuses does not set it, because
+the FIFO's write side is then in reset and not full. A push and a write to
+``STATUS`` never complete in the same ``pclk`` cycle, so the bit is never set
+and cleared at once. The logic gives the set priority all the same, as for
+bits 8 and 9. The bit does not drive ``irq``.
+
+A sticky bit in one rising-edge flop cannot be built from spares, because of
+hold. Every ``pclk`` path that starts and ends on the rising edge must hold
+for the 300 ps ``pclk`` uncertainty, and A0 meets that with hold buffers on
+every such path (four HB4 cells on the D path of ``STATUS[8]``). In the
+routed A0 top of commit 702ac44 at FF (OpenSTA with its FF SPEF),
+``push_while_full`` changes from 178 ps, ``pwdata[16]`` from 119 ps, and a
+flop's own output from about 106 ps, against a hold requirement of 377 ps at
+the spare flop. That is 200 to 270 ps of delay to add on each of
+these paths, while a spare inverter gives 5 to 15 ps at FF. The B0 bit is
+therefore taken on the falling edge, and a rising-edge copy closes its loop:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 56
+
+   * - Flop (in ``u_apb``)
+     - Edge
+     - Next state
+   * - ``push_while_full_q``
+     - falling
+     - ``rst_n & (push_while_full | (push_while_full_copy & ~(status_write_strobe & pwdata[16])))``
+   * - ``push_while_full_copy``
+     - rising
+     - ``push_while_full_q``
+
+Every path into either flop then starts on the other edge and has half a
+period of hold margin. ``STATUS[16]`` reads ``push_while_full_q``, so its
+path to ``prdata[16]`` starts on the falling edge too. The bit takes a push
+at the falling edge inside its access phase, half a cycle before the rising
+edge that completes it, so the APB inputs must be settled by then, which the
+4 ns input budget gives. ``push_while_full`` includes ``pready``, which is 0
+during the APB reset, so the gates compute the cheaper
+``push_while_full | (rst_n & push_while_full_copy & ~clear)``, equal to the
+next state above for every input. The ECO names the two spare flops after
+these registers, so that the equivalence check pairs them by name.
+
+.. list-table:: Top cells, distances in um
+   :header-rows: 1
+   :widths: 20 24 56
+
+   * - Cell
+     - Spare instance
+     - Connections
+   * - falling-edge flop
+     - ``spare_6_sdfhx1_6``
+     - ``clknet_leaf_1_pclk`` in A0, scan chain 5. D from the next-state
+       AO22 (0.9), clock from the clock AO22 (19.0), QN to the copy NOR2
+       (19.4) and the output inverter (1.2)
+   * - next-state AO22
+     - ``spare_6_ao22x1_5``
+     - A1 hold, A2 clear_n, B1 and B2 ``push_while_full`` (19.1 from its
+       driver)
+   * - clear NAND2
+     - ``spare_15_nand2x1_1``
+     - clear_n = NAND2 of ``status_write_strobe`` (13.8 from its driver) and
+       ``pwdata[16]`` after its input buffer, to the AO22 (31.4)
+   * - hold NOR2
+     - ``spare_6_nor2x1_2``
+     - hold = NOR2 of the copy's QN (19.1) and the APB block's active-high
+       reset, the complement of ``u_apb``'s ``rst_n``, which A0 builds from
+       ``bypass_n`` and ``synchronized_n`` of ``u_apb_reset_pclk`` and buffers
+       to every APB register
+   * - copy flop
+     - ``spare_25_sdfhx1_6``
+     - ``clknet_leaf_0_pclk``, scan chain 5, unchanged. D from the copy NOR2
+       (1.4)
+   * - copy NOR2
+     - ``spare_25_nor2x1_2``
+     - NOR2 of the falling-edge flop's QN and its own tie, an inverter
+   * - output inverter
+     - ``spare_6_invx1_4``
+     - the bit from the falling-edge flop's QN, to the read AO22 (72.0)
+   * - read AO22
+     - ``spare_29_ao22x1_5``
+     - A1 ``status_read_select``, A2 the bit, B1 and B2 the net that drives
+       the first hold buffer of ``prdata[16]`` (9.2), whose input it then
+       drives
+   * - clock AO22 and two inverters
+     - ``spare_25_ao22x1_5``, ``spare_25_invx1_3``, ``spare_25_invx1_4``
+     - clock = ``pclk`` XNOR ``scan_en``, from ``clknet_leaf_1_pclk`` (0.8
+       from a sink of that leaf) and the falling-edge flop's own ``scan_en``
+       net
+
+In the ``shift`` mode ``scan_en`` is 1, the clock AO22 passes ``pclk``
+itself, and the falling-edge flop shifts on the rising edge like the rest of
+chain 5, whose length does not change. The AO22 delays that flop's clock by
+about 25 ps at FF, and the hold of the chain hop into it must cover that. The
+sink moves from its leaf to the AO22, so the frozen clock tree check must list
+it as an exception.
+
+The read AO22 stands at the head of the four hold buffers that A0 put on
+``prdata[16]``, so every A0 path to that port keeps them and gains the AO22's
+delay, about 50 ps at SS against 238.5 ps of A0 setup slack at the port. The
+setup path into the falling-edge flop is the tightest new one: with the A0
+top's SS arrivals (``status_write_strobe`` at 4,609 ps and
+``push_while_full`` at 4,571 ps, from the routed top of commit 702ac44 in
+OpenSTA), the NAND2 and the AO22 from their SS Liberty, the 46 ps of the clock
+AO22 and the 300 ps uncertainty, its setup slack is an estimated 95 ps.
+
+Tests
+-----
+
+The bench changes for B0 are the patch ``eco/bench_b0.patch``, and ``make
+bench-b0`` runs both benches on the B0 copy. The reference walk skips pending
+entries, and the bench models ``STATUS[16]``, leaving the bit out of its
+checks only after a refused push whose cause it cannot tell. The APB driver
+starts and ends each access phase 1 ps before a falling edge of ``pclk``, so
+that the falling-edge flop takes every access at exactly one edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Test
+     - Cases
+   * - ``pending`` (both benches)
+     - A pending /32 over its /24, over the /16 front route and over no
+       route, and the commit of each. Then a key with fifteen entries, one in
+       each way and slot with mixed lengths, which are made pending from the
+       longest down and committed again from the shortest up. Every result is
+       checked against its expected next hop on every pipeline.
+   * - ``overflow`` (top bench)
+     - The bit after an APB reset, after a push that the core reset refuses
+       with the FIFO not full, after accepted pushes, after a push into the
+       full FIFO and after the FIFO drains. A write of 0 and a write of 1 to
+       bit 16. A clear in the transfer right after the setting push, and a
+       push into the full FIFO in the transfer right after a clear. A core
+       reset alone and an APB reset alone. ``irq`` stays low throughout.
+
+.. list-table:: Results on the patched copy of the RTL and bench of commit 3d7683b
+   :header-rows: 1
+   :widths: 46 54
+
+   * - Run
+     - Result
+   * - ``make bench-b0``, top bench, 12 runs
+     - all pass, 8.000 lookups a cycle, latency 13
+   * - ``make bench-b0``, replica bench, 6 runs
+     - all pass
+   * - the same 18 runs in the four-state simulator (its rule is in
+       ``tools/``)
+     - all pass
+   * - the four-state reset check (``make check-reset-x``) on the B0 RTL
+     - pass, no unknown output after reset, ``STATUS`` reads 0x0000_0009
+   * - the B0 bench on the A0 RTL, runs ``pending`` and ``overflow``
+     - all three fail, as they must (the /32 answers while pending, and
+       ``STATUS[16]`` reads 0)
+   * - sign-off of ``lpm_replica_b0``, groups lock, design, bench, mutants
+     - pass, 30 of 30 mutants and 20 of 20 in control logic caught
+   * - sign-off of ``elgafar_lpm_b0``, groups lock, design, bench, mutants
+     - pass, 30 of 30 mutants and 20 of 20 in control logic caught, 29.5 s
+       of RTL simulation for the 12 runs
 
 Sizes and margins
 =================
