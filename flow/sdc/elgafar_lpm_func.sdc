@@ -43,7 +43,11 @@ set_output_delay {*}$apb_outside -min 0 [get_ports {scan_out[5]}]
 # run of delay cells on every hop of the pclk chain. The hold check is removed here for SI pins of pclk registers
 # only, and from pclk registers only, so that scan_in[5] keeps the hold check of a clocked port. The shift mode times
 # the same hops with its own 10 ps uncertainty.
-set_false_path -hold -from [all_registers -clock pclk -clock_pins] -to [get_pins -of_objects [all_registers -clock pclk -cells] -filter "name == SI"]
+# Synthesis runs before scan is put in, so the exception is made only where the SI pins exist.
+set pclk_scan_inputs [get_pins -quiet -of_objects [all_registers -clock pclk -cells] -filter "name == SI"]
+if {[llength $pclk_scan_inputs] > 0} {
+  set_false_path -hold -from [all_registers -clock pclk -clock_pins] -to $pclk_scan_inputs
+}
 
 # Resets
 # Each raw reset clears the first flop of its synchronizers at once, and two plain flops then take the assertion and
