@@ -129,6 +129,7 @@ module lpm_replica_tb;
   bubble_t bubble_queue [$];
   logic [31:0] key_queue [$];
   int key_percent;
+  bit bubbles_still;
   bit holding;
   logic [11:0] next_tag;
 
@@ -365,10 +366,13 @@ module lpm_replica_tb;
     end
 
     // Send a queued bubble at least 16 edges after the last
+    // Idle bubble fields carry noise, unless a test holds them still as the top's idle broadcast does.
     bubble_valid = 1'b0;
-    bubble_target = 4'(next_random());
-    bubble_row = 8'(next_random());
-    bubble_data = {next_random(), next_random(), next_random(), next_random()};
+    if (!bubbles_still) begin
+      bubble_target = 4'(next_random());
+      bubble_row = 8'(next_random());
+      bubble_data = {next_random(), next_random(), next_random(), next_random()};
+    end
 
     // A bubble during init must be ignored, so the shadow does not take it
     if (init_bubble_request && !running && !in_reset) begin
@@ -894,8 +898,9 @@ module lpm_replica_tb;
     $display("[%s] %0d keys walked over the shadow rows, %0d differ from the key file", test_name, keys.size(),
              mismatches);
 
-    // Look up every key once
+    // Look up every key once, with the broadcast idle and still
     key_percent = 100;
+    bubbles_still = 1;
     foreach (keys[i])
       key_queue.push_back(keys[i]);
     wait_idle(20000);
