@@ -795,21 +795,114 @@ Power
 =====
 
 A replica has M1 and M2 rails along its rows and M5 straps, which are its
-power pins. The top has M6 and M7 straps and an M8 and M9 mesh, fed at bump
-sites on M9. The bumps are modelled as pad-sized sources on the M9 straps, and
-the top's M6 straps cross the replicas' M5 straps often enough that the drop
-along M5 between them stays small.
+power pins: VDD and VSS pairs every 10.8 um over its full height. The rails
+between a trie column's halo and the first strap beyond it are fed from one
+end only. The top has M1 and M2 rails and M5 and M6
+straps around the replicas, its own M6 and M7 straps over them, and an M8 and
+M9 mesh over the whole die. Each rail has a 16 um bump every 50 um in both
+directions, on every fourth M9 strap.
 
 The static IR-drop limit of 3% for each rail is shared between the levels,
 because their drops add. A replica's own analysis feeds every M5 strap as an
 ideal source and sees only the drop inside the replica, so the replica gets
-0.5% (3.2 mV at 0.63 V). The top carries the current of all eight replicas
-from the bumps to their straps and gets 2.5% (15.8 mV).
+0.5% and the top, which carries the current of all eight replicas from the
+bumps to their straps, gets 2.5%. The analysis runs at the typical corner,
+0.7 V, so the shares are 3.5 mV and 17.5 mV.
 
-The SRAM power assumed is 3 mW for each ``fakeram_256x128`` and 2 mW for each
-other SRAM, 5 x 3 + 7 x 2 = 29 mW a replica and 232 mW for the block, about
-46 mA a replica at 0.63 V. The logic's power is estimated from the activity of
-the sustained-workload testbench run.
+Currents
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Load
+     - Power
+     - Current a rail at 0.7 V
+   * - SRAMs of a replica, assumed at 3 mW for each ``fakeram_256x128``
+       and 2 mW for each other SRAM (5 x 3 + 7 x 2)
+     - 29 mW
+     - 41 mA
+   * - a replica in its own sign-off run on the workload (35.0 mW of it in
+       the SRAMs)
+     - 42.2 mW
+     - 60 mA
+   * - the top's own cells
+     - 5.2 mW
+     - 7 mA
+   * - the block, eight replicas and the top
+     - 343 mW
+     - 490 mA
+
+The analysis takes each replica at its own run's power, which is above the
+SRAM assumption, so the grid is sized on 60 mA a replica. Averaged over the
+die (0.246 mm2) that is 2.0 uA/um2.
+
+Bumps and mesh
+--------------
+
+A bump serves a 50 x 50 um cell, 5 mA on average and 6 mA over a replica.
+The M8 and M9 straps are 1.6 um wide, every 12.19 um on M8 and 12.5 um on M9,
+0.25 ohm for each um of strap at 0.4 ohm a square, so the mesh acts as a sheet
+of about 3 ohm a square in each direction. Spreading 6 mA from a 16 um pad over a 50 um cell
+costs about I R / (2 pi) ln(50 / 8) = 5 mV, under a third of the top's share,
+so the 50 um bump pitch stands. The sign-off configuration feeds each bump at
+three points 6 um apart along its M9 strap under the pad.
+
+Straps over the replicas
+------------------------
+
+The analysis hands a replica's current to the middle of each of its M5 pin
+shapes, so 60 mA enters the top along one line across the replica, about
+3.5 mA a strap. An M5 strap is 2.14 ohm for each um, and a V5 cut is
+11.8 ohm. With plain 0.288 um M6 straps every 5.4 um, the nearest crossings
+lie 2.5 to 2.9 um from the middle and hold four cuts each, so a strap reaches
+M6 through about 4.3 ohm, 15 mV before the current leaves the replica. The
+M6 straps then carry it up to 5.4 um sideways to an M7 strap (1.32 ohm for
+each um), and M7 up to 6.25 um to an M8 strap (0.74 ohm for each um). The
+top's straps over a replica are therefore placed on that line:
+
+- A 0.6 um M6 pair (the belt) straddles the line. M6 may be at most 0.64 um
+  wide. Each crossing with a replica strap holds 27 cuts (0.44 ohm) 0.35 um
+  from the middle (0.74 ohm of M5), so a strap reaches M6 through about
+  1.2 ohm, and through 0.9 ohm with the plain M6 straps 2.7 um to either side,
+  which keep the 5.4 um pitch. That is about 3 mV at 3.5 mA.
+- Pairs of 0.544 um M7 straps stand over the replica's M5 pairs, every
+  10.8 um, so the current rises from the belt where it enters.
+- An M8 pair straddles each row's line, 1.3 um to either side. The two lines
+  are 182.8 um apart, and a pitch of 182.8 / 15 = 12.19 um, the nearest to
+  the M9 pitch of 12.5 um, puts a pair on both.
+
+The flow finds the line, the replica's strap pitch and the rows by query, so
+the grid follows a change of the replica's pins.
+
+.. list-table:: Static IR drop at sign-off
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Level
+     - VDD
+     - VSS
+     - Share
+   * - top, layout R11
+     - 3.72%
+     - 3.94%
+     - 2.5%
+   * - top, grid on the line
+     - 1.99%
+     - 1.78%
+     - 2.5%
+   * - replica
+     - 0.290%
+     - 0.291%
+     - 0.5%
+
+The grid figures are from the power and IR-drop groups of the sign-off
+command on the layouts of the run record "Top static IR drop". The levels add
+up to 2.28% against 3%. A strap pair just outside each trie column's halo,
+which feeds the one-ended rails from both ends, gave the replica the same
+figures in a trial and is not in the flow. Because the SRAMs have only typical views, every drop
+figure is an estimate.
 
 Timing budgets
 ==============
