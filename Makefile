@@ -12,6 +12,7 @@ include tools/sim.mk
 include tests/checks.mk
 include flow/handoff.mk
 include eco/b0.mk
+include eco/b0_layout.mk
 
 REPLICA := $(BUILD)/lpm_replica
 TOP_LEVEL := $(BUILD)/elgafar_lpm
