@@ -6,7 +6,8 @@ The architecture was reviewed before any design work, from the requirements
 and the architecture alone, by working concrete cases through it and
 recomputing its budgets. Every finding came with a failing case, and the
 specification contains its fix. A later change to the architecture is
-reviewed the same way.
+reviewed the same way, and DR-18 to DR-29 come from the review of the B0
+stepping's plan.
 
 The status column gives the result of the covering test or run, with the
 commit it ran on, or says that it has not run yet.
@@ -203,3 +204,128 @@ commit it ran on, or says that it has not run yet.
        waiting in their access phase as ``presetn`` rises and ``pready`` timed
        at every edge of ``presetn``
      - pass at cd624ca
+   * - DR-18, ``STATUS[16]`` read from the falling-edge flop
+     - The path from the falling-edge flop to ``prdata[16]`` starts at 5 ns
+       and must arrive by 5.7 ns (10 ns less the 4 ns output budget and the
+       300 ps uncertainty). About 650 ps, less the clock AO22 and the leaf
+       latency, must cover the flop, a 72 um wire from its output inverter,
+       the read AO22 and the four A0 hold buffers on ``prdata[16]``. B0 timing
+       was planned without this path.
+     - serious
+     - ``STATUS[16]`` reads the rising-edge copy through one spare inverter,
+       which takes the place of the falling-edge flop's output inverter, so
+       the top still takes 11 cells. Reads return the same value, and the
+       path takes a full cycle like bits 8 and 9.
+     - the B0 top's sign-off timing (``func``, SS, SPEF), and the
+       ``overflow`` test's reads right after a set and after a clear
+     - test pass on the B0 copy of b514ca6; sign-off timing not yet run
+   * - DR-19, ``STATUS[16]`` as a core reset sets in
+     - ``STATUS.core_reset`` and the FIFO's write-side reset come from
+       separate synchronizers, and one can lead by an edge. A push into the
+       full FIFO in that window had no stated outcome, and
+       ``push_while_full`` was not defined.
+     - moderate
+     - ``push_while_full`` is defined as the A0 strobe, which ignores the
+       core reset. A push into the full FIFO sets the bit at the first three
+       ``pclk`` edges after ``rst_core_n`` falls, may at the fourth, and
+       cannot later, because the FIFO is then empty. The FIFO fills only
+       while the replicas initialize.
+     - the ``overflow`` test, with the FIFO filled during initialization
+       and a push into the full FIFO as a second core reset sets in
+     - pass on the B0 copy of b514ca6
+   * - DR-20, spare cells beyond the 25 um reach
+     - Only entries 4, 6, 8 and 10 had every connection within 25 um. Entry
+       14's NOR2 stood 48.8 um from ``hit_q[14]``, and the top's output
+       inverter 72.0 um from the read AO22.
+     - moderate
+     - Each entry can also use its group's AO22 as an AND2 of the hit net
+       and the pending flop's QN. Entries are served lowest slack first, and
+       no new connection may exceed 50 um in the replica or 120 um at the
+       top. The longest on the layouts of 702ac44 are 47.5 um and 117.6 um.
+       The ECO also stops if a hit register keeps less than 40 ps after
+       extraction.
+     - the ECO script's distance report, and the B0 replica's sign-off
+       timing at SS and FF
+     - not yet run
+   * - DR-21, compare-stage estimate not traceable
+     - The B0 slacks could not be derived again from the plan, the losses
+       did not follow wire length, and the Estimates table gave the
+       compare-select slack as not measured.
+     - moderate
+     - The worst entry is worked term by term with the 5% derate (85.1 ps,
+       entry 14), and the Estimates table gives the A0 figures, 191.9 ps
+       compare and 84.4 ps select.
+     - the B0 replica's sign-off timing
+     - not yet run
+   * - DR-22, hold of the scan hop into the falling-edge flop
+     - In the ``shift`` mode the clock AO22 delays the falling-edge flop's
+       clock by about 25 ps at FF, and the hold of its chain 5 hop was not
+       shown.
+     - moderate
+     - The hop from ``u_apb.g_data[0].stored[9]`` has 338.4 ps of A0 hold
+       slack in the ``shift`` mode at FF, so it is kept.
+     - the B0 top's sign-off timing in ``shift`` at FF, and the scan shift
+       simulation of chain 5
+     - A0 figure measured; B0 not yet run
+   * - DR-23, inverted clock and ``scan_en`` in the B0 RTL
+     - A bare negative edge in the RTL differs from the netlist when
+       ``scan_en`` is 1, clock logic stood outside a wrapper, and the next
+       state relied on ``push_while_full`` implying the reset.
+     - moderate
+     - The inverted clock comes from the wrapper ``lpm_clock_invert`` in the
+       gate form of the AO22, and the next state is written as the gates
+       compute it. Both modes' constraints fix ``scan_en`` by case analysis,
+       and equivalence holds it at 0.
+     - equivalence of the B0 top with the B0 copy, and its sign-off timing
+       with no unclocked or non-unate sink
+     - not yet run
+   * - DR-24, APB driver outside the input budget
+     - The B0 bench changed the APB inputs 1 ps before the falling edge,
+       4,999 ps after the rising edge, against the 4 ns input budget.
+     - moderate
+     - The B0 bench drives the APB inputs 4 ns after the rising edge.
+     - ``make bench-b0``, on the RTL and on the B0 netlists
+     - RTL pass on the B0 copy of b514ca6; netlists not yet run
+   * - DR-25, copy NOR2 depends on its tie
+     - The copy NOR2 acts as an inverter only while its own tie input is
+       low, and the tie level was not stated.
+     - minor
+     - Both inputs of the copy NOR2 take the falling-edge flop's QN.
+     - equivalence of the B0 top
+     - not yet run
+   * - DR-26, spare choice not reproducible
+     - "Only groups whose cells are all unused" contradicted taking several
+       cells from one group, and nearest-first choice need not give the
+       planned table.
+     - minor
+     - The ECO takes cells unused in A0, serves entries by A0 slack, and
+       stops beyond the distance limits or below 40 ps after extraction.
+     - the ECO script's report
+     - not yet run
+   * - DR-27, router steps that add cells
+     - The plan did not say that the ECO turns off antenna diodes and
+       buffering.
+     - minor
+     - The ECO runs routing alone, and antennas are fixed by layer jumps.
+     - the frozen-layout check of the B0 sign-off (no cell added) and the
+       layout XOR below M1
+     - not yet run
+   * - DR-28, entries of equal length during a move
+     - A moved route's new entry and the old one, of the same length in
+       different ways, both hit after the commit, which the interface did
+       not describe.
+     - minor
+     - The interface gives the lower way and slot as the winner, and the
+       ``pending`` test moves a route both ways.
+     - ``+test=routes:pending`` and the replica's ``+test=pending``
+     - pass on the B0 copy of b514ca6
+   * - DR-29, pending-bit wording
+     - "On A0 parts write the bit as 0" cannot be acted on, since software
+       cannot tell the steppings apart. Neither document said that the
+       pending change can be left out, nor that a move needs a free slot.
+     - minor
+     - The interface says that the same sequence works on A0, that B0 can
+       be built without the pending change, and that moves need room in the
+       hash ways.
+     - review of the documents
+     - done

@@ -739,7 +739,9 @@ Where requests meet
        falls
      - The order is free. The push is either refused with ``pslverr = 1`` or
        accepted and then cleared with the FIFO. The command is lost either
-       way.
+       way. A push into the full FIFO is always refused, and what it does to
+       ``STATUS[16]`` in B0 is given in `Command FIFO overflow bit (B0
+       only)`_.
    * - A W1C write to ``STATUS[9:8]`` in the ``pclk`` cycle in which the bit
        is set
      - The set wins, and the bit stays 1.
@@ -810,6 +812,10 @@ hits, and the lookup goes on as if the entry were not there:
      - no route (``resultP_hit = 0``, ``resultP_error = 0``)
    * - the same entry after you clear its pending bit
      - that entry, when it is the longest match
+   * - two committed entries of the same length, such as a moved route's new
+       entry and the old one that you have not yet removed
+     - the entry in the lower way, and within one way the lower slot, as for
+       any two hits of equal length
 
 The pending bit is covered by the row's check bits like any other data bit,
 so an error in it is corrected or reported in the usual way. You move a route
@@ -818,13 +824,33 @@ row with the bit clear, and only then removing the route that they replace.
 Each row write is one command, so lookups see each entry either pending or
 committed, never half written. Your table software must treat a pending entry
 as absent when it merges pushed groups, so that the route it replaces stays in
-the group until the entry is committed. On A0 parts, write the bit as 0.
+the group until the entry is committed.
+
+When the new entry has the same length as the old one, both hit between the
+commit and the removal, and the one in the lower way and slot answers. The
+new next hop therefore takes effect at the commit if the new entry is in the
+lower place, and at the removal otherwise.
+
+The same sequence works on A0 parts, where each new entry takes effect as soon
+as it is written and the pending bit changes nothing, so your software does
+not need to know the stepping. A move holds the old and the new entry in the
+table at once, so it needs a free slot in the new entry's row of some way.
+Keep some room in the hash ways for that, because a table loaded near the
+capacity that the specification gives may have no slot free.
+
+B0 gets the pending bit only once the table software that uses it is
+approved. A B0 built without it has the FIFO overflow bit alone and ignores
+the pending bit, as A0 does.
 
 Command FIFO overflow bit (B0 only)
 -----------------------------------
 
 ``STATUS[16]`` (``push_while_full``) records that a push was lost because the
-command FIFO was full.
+command FIFO was full. It is set by a write to ``CMD_PUSH`` that completes
+while ``STATUS.fifo_full`` is 1, whether or not a core reset also refuses it.
+While the replicas run, the top sends a command every 16 ns, faster than you
+can push one, so the FIFO fills only while the replicas initialize after a
+core reset.
 
 .. list-table::
    :header-rows: 1
@@ -849,6 +875,15 @@ command FIFO was full.
      - 0
    * - a push into the full FIFO in the transfer right after a clear
      - 1
+   * - a push into the full FIFO that completes at one of the first three
+       ``pclk`` edges after ``rst_core_n`` falls
+     - set to 1, and the push is refused
+   * - the same push at the fourth edge
+     - the order is free, so the bit is either set or unchanged
+   * - a push from the fifth edge on, while the core is in reset
+     - unchanged, because the reset has emptied the FIFO
+   * - a push that ``presetn`` meets
+     - 0 once the APB reset has acted, whether or not the push set it
 
 A push and a write to ``STATUS`` never complete in the same ``pclk`` cycle,
 because the APB port completes one transfer at a time. Should a set and a

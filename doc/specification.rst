@@ -1026,25 +1026,61 @@ B0, which must show no difference below M1.
      - Cells
    * - replica
      - a pending hash entry never hits
-     - ``u_hash.hash_pending_q[14:0]`` (edge 9), and each entry's miss net
-       ahead of ``u_select.hit_q``
-     - 15 NOR2
+     - ``u_hash.hash_pending_q[14:0]`` (edge 9) and the pending flops' own
+       outputs, and each entry's miss and hit nets ahead of
+       ``u_select.hit_q``
+     - 15, each a NOR2 or an AO22
      - 15
    * - top
      - ``STATUS[16]``, a sticky write-one-to-clear bit, set by a push that
        finds the command FIFO full
      - ``push_while_full``, ``status_write_strobe`` and
-       ``status_read_select`` of ``u_apb``, ``pwdata[16]``, the APB reset
+       ``status_read_select`` of ``u_apb``, ``pwdata[16]``, the APB reset,
+       ``scan_en``
      - 2 scan flops, 3 AO22, 1 NAND2, 2 NOR2, 3 INV
      - 11
 
+The pending change is the one that the customer must approve together with
+its table software. It stands alone: if it is left out, the replica keeps its
+A0 layout, the top takes the A0 replica's views, and only the top's change is
+made.
+
 The kept flops and nets carry keep attributes through synthesis and layout
 (DR-3). The instance names and distances below come from the routed A0
-layouts built from commit 702ac44 (``6_final.def`` of each level). Distances
-are Manhattan distances between cell centres. A new A0 layout gives other
-names, so the ECO script does not take them from here. It finds the kept nets
-and flops by name and the spare cells by query, nearest first, on the
-database that it is given, and uses only groups whose cells are all unused.
+layouts built from commit 702ac44 (``6_final.def`` of each level), and
+distances are Manhattan distances between cell centres. A new A0 layout gives
+other names, so the ECO script does not take them from here. It finds the
+kept nets and flops by name and the spare cells by query on the database that
+it is given, and it takes only spare cells that are unused in A0.
+
+ECO rules
+---------
+
+The ECO changes connections and nothing else. It runs the router on the nets
+that it changed and no other step: no buffer, diode or filler is inserted, no
+design-rule or timing repair runs, and antenna violations are fixed by layer
+jumps alone. The instance lists of A0 and B0 must therefore be the same, which
+the frozen-layout check of the B0 sign-off shows.
+
+Spare cells are chosen where the timing is tightest first. At the replica the
+entries are served in the order of their A0 setup slack at SS, lowest first.
+Each entry tries the three nearest free NOR2 cells and the three nearest free
+AO22 cells, times each on the placement's wire estimate, and keeps the one
+that leaves the most setup slack at SS. A spare group can therefore give its
+NOR2 to one entry and its AO22 to another. At the top, each cell of the change
+takes the free spare of its kind whose new connections are shortest in total.
+A connection to an existing net is measured from the spare cell to the
+nearest cell on that net, between cell centres.
+
+The ECO stops with an error when a new connection is longer than 50 um
+(``B0_MAX_JOIN``, twice the 25 um reach of the spare grid) at either level, or
+when the best spare of a replica entry leaves less than the 40 ps that the
+plan reserves for the B0 gate (``B0_MIN_SLACK``). Distance alone does not hold
+that reserve, because a spare cell of the smallest drive slows down sharply on
+a long wire: entry 9, whose A0 slack is the lowest, would keep an estimated
+9.8 ps with a NOR2 and miss by 40.8 ps with an AO22 if every one of its
+connections were 50 um long. The extracted B0 replica is then timed by the
+sign-off command, and the run record gives the hit registers' slack.
 
 Pending routes
 --------------
@@ -1059,146 +1095,188 @@ correction, registered at edge 9. A pending entry therefore takes no part in
 the length-priority select at edge 11.
 
 In the A0 netlist each entry's compare ends in an OR4 that gathers the miss
-terms, and an inverter behind it drives the D pin of ``u_select.hit_q[e]``.
-The pending flop, a scan flop with only QN, drives the kept net
-``u_hash.hash_pending_q[e]`` through an inverter. For each entry the ECO takes
-one spare NOR2 with the miss net and ``hash_pending_q[e]`` as inputs, and
-moves the D pin of ``hit_q[e]`` from the old inverter to the NOR2. The old
-inverter stays in place with its output open, like a spare. Each group holds
-one NOR2, so the change takes one cell from each of 15 groups.
+terms (the miss net), and an inverter behind it drives the D pin of
+``u_select.hit_q[e]`` (the hit net). The pending flop, a scan flop with only
+QN, drives the kept net ``u_hash.hash_pending_q[e]`` through an inverter.
+Each entry takes one spare cell in one of two forms:
 
-.. list-table:: Spare NOR2 for each entry, distances in um, setup slack at
-   SS in ps
+.. list-table::
    :header-rows: 1
-   :widths: 12 24 12 14 12 13 13
+   :widths: 18 50 32
+
+   * - Form
+     - Inputs
+     - D pin of ``hit_q[e]``
+   * - NOR2
+     - the miss net and ``hash_pending_q[e]``
+     - moves from the old inverter to the NOR2, and the old inverter stays in
+       place with its output open
+   * - AO22 as an AND2
+     - A1 and B1 on the hit net, A2 and B2 on the pending flop's QN
+     - moves from the old inverter to the AO22, and the old inverter drives
+       the AO22
+
+Both forms give ``~miss & ~pending``. The NOR2 replaces the inverter on the
+path, while the AO22 adds its own delay behind it.
+
+.. list-table:: Spare cell for each entry, distances in um (to the two input
+   drivers, then to ``hit_q[e]``), setup slack at SS in ps
+   :header-rows: 1
+   :widths: 12 24 14 20 14 16
 
    * - Entry (way, slot)
-     - Spare NOR2
-     - To the OR4
-     - To the pending inverter
-     - To ``hit_q[e]``
+     - Spare cell
+     - Form
+     - Distances
      - A0 slack
      - B0 estimate
    * - 0 (0, 0)
-     - ``spare_group25_nor21``
-     - 7.8
-     - 12.6
-     - 30.9
+     - ``spare_group25_ao224``
+     - AO22
+     - 11.9, 14.2, 30.5
      - 349.3
-     - 304.3
+     - 249.4
    * - 1 (0, 1)
-     - ``spare_group33_nor21``
-     - 23.3
-     - 39.3
-     - 44.3
+     - ``spare_group25_nor21``
+     - NOR2
+     - 7.0, 23.2, 38.2
      - 328.2
-     - 262.4
+     - 283.3
    * - 2 (0, 2)
      - ``spare_group17_nor21``
-     - 11.4
-     - 4.5
-     - 47.5
+     - NOR2
+     - 11.4, 4.5, 47.5
      - 358.7
-     - 276.8
+     - 261.0
    * - 3 (1, 0)
-     - ``spare_group18_nor21``
-     - 17.8
-     - 15.0
-     - 37.1
+     - ``spare_group26_ao224``
+     - AO22
+     - 7.7, 18.2, 20.3
      - 377.2
-     - 277.7
+     - 278.1
    * - 4 (1, 1)
-     - ``spare_group26_nor21``
-     - 11.9
-     - 8.2
-     - 17.0
-     - 386.9
-     - 328.8
-   * - 5 (1, 2)
      - ``spare_group34_nor21``
-     - 17.8
-     - 34.4
-     - 23.1
+     - NOR2
+     - 27.3, 18.7, 24.8
+     - 386.9
+     - 276.6
+   * - 5 (1, 2)
+     - ``spare_group26_nor21``
+     - NOR2
+     - 2.4, 19.0, 20.7
      - 370.4
-     - 299.6
+     - 320.8
    * - 6 (2, 0)
-     - ``spare_group27_nor21``
-     - 6.6
-     - 12.6
-     - 9.0
-     - 394.0
-     - 361.0
-   * - 7 (2, 1)
-     - ``spare_group20_nor21``
-     - 20.9
-     - 12.3
-     - 32.2
-     - 229.2
-     - 126.1
-   * - 8 (2, 2)
      - ``spare_group19_nor21``
-     - 16.2
-     - 7.6
-     - 20.0
+     - NOR2
+     - 15.4, 9.5, 24.9
+     - 394.0
+     - 293.8
+   * - 7 (2, 1)
+     - ``spare_group27_ao224``
+     - AO22
+     - 9.8, 22.2, 10.1
+     - 229.2
+     - 150.1
+   * - 8 (2, 2)
+     - ``spare_group27_nor21``
+     - NOR2
+     - 12.6, 23.5, 7.2
      - 242.7
-     - 163.1
+     - 191.0
    * - 9 (3, 0)
-     - ``spare_group21_nor21``
-     - 18.5
-     - 5.0
-     - 36.1
-     - 191.9
-     - 107.6
-   * - 10 (3, 1)
      - ``spare_group29_nor21``
-     - 3.9
-     - 2.7
-     - 19.5
-     - 211.1
-     - 169.8
-   * - 11 (3, 2)
+     - NOR2
+     - 3.1, 20.9, 20.2
+     - 191.9
+     - 133.1
+   * - 10 (3, 1)
      - ``spare_group28_nor21``
-     - 19.6
-     - 28.2
-     - 2.8
+     - NOR2
+     - 13.7, 18.7, 3.4
+     - 211.1
+     - 173.0
+   * - 11 (3, 2)
+     - ``spare_group28_ao224``
+     - AO22
+     - 18.4, 26.3, 3.1
      - 208.6
-     - 177.7
+     - 131.9
    * - 12 (4, 0)
-     - ``spare_group36_nor21``
-     - 23.1
-     - 30.0
-     - 32.3
+     - ``spare_group29_ao224``
+     - AO22
+     - 4.4, 13.7, 19.7
      - 198.2
-     - 110.4
+     - 125.3
    * - 13 (4, 1)
      - ``spare_group30_nor21``
-     - 11.9
-     - 9.5
-     - 32.2
+     - NOR2
+     - 11.9, 9.5, 32.2
      - 201.8
-     - 125.6
+     - 117.7
    * - 14 (4, 2)
-     - ``spare_group22_nor21``
-     - 24.3
-     - 8.7
-     - 48.8
+     - ``spare_group30_ao224``
+     - AO22
+     - 11.9, 8.4, 33.2
      - 198.7
-     - 82.8
+     - 85.1
 
-The NOR2 takes the place of the inverter at the end of the compare stage
-(edge 9 to edge 10). The A0 slacks above come from the routed A0 replica
-(``6_final.v`` with its SS SPEF and the functional constraints in OpenSTA, whose
-worst path, 47.7 ps at a back level 3 SRAM address, equals the flow's own
-report). The B0 estimate keeps each entry's A0 arrival at its OR4 input and
-times the OR4 and the NOR2 again from their SS Liberty, loaded by 0.173 fF/um
-of wire over the distances above, adds the wires' Elmore delay, and takes the
-setup time for the NOR2's output slew. The worst is 82.8 ps, at entry 14,
-whose NOR2 stands 48.8 um from its register. The select stage behind it (edge
-10 to edge 11, from ``hit_q`` to the next-hop SRAM's enable) does not change
-and keeps 84.4 ps. Both stay above the 40 ps that the plan reserves for the
-B0 gate. Hold at FF is met as well, because the pending inverters' outputs
-change at 166 ps at the earliest and the hit registers' hold requirement lies
-at 146 ps at the latest, before the NOR2's own delay is counted. These figures are
+The spare cell stands at the end of the compare stage (edge 9 to edge 10).
+The A0 slacks come from the routed A0 replica (``6_final.v`` with its SS SPEF
+and the functional constraints in OpenSTA, whose worst path, 47.7 ps at a back
+level 3 SRAM address, equals the flow's own report). The B0 estimate keeps
+each entry's A0 arrival at its OR4 input and the A0 clock at its register, and
+times the OR4, the inverter where it stays, and the spare cell again from
+their SS Liberty with the 5% late derate, each loaded by 0.173 fF/um of wire
+over the distances above. It then adds the new wires' Elmore delay
+(0.0323 kOhm/um, derated too) and the register's setup time for the new
+slew. Entry 14 is the worst:
+
+.. list-table:: Entry 14 at SS, in ps
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Term
+     - A0
+     - B0 estimate
+   * - arrival at the OR4 input (C)
+     - 836.8
+     - 836.8
+   * - OR4
+     - 67.8
+     - 73.2
+   * - old inverter
+     - 38.2
+     - 34.3
+   * - spare AO22, 33.2 um to the register
+     -
+     - 82.8
+   * - new wires (11.9 and 33.2 um)
+     -
+     - 3.7
+   * - arrival at D
+     - 942.8
+     - 1,030.8
+   * - clock at ``hit_q[14]`` (edge 10, after uncertainty and pessimism
+       removal)
+     - 1,177.7
+     - 1,177.6
+   * - setup time
+     - 36.2
+     - 61.7
+   * - slack
+     - 198.7
+     - 85.1
+
+The loss of 113.6 ps is mostly the AO22 (82.8 ps) and the slower setup
+behind its 95.5 ps output slew (25.5 ps). The OR4 term is timed with the old
+inverter's pin on top of the A0 load, a few picoseconds on the safe side.
+The select stage behind (edge 10 to edge 11, from ``hit_q`` to the next-hop
+SRAM's enable) does not change and keeps 84.4 ps, so both stages stay above
+the 40 ps reserve. Hold at FF is met as well: every input of a new cell
+changes at 161.4 ps or later (the earliest pending flop output, in the form
+that takes it), and the latest hold requirement of a hit register is
+147.6 ps, before the spare cell's own delay is counted. These figures are
 estimates until the B0 layout is extracted and signed off.
 
 A pending entry counts as absent in the table software's merge of pushed
@@ -1220,19 +1298,46 @@ meets a pending entry as its longest match then gets the next route down:
      - no route (``result_hit = 0``, ``result_error = 0``)
    * - the entry after its pending bit is cleared
      - the entry, when it is the longest match
+   * - a committed entry and a second committed entry of the same length,
+       as while a route is moved to a new entry and the old one is not yet
+       removed
+     - the entry in the lower way, and in one way the lower slot
+
+A move keeps the old entry and the new one in the table at once, so the new
+entry needs a free slot in its row of some way until the old one is removed.
+The capacity model fills the ways to 97 to 100% (Sizes and margins), and a
+table loaded that far may have no slot free for a move.
 
 FIFO overflow bit
 -----------------
 
-``STATUS[16]`` (``push_while_full``) is set by a write to ``CMD_PUSH`` that
-finds the command FIFO full, the same push that A0 refuses with ``pslverr``.
-A write to ``STATUS`` with bit 16 set clears it. Its reset value is 0, the
-APB reset clears it, and a core reset alone leaves it, like the other APB
-registers. A push that only the core reset refuses does not set it, because
-the FIFO's write side is then in reset and not full. A push and a write to
+``STATUS[16]`` (``push_while_full``) is set by a push that finds the command
+FIFO full. The set term is the kept A0 strobe::
+
+    push_while_full = psel & penable & pready & pwrite & (paddr[11:2] == CMD_PUSH) & fifo_full
+
+where ``fifo_full`` is the FIFO write side's full flag, which ``STATUS[2]``
+reads. It does not look at the core reset, so a push that finds the FIFO full
+sets the bit even when the core reset refuses it as well, and a push that
+only the core reset refuses leaves the bit. ``pready`` is 0 during the APB
+reset, so no push sets the bit then. A write to ``STATUS`` with bit 16 set
+clears it. Its reset value is 0, the APB reset clears it, and a core reset
+alone leaves it, like the other APB registers. A push and a write to
 ``STATUS`` never complete in the same ``pclk`` cycle, so the bit is never set
 and cleared at once. The logic gives the set priority all the same, as for
 bits 8 and 9. The bit does not drive ``irq``.
+
+While the replicas run, the sender takes a command every 16 ns and a push
+takes at least two ``pclk`` cycles (20 ns), so the FIFO fills only while the
+replicas initialize after a core reset. A second core reset can then meet the
+full FIFO. The FIFO's write side enters reset through its own synchronizer,
+two or three ``pclk`` edges after ``rst_core_n`` falls, and its full flag
+clears at the next edge. A push into the full FIFO that completes at one of
+the first three ``pclk`` edges after the fall therefore sets the bit, one at
+the fourth edge may or may not, and a later one finds the FIFO empty and
+leaves the bit. The order is free only at the fourth edge. An APB reset that
+meets a push can let the push set the bit, but the reset then clears it, so
+the bit reads 0 after every APB reset.
 
 A sticky bit in one rising-edge flop cannot be built from spares, because of
 hold. Every ``pclk`` path that starts and ends on the rising edge must hold
@@ -1254,21 +1359,38 @@ therefore taken on the falling edge, and a rising-edge copy closes its loop:
      - Next state
    * - ``push_while_full_q``
      - falling
-     - ``rst_n & (push_while_full | (push_while_full_copy & ~(status_write_strobe & pwdata[16])))``
+     - ``push_while_full | (rst_n & push_while_full_copy & ~(status_write_strobe & pwdata[16]))``
    * - ``push_while_full_copy``
      - rising
      - ``push_while_full_q``
 
-Every path into either flop then starts on the other edge and has half a
-period of hold margin. ``STATUS[16]`` reads ``push_while_full_q``, so its
-path to ``prdata[16]`` starts on the falling edge too. The bit takes a push
-at the falling edge inside its access phase, half a cycle before the rising
-edge that completes it, so the APB inputs must be settled by then, which the
-4 ns input budget gives. ``push_while_full`` includes ``pready``, which is 0
-during the APB reset, so the gates compute the cheaper
-``push_while_full | (rst_n & push_while_full_copy & ~clear)``, equal to the
-next state above for every input. The ECO names the two spare flops after
-these registers, so that the equivalence check pairs them by name.
+The next state is written in the form that the spare gates build, with the
+APB reset in the hold term and none on the set term, so the RTL and the
+gates agree for every input without relying on ``pready``. Every path into
+either flop starts on the other edge and has half a period of hold margin.
+The bit takes a push at the falling edge inside its access phase, half a
+cycle before the rising edge that completes it, so the APB inputs must be
+settled by then, which the 4 ns input budget gives.
+
+``STATUS[16]`` reads ``push_while_full_copy``. Reads see the same value as
+they would from ``push_while_full_q``, because that flop changes only at a
+falling edge inside the access phase of a push or a ``STATUS`` write, and the
+copy takes it at the rising edge that completes that transfer, before any
+later read. The path to ``prdata[16]`` then starts on the rising edge and
+takes a full cycle like bits 8 and 9, whose A0 path from ``sticky[0]`` to
+``prdata[8]`` has 4,736.5 ps of setup slack at SS.
+
+The falling edge comes from the clock wrapper ``lpm_clock_invert``
+(``u_apb.u_overflow_clock``), whose output is
+``(pclk & scan_en) | (~pclk & ~scan_en)``, the function of the spare AO22
+and its two inverters. The functional constraints hold ``scan_en`` at 0 and
+the shift constraints hold it at 1 by case analysis, so the timer sees the
+inverted ``pclk`` in the ``func`` mode and ``pclk`` itself in the ``shift``
+mode, and the clock through the AO22 is unate in each. Equivalence holds
+``scan_en`` at 0 as in A0, which both B0 configurations set, and it compares
+``push_while_full_q`` as a flop on the falling edge of ``pclk``. The ECO
+names the two spare flops after these registers, so that the equivalence
+check pairs them by name.
 
 .. list-table:: Top cells, distances in um
    :header-rows: 1
@@ -1280,8 +1402,8 @@ these registers, so that the equivalence check pairs them by name.
    * - falling-edge flop
      - ``spare_6_sdfhx1_6``
      - ``clknet_leaf_1_pclk`` in A0, scan chain 5. D from the next-state
-       AO22 (0.9), clock from the clock AO22 (19.0), QN to the copy NOR2
-       (19.4) and the output inverter (1.2)
+       AO22 (0.9), clock from the clock AO22 (19.0), QN to both inputs of
+       the copy NOR2 (19.4)
    * - next-state AO22
      - ``spare_6_ao22x1_5``
      - A1 hold, A2 clear_n, B1 and B2 ``push_while_full`` (19.1 from its
@@ -1299,13 +1421,14 @@ these registers, so that the equivalence check pairs them by name.
    * - copy flop
      - ``spare_25_sdfhx1_6``
      - ``clknet_leaf_0_pclk``, scan chain 5, unchanged. D from the copy NOR2
-       (1.4)
+       (1.4), QN to the hold NOR2 and the output inverter (52.9)
    * - copy NOR2
      - ``spare_25_nor2x1_2``
-     - NOR2 of the falling-edge flop's QN and its own tie, an inverter
+     - both inputs on the falling-edge flop's QN, an inverter that does not
+       depend on the level of its group's tie cell
    * - output inverter
-     - ``spare_6_invx1_4``
-     - the bit from the falling-edge flop's QN, to the read AO22 (72.0)
+     - ``spare_29_invx1_4``
+     - the bit from the copy's QN, to the read AO22 (0.3)
    * - read AO22
      - ``spare_29_ao22x1_5``
      - A1 ``status_read_select``, A2 the bit, B1 and B2 the net that drives
@@ -1320,18 +1443,21 @@ these registers, so that the equivalence check pairs them by name.
 In the ``shift`` mode ``scan_en`` is 1, the clock AO22 passes ``pclk``
 itself, and the falling-edge flop shifts on the rising edge like the rest of
 chain 5, whose length does not change. The AO22 delays that flop's clock by
-about 25 ps at FF, and the hold of the chain hop into it must cover that. The
-sink moves from its leaf to the AO22, so the frozen clock tree check must list
-it as an exception.
+about 25 ps at FF. The chain hop into it comes from
+``u_apb.g_data[0].stored[9]`` through nine hold buffers and has 338.4 ps of
+hold slack in the ``shift`` mode at FF in the routed A0 top of commit 702ac44
+(its FF SPEF, timed in the layout tool), so the hop is kept. The sink moves
+from its leaf to the AO22, so the frozen clock tree check must list it as an
+exception.
 
 The read AO22 stands at the head of the four hold buffers that A0 put on
 ``prdata[16]``, so every A0 path to that port keeps them and gains the AO22's
-delay, about 50 ps at SS against 238.5 ps of A0 setup slack at the port. The
-setup path into the falling-edge flop is the tightest new one: with the A0
-top's SS arrivals (``status_write_strobe`` at 4,609 ps and
-``push_while_full`` at 4,571 ps, from the routed top of commit 702ac44 in
-OpenSTA), the NAND2 and the AO22 from their SS Liberty, the 46 ps of the clock
-AO22 and the 300 ps uncertainty, its setup slack is an estimated 95 ps.
+delay, about 50 ps at SS against 207.7 ps of A0 setup slack at the port (the
+same layout at SS, timed in the layout tool). The setup path into the
+falling-edge flop is the tightest new one: with the A0 top's SS arrivals
+(``status_write_strobe`` at 4,609 ps and ``push_while_full`` at 4,571 ps), the
+NAND2 and the AO22 from their SS Liberty, the 46 ps of the clock AO22 and the
+300 ps uncertainty, its setup slack is an estimated 95 ps.
 
 Tests
 -----
@@ -1340,8 +1466,13 @@ The bench changes for B0 are the patch ``eco/bench_b0.patch``, and ``make
 bench-b0`` runs both benches on the B0 copy. The reference walk skips pending
 entries, and the bench models ``STATUS[16]``, leaving the bit out of its
 checks only after a refused push whose cause it cannot tell. The APB driver
-starts and ends each access phase 1 ps before a falling edge of ``pclk``, so
-that the falling-edge flop takes every access at exactly one edge.
+changes its inputs 4 ns after a rising edge of ``pclk``, the end of the input
+budget, so the falling-edge flop is tested with the least margin that a
+master may give. The A0 tests that drive an access of their own still change
+the inputs at a falling edge, and a setup phase that follows one of them
+starts there. None of those accesses is a push or a write to ``STATUS``, and
+``penable`` is low in a setup phase, so the falling-edge flop takes nothing
+from them.
 
 .. list-table::
    :header-rows: 1
@@ -1351,26 +1482,34 @@ that the falling-edge flop takes every access at exactly one edge.
      - Cases
    * - ``pending`` (both benches)
      - A pending /32 over its /24, over the /16 front route and over no
-       route, and the commit of each. Then a key with fifteen entries, one in
-       each way and slot with mixed lengths, which are made pending from the
-       longest down and committed again from the shortest up. Every result is
-       checked against its expected next hop on every pipeline.
+       route, and the commit of each. A route moved to an entry of the same
+       length in a higher way and then in a lower way, checked while pending,
+       after the commit and after the old entry is removed. Then a key with
+       fifteen entries, one in each way and slot with mixed lengths, which are
+       made pending from the longest down and committed again from the
+       shortest up. Every result is checked against its expected next hop on
+       every pipeline.
    * - ``overflow`` (top bench)
      - The bit after an APB reset, after a push that the core reset refuses
-       with the FIFO not full, after accepted pushes, after a push into the
-       full FIFO and after the FIFO drains. A write of 0 and a write of 1 to
-       bit 16. A clear in the transfer right after the setting push, and a
-       push into the full FIFO in the transfer right after a clear. A core
-       reset alone and an APB reset alone. ``irq`` stays low throughout.
+       with the FIFO not full, after accepted pushes, after the FIFO is
+       filled while the replicas initialize (``STATUS[0]`` still 0), after a
+       push into the full FIFO and after the FIFO drains. A write of 0 and a
+       write of 1 to bit 16. A read in the transfer right after the setting
+       push, a clear in the transfer right after the setting push, and a push
+       into the full FIFO in the transfer right after a clear. A push into the
+       full FIFO that completes two or three ``pclk`` edges after a second
+       ``rst_core_n`` falls, which must set the bit. A core reset alone and an
+       APB reset alone. ``irq`` stays low throughout.
 
-.. list-table:: Results on the patched copy of the RTL and bench of commit 3d7683b
+.. list-table:: Results on the patched copy of the RTL and bench of commit b514ca6
    :header-rows: 1
    :widths: 46 54
 
    * - Run
      - Result
    * - ``make bench-b0``, top bench, 12 runs
-     - all pass, 8.000 lookups a cycle, latency 13
+     - all pass, 8.000 lookups a cycle, latency 13. The second-reset push
+       completes 3 ``pclk`` edges after ``rst_core_n`` falls.
    * - ``make bench-b0``, replica bench, 6 runs
      - all pass
    * - the same 18 runs in the four-state simulator (its rule is in
@@ -1384,8 +1523,9 @@ that the falling-edge flop takes every access at exactly one edge.
    * - sign-off of ``lpm_replica_b0``, groups lock, design, bench, mutants
      - pass, 30 of 30 mutants and 20 of 20 in control logic caught
    * - sign-off of ``elgafar_lpm_b0``, groups lock, design, bench, mutants
-     - pass, 30 of 30 mutants and 20 of 20 in control logic caught, 29.5 s
-       of RTL simulation for the 12 runs
+     - pass, 30 of 30 mutants and 20 of 20 in control logic caught
+   * - layout, equivalence and timing of both B0 configurations
+     - not yet run, because the B0 layouts are still to be made
 
 Sizes and margins
 =================
@@ -1539,8 +1679,10 @@ corrected here.
      - top R10 at ea98b46
    * - compare-select setup slack at SS
      - at least 40 ps
-     - not yet measured with five ways
-     -
+     - A0: 191.9 ps compare (entry 9), 84.4 ps select. B0: an estimated
+       85.1 ps compare (entry 14), select unchanged
+     - routed A0 replica of commit 702ac44 in OpenSTA, and the B0 estimate
+       in `Pending routes`_
 
 Every timing figure that involves an SRAM rests on a typical-only model and
 stays an estimate after it is measured.

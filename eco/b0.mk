@@ -4,6 +4,9 @@ B0 := $(BUILD)/b0
 B0_RTL_PATCHES := eco/replica_pending.patch eco/top_fifo_overflow.patch
 B0_BENCH_PATCH := eco/bench_b0.patch
 
+# RTL files that the patches add
+B0_NEW_RTL := rtl/lpm_clock_invert.sv
+
 # Bench runs on the B0 RTL
 # The top bench's B0 tests join runs of the A0 bench, because sign-off takes twelve runs at most. The
 # replica bench runs one test a run.
@@ -15,7 +18,7 @@ B0_REPLICA_RUNS := $(REPLICA_RUNS) test=pending
 B0_COPY := $(shell realpath -m --relative-to=. $(B0))
 
 B0_BENCH_VARIABLES = \
-  BENCH_RTL="$(addprefix $(B0_COPY)/,$(BENCH_RTL))" \
+  BENCH_RTL="$(addprefix $(B0_COPY)/,$(BENCH_RTL) $(B0_NEW_RTL))" \
   BENCH_MODELS="$(addprefix $(B0_COPY)/,$(BENCH_MODELS))" \
   BENCH_TB="$(addprefix $(B0_COPY)/,$(BENCH_TB))" \
   REPLICA_TB="$(addprefix $(B0_COPY)/,$(REPLICA_TB))" \
@@ -49,7 +52,7 @@ b0-designs: $(B0)/design.json $(B0)/design_replica.json
 
 $(B0)/design.json: $(B0)/patched design.json eco/design_b0.py
 	python3 eco/design_b0.py --copy $(B0_COPY) --description design.json --runs "$(B0_BENCH_RUNS)" \
-	  --require pending,overflow --out $@
+	  --require pending,overflow --add "$(B0_NEW_RTL)" --out $@
 
 $(B0)/design_replica.json: $(B0)/patched designs/lpm_replica.json eco/design_b0.py
 	python3 eco/design_b0.py --copy $(B0_COPY) --description designs/lpm_replica.json --runs "$(B0_REPLICA_RUNS)" \

@@ -21,50 +21,64 @@ diff -ruN a/tb/elgafar_lpm_tb.sv b/tb/elgafar_lpm_tb.sv
  
    // Bench-built hash rows
    logic [119:0] built_hash [5][256];
-@@ -877,17 +883,39 @@
+@@ -877,20 +883,43 @@
      end
    end
  
 -  // A transfer starts at a falling pclk edge and returns at the falling edge after it
-+  // Wait until 1 ps before the next falling pclk edge
++  // Drive the APB inputs 4 ns after a rising pclk edge, the latest time that their input budget allows
++  // STATUS[16] takes them at the falling edge, so this leaves that flop the least margin that a master may give.
++  localparam real APB_DRIVE_DELAY = 4.0;
 +  realtime pclk_rise_time;
 +
 +  always @(posedge pclk)
 +    pclk_rise_time = $realtime;
 +
-+  task automatic before_fall();
++  // Wait for the next drive time after now
++  task automatic next_drive_time();
 +    realtime target;
-+    target = pclk_rise_time + PCLK_PERIOD / 2.0 - 0.001;
-+    while (target <= $realtime)
++    target = pclk_rise_time + APB_DRIVE_DELAY;
++    while (target < $realtime + 0.0005)
 +      target += PCLK_PERIOD;
 +    #(target - $realtime);
 +  endtask
 +
-+  // A transfer starts at a falling pclk edge and returns just before the falling edge after it
-+  // Its access phase starts and ends 1 ps before a falling edge, so a register taken on the falling edge sees it
-+  // at exactly one edge, the one before the rising edge that completes it.
++  // A transfer starts at a drive time and returns at the drive time after its completing edge
    task automatic apb_transfer();
      int waits;
--    if ($realtime != apb_edge_time)
 +    logic [31:0] check_value;
 +    logic [31:0] check_mask;
 +
-+    // Wait for a falling edge, past the one that the last transfer returned just before
-+    if ($realtime != apb_edge_time) begin
-+      #(0.002);
-       @(negedge pclk);
-+    end
++    // Start right behind the last transfer or a test's own access, or else at the next drive time
++    // A test that hands over at a falling edge starts the setup phase there, as in A0. Only setup-phase inputs
++    // change then, with penable low, so the falling-edge flop cannot take anything from them.
+     if ($realtime != apb_edge_time)
+-      @(negedge pclk);
++      next_drive_time();
      psel = 1'b1;
      penable = 1'b0;
      pwrite = job_write;
      paddr = job_address;
      pwdata = job_data;
 -    @(negedge pclk);
-+    before_fall();
++    next_drive_time();
      penable = 1'b1;
      waits = 0;
-     #1;
-@@ -906,9 +934,17 @@
+-    #1;
++    #(0.5);
+     while (pready !== 1'b1) begin
+       if (pready !== 1'b0)
+         fail($sformatf("pready %b during an access to %03h", pready, job_address));
+@@ -899,16 +928,24 @@
+         fail($sformatf("no pready within 16 cycles at %03h", job_address));
+         break;
+       end
+-      @(negedge pclk);
+-      #1;
++      next_drive_time();
++      #(0.5);
+     end
+     job_read_data = prdata;
      job_error = pslverr;
      if ($isunknown(job_error) || (!job_write && $isunknown(job_read_data)))
        fail($sformatf("unknown pslverr %b or prdata %h at %03h", job_error, job_read_data, job_address));
@@ -84,16 +98,16 @@ diff -ruN a/tb/elgafar_lpm_tb.sv b/tb/elgafar_lpm_tb.sv
  
      // Note where the completing edge lies against the core reset
      @(posedge pclk);
-@@ -928,7 +964,7 @@
+@@ -928,7 +965,7 @@
          presetn = 1'b1;
        end
      end
 -    @(negedge pclk);
-+    before_fall();
++    next_drive_time();
      apb_edge_time = $realtime;
      psel = 1'b0;
      penable = 1'b0;
-@@ -954,6 +990,7 @@
+@@ -954,6 +991,7 @@
        IRQ_ENABLE: irq_enable = data & 32'h300;
        CMD_DATA0, CMD_DATA0 + 4, CMD_DATA0 + 8, CMD_DATA0 + 12: staged_data[(address - CMD_DATA0) / 4] = data;
        CMD_TARGET: staged_target = data & 32'h8000_ff0f;
@@ -101,7 +115,7 @@ diff -ruN a/tb/elgafar_lpm_tb.sv b/tb/elgafar_lpm_tb.sv
        default: ;
      endcase
    endfunction
-@@ -1016,6 +1053,8 @@
+@@ -1016,6 +1054,8 @@
      if (staged_target !== target_word)
        apb_write(CMD_TARGET, target_word);
      apb_access(1'b1, CMD_PUSH, 32'h0, ignored, push_error, push_follow_up);
@@ -110,7 +124,7 @@ diff -ruN a/tb/elgafar_lpm_tb.sv b/tb/elgafar_lpm_tb.sv
      command.target = 4'(push_target);
      command.row = 8'(push_row);
      command.word = push_raw ? push_payload : encode(code, push_payload[119:0]);
-@@ -1357,6 +1396,7 @@
+@@ -1357,6 +1397,7 @@
      location_row = '0;
      sticky_corrected = 0;
      sticky_uncorrected = 0;
@@ -118,7 +132,7 @@ diff -ruN a/tb/elgafar_lpm_tb.sv b/tb/elgafar_lpm_tb.sv
    endfunction
  
    // Release presetn
-@@ -3004,6 +3044,235 @@
+@@ -3004,6 +3045,280 @@
      check_error_state("after test_mode");
    endtask
  
@@ -200,6 +214,27 @@ diff -ruN a/tb/elgafar_lpm_tb.sv b/tb/elgafar_lpm_tb.sv
 +    results = '{{1'b1, 24'h000101}, {1'b1, 24'h000101}, {1'b1, 24'h000505}};
 +    expect_lookups(keys, results, "pending /24 and /32 under the /16");
 +
++    // Move a route onto an entry of the same length
++    // Both entries hit once the new one is committed, and the lower way and slot wins until the old one is removed.
++    $display("[%s] 10.6.0.0/24 moved to a higher way, then to a lower way", test_name);
++    keys = '{32'h0a06_0001};
++    put_entry(1, 0, hash_entry(16'h0a06, 10'd1, 8, 3, 1'b0));
++    put_entry(3, 2, hash_entry(16'h0a06, 10'd1, 8, 5, 1'b1));
++    results = '{{1'b1, 24'h000303}};
++    expect_lookups(keys, results, "new entry pending in a higher way");
++    put_entry(3, 2, hash_entry(16'h0a06, 10'd1, 8, 5, 1'b0));
++    expect_lookups(keys, results, "both committed, the lower way wins");
++    put_entry(1, 0, hash_entry(16'h0a06, 10'd1, 0, 0, 1'b0));
++    results = '{{1'b1, 24'h000505}};
++    expect_lookups(keys, results, "old entry removed");
++    put_entry(0, 1, hash_entry(16'h0a06, 10'd1, 8, 4, 1'b1));
++    expect_lookups(keys, results, "new entry pending in a lower way");
++    put_entry(0, 1, hash_entry(16'h0a06, 10'd1, 8, 4, 1'b0));
++    results = '{{1'b1, 24'h000404}};
++    expect_lookups(keys, results, "both committed, the new lower way wins");
++    put_entry(3, 2, hash_entry(16'h0a06, 10'd1, 0, 0, 1'b0));
++    expect_lookups(keys, results, "second old entry removed");
++
 +    // Fill all fifteen entries of one key
 +    // Entry e of way e / 3, slot e % 3, has length 1 + (7e mod 15), so the lengths mix the ways and slots.
 +    $display("[%s] fifteen entries for 10.4.0.1", test_name);
@@ -274,6 +309,8 @@ diff -ruN a/tb/elgafar_lpm_tb.sv b/tb/elgafar_lpm_tb.sv
 +  task automatic test_overflow();
 +    logic error;
 +    int set_edge;
++    int edges;
++
 +    // Start from an APB reset, since an earlier test of the run may have set the bit
 +    $display("[%s] STATUS[16] after an APB reset", test_name);
 +    hold_apb_reset(4);
@@ -295,9 +332,11 @@ diff -ruN a/tb/elgafar_lpm_tb.sv b/tb/elgafar_lpm_tb.sv
 +
 +    // A push into the full FIFO sets it, and accepted pushes do not
 +    overflow_fill("first fill");
-+    expect_register(STATUS, 32'h4, 32'h0001_0004, "status with the FIFO full");
++    // The FIFO can be full only while the replicas initialize, because the sender takes a command every 16 ns
++    // and a push takes at least 20 ns.
++    expect_register(STATUS, 32'h4, 32'h0001_0005, "status with the FIFO full during initialization");
 +    push_into_full("first fill");
-+    expect_register(STATUS, 32'h4, 32'h0001_0004, "status after the push into the full FIFO");
++    expect_register(STATUS, 32'h4, 32'h0001_0005, "status after the push into the full FIFO");
 +    wait_running(400);
 +    wait_commands(400);
 +    wait_cycles(40);
@@ -333,6 +372,26 @@ diff -ruN a/tb/elgafar_lpm_tb.sv b/tb/elgafar_lpm_tb.sv
 +    wait_running(400);
 +    wait_commands(400);
 +
++    // A push into the full FIFO as a second core reset sets in
++    // The FIFO's write side clears its full flag at the third or fourth pclk edge after rst_core_n falls, so a push
++    // that completes by the third edge must set the bit.
++    core_reset_fall();
++    overflow_fill("fourth fill");
++    apb_write(STATUS, 32'h0001_0000);
++    core_reset_fall();
++    push_command(14, 0, 128'h0, 1'b1, error);
++    if (error !== 1'b1)
++      fail("push to the full FIFO as the core reset set in not refused");
++    edges = push_edge - core_fall_pclk;
++    if (edges > 3)
++      fail($sformatf("push completed %0d pclk edges after rst_core_n fell, too late for the case", edges));
++    overflow_state = OVERFLOW_SET;
++    $display("[%s] push into the full FIFO completed %0d pclk edges after rst_core_n fell", test_name, edges);
++    expect_register(STATUS, 32'h2, 32'h0001_0003, "status after a push into the full FIFO as the core reset set in");
++    core_reset_rise();
++    wait_running(400);
++    wait_commands(400);
++
 +    // A core reset alone keeps the bit
 +    $display("[%s] core reset alone with STATUS[16] set", test_name);
 +    core_reset_pulse(20);
@@ -354,7 +413,7 @@ diff -ruN a/tb/elgafar_lpm_tb.sv b/tb/elgafar_lpm_tb.sv
    // Rearm once, reset the APB side, and let one uncorrectable row reach the collector near the reset's end
    // A level 1 flag follows edge t + 3 of a key taken at edge t and passes the column and half stages, so the
    // collector takes it at edge t + 6. The APB reset in clk_core rises three or four edges after presetn, so an
-@@ -3190,6 +3459,7 @@
+@@ -3190,6 +3505,7 @@
      location_row = '0;
      sticky_corrected = 0;
      sticky_uncorrected = 0;
@@ -362,7 +421,7 @@ diff -ruN a/tb/elgafar_lpm_tb.sv b/tb/elgafar_lpm_tb.sv
      for (int i = 0; i < 4; i++)
        staged_data[i] = '0;
      staged_target = '0;
-@@ -3230,6 +3500,7 @@
+@@ -3230,6 +3546,7 @@
          "ecc": watchdog_ns += 2.0e5;
          "reset_phases", "core_push": watchdog_ns += 1.0e5;
          "routes": watchdog_ns += 1.5e5;
@@ -370,7 +429,7 @@ diff -ruN a/tb/elgafar_lpm_tb.sv b/tb/elgafar_lpm_tb.sv
          "core_reset", "apb_reset", "empty", "fifo", "registers", "no_route", "apb_access", "reset_bypass",
          "rearm_reset": watchdog_ns += 6.0e4;
          default: begin
-@@ -3278,6 +3549,8 @@
+@@ -3278,6 +3595,8 @@
          "apb_access": test_apb_access();
          "reset_bypass": test_reset_bypass();
          "rearm_reset": test_rearm_reset();
@@ -382,7 +441,7 @@ diff -ruN a/tb/elgafar_lpm_tb.sv b/tb/elgafar_lpm_tb.sv
 diff -ruN a/tb/lpm_replica_tb.sv b/tb/lpm_replica_tb.sv
 --- a/tb/lpm_replica_tb.sv
 +++ b/tb/lpm_replica_tb.sv
-@@ -1154,6 +1154,104 @@
+@@ -1159,6 +1159,120 @@
      look_up_known(1);
    endtask
  
@@ -457,6 +516,22 @@ diff -ruN a/tb/lpm_replica_tb.sv b/tb/lpm_replica_tb.sv
 +    put_entry(1, 2, {1'b1, 8'd4, 5'd16, 10'd2, 16'h0a01});
 +    expect_key(32'h0a01_8205, {1'b1, 24'h000101}, "pending /24 and /32 under the /16");
 +
++    // Move a route onto an entry of the same length, first to a higher way, then to a lower way
++    $display("[%s] 10.6.0.0/24 moved to a higher way, then to a lower way", test_name);
++    put_entry(1, 0, {1'b0, 8'd3, 5'd8, 10'd1, 16'h0a06});
++    put_entry(3, 2, {1'b1, 8'd5, 5'd8, 10'd1, 16'h0a06});
++    expect_key(32'h0a06_0001, {1'b1, 24'h000303}, "new entry pending in a higher way");
++    put_entry(3, 2, {1'b0, 8'd5, 5'd8, 10'd1, 16'h0a06});
++    expect_key(32'h0a06_0001, {1'b1, 24'h000303}, "both committed, the lower way wins");
++    put_entry(1, 0, {1'b0, 8'd0, 5'd0, 10'd1, 16'h0a06});
++    expect_key(32'h0a06_0001, {1'b1, 24'h000505}, "old entry removed");
++    put_entry(0, 1, {1'b1, 8'd4, 5'd8, 10'd1, 16'h0a06});
++    expect_key(32'h0a06_0001, {1'b1, 24'h000505}, "new entry pending in a lower way");
++    put_entry(0, 1, {1'b0, 8'd4, 5'd8, 10'd1, 16'h0a06});
++    expect_key(32'h0a06_0001, {1'b1, 24'h000404}, "both committed, the new lower way wins");
++    put_entry(3, 2, {1'b0, 8'd0, 5'd0, 10'd1, 16'h0a06});
++    expect_key(32'h0a06_0001, {1'b1, 24'h000404}, "second old entry removed");
++
 +    // Fill all fifteen entries of one key, lengths mixed over the ways and slots
 +    $display("[%s] fifteen entries for 10.4.0.1", test_name);
 +    for (int i = 0; i < 15; i++) begin
@@ -487,7 +562,7 @@ diff -ruN a/tb/lpm_replica_tb.sv b/tb/lpm_replica_tb.sv
    // Main sequence
    initial begin
      rst_core_n = 1'b0;
-@@ -1206,6 +1304,7 @@
+@@ -1211,6 +1325,7 @@
        "workload": test_workload();
        "walk": test_walk();
        "errors": test_errors();

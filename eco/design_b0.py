@@ -20,12 +20,13 @@ def main():
     parser.add_argument("--description", required=True, help="A0 design description")
     parser.add_argument("--runs", required=True, help="bench runs, one plusargs entry each, commas between plusargs")
     parser.add_argument("--require", required=True, help="tests that some run must hold, commas between them")
+    parser.add_argument("--add", default="", help="RTL files that the patches add, spaces between them")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
     with open(args.description) as handle:
         design = json.load(handle)
-    design["files"] = [moved(path, args.copy) for path in design["files"]]
+    design["files"] = [moved(path, args.copy) for path in design["files"] + args.add.split()]
     design["bench"]["files"] = [moved(path, args.copy) for path in design["bench"]["files"]]
     design["bench"]["plusargs"] = ["+" + run.replace(",", " +") for run in args.runs.split()]
     if len(design["bench"]["plusargs"]) > 12:

@@ -93,10 +93,10 @@ proc join_points {found kind} {
 # Choose each entry's spare by slack
 # The entries go from the least A0 slack up. Each tries the three nearest free NOR2 and AO22 cells on the
 # placement's wire estimate and keeps the one with the most setup slack at SS. A join longer than B0_MAX_JOIN or a
-# slack under the flow's setup margin stops the script.
+# slack under B0_MIN_SLACK, the reserve for the B0 gate, stops the script.
 set candidates_per_kind 3
 set max_join [setting B0_MAX_JOIN]
-set min_slack [setting SETUP_MARGIN]
+set min_slack [setting B0_MIN_SLACK]
 set tie_nets [dict create]
 dict for {name group} $groups {
   foreach inst [lindex $group 1] {
