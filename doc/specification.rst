@@ -1072,10 +1072,13 @@ takes the free spare of its kind whose new connections are shortest in total.
 A connection to an existing net is measured from the spare cell to the
 nearest cell on that net, between cell centres.
 
-The ECO stops with an error when a new connection is longer than 50 um
-(``B0_MAX_JOIN``, twice the 25 um reach of the spare grid) at either level, or
-when the best spare of a replica entry leaves less than the 40 ps that the
-plan reserves for the B0 gate (``B0_MIN_SLACK``). Distance alone does not hold
+The ECO stops with an error when a connection of a spare cell is longer than
+50 um in the replica (``B0_MAX_JOIN``, twice the 25 um reach of the spare
+grid) or 120 um at the top (``B0_TOP_MAX_JOIN``), or when the best spare of a
+replica entry leaves less than the 40 ps that the plan reserves for the B0 gate
+(``B0_MIN_SLACK``). The top's cells sit on ``pclk`` paths whose inputs arrive
+hundreds of ps ahead of the latest input of the same gate, far more than a
+120 um wire adds. Distance alone does not hold
 that reserve, because a spare cell of the smallest drive slows down sharply on
 a long wire: entry 9, whose A0 slack is the lowest, would keep an estimated
 9.8 ps with a NOR2 and miss by 40.8 ps with an AO22 if every one of its

@@ -38,6 +38,9 @@ $(addprefix $(B0_REPLICA)/views/,lpm_replica.lef lpm_replica_SS.lib lpm_replica_
 # the final stage reads. A spare joined to a net more than twice the spare reach away from its nearest cell means
 # that the cells of one change lie far apart, which stops the script.
 B0_MAX_JOIN ?= 50
+# The top's cells join pclk paths that arrive hundreds of ps ahead of the other inputs of their gates, so a longer
+# join is allowed there.
+B0_TOP_MAX_JOIN ?= 120
 # A replica entry's best spare must leave the compare stage the 40 ps (in the SDC's ps) that the plan reserves.
 B0_MIN_SLACK ?= 40
 b0_layout_inputs = $(wildcard flow/sdc/$(1)_*.sdc) flow/$(1)/settings.mk flow/$(1)/read_design.tcl eco/b0_layout.mk
@@ -51,7 +54,7 @@ $(B0_REPLICA)/5_route.odb: $(BUILD)/lpm_replica/7_eco.odb flow/lpm_replica/b0_ec
 $(B0_TOP)/5_route.odb: $(BUILD)/elgafar_lpm/7_eco.odb flow/elgafar_lpm/b0_eco.tcl $(B0_REPLICA)/views/views.done \
   $(call b0_layout_inputs,elgafar_lpm)
 	mkdir -p $(@D)
-	set -o pipefail; LEVEL=elgafar_lpm BUILD=$(B0) B0_START=$< B0_MAX_JOIN=$(B0_MAX_JOIN) \
+	set -o pipefail; LEVEL=elgafar_lpm BUILD=$(B0) B0_START=$< B0_MAX_JOIN=$(B0_TOP_MAX_JOIN) \
 	  $(PNR) flow/elgafar_lpm/b0_eco.tcl 2>&1 | tee $(@D)/b0_eco.log
 
 # Extract and report as A0 does
