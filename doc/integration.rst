@@ -10,13 +10,14 @@ and the broadcast tree on the spine between the rows. It is closed for
 0.63 V, 100 C). Signals use M1 to M7, and M8 and M9 carry only power. What
 you see at the ports and registers is given in the Elgafar-LPM interface.
 
-The replica is signed off. The top is not: its whole sign-off run on layout
-R11 ended open on static IR drop (3.72% on VDD and 3.94% on VSS against the
-top's 2.5%), with every other check passed, setup +32.4 ps and hold +11.7 ps.
-Figures marked H1 come from ``make handoff``, ``make check-scan-top`` and
-``make xor-base-layers`` on the A0 databases that were current when these
-notes were written. Their top holds 28,858 cells and differs slightly from
-layout R11.
+Both levels are signed off: one ``make signoff`` run from a clean checkout of
+commit e6329b5 ended SIGNOFF PASS at the replica and at the top (layout R13),
+and every check of the design's own passed (record "Whole sign-off from a
+clean checkout"). The hand-off files of stepping A0 were built from the
+databases of that run. Figures marked H1 come from an earlier A0 build of
+commit 702ac44 (``make handoff``, ``make check-scan-top`` and ``make
+xor-base-layers``), whose top held 28,858 cells, and were not measured again
+on R13.
 
 Pins
 ====
@@ -50,7 +51,7 @@ south edge.
    * - south
      - ``rst_core_n``
      - M5
-     - x = 343.02 um
+     - x = 7.55 um
    * - west
      - APB ports, ``pclk``, ``presetn``, ``irq``
      - M4
@@ -89,7 +90,7 @@ die's lower left corner.
      - 19.83 + 50k, for k = 0 to 13
      - 26.071 + 50j, for j = 0 to 6
 
-The block drew 343.0 mW in the top's whole sign-off run on layout R11, from
+The block drew 343.1 mW in the top's whole sign-off run on layout R13, from
 the activity of the sustained-workload testbench run, of which the SRAMs are
 assumed to draw 232 mW. The static drop allowed is 3% for each rail, shared
 as 0.5% inside a replica and 2.5% from the bumps to the replicas. The chip's
@@ -116,17 +117,17 @@ clock pin.
      - Run
    * - ``clk_core`` insertion, port to any sink, with 5% derate and the
        port's driver
-     - 559.9 ps
+     - 572.0 ps
      - 600 ps
-     - ``make check-flat-timing`` on commit e0ffb86
+     - ``make check-flat-timing`` in the clean run of commit e6329b5
    * - skew over the replicas' and the top's flops
-     - 63.0 ps
+     - 67.6 ps
      - 100 ps
      - the same
    * - spread between the eight replica clock pins
-     - 8.6 ps
+     - 7.1 ps
      - 30 ps
-     - layout R11
+     - layout R13, the ECO stage's clock report
 
 The registers therefore see ``clk_core`` about 430 to 530 ps after it reaches
 the pin at SS (the abstracts' clock tree paths under `Using the abstracts`_),

@@ -162,7 +162,59 @@ The records beside this table explain the runs that decided something.
      - 0
      - 3,339 um2
      - ``top_backend.rst``
+   * - top R12, hold repair at its causes (trial)
+     - 1934973
+     - GDS, sign-off slack group
+     - +23.2 ps (+3.2 ps in sign-off)
+     - 0
+     - +15.3 ps (FF), +14.7 ps in sign-off
+     - 0
+     - 0
+     - 2,386 um2
+     - ``top_hold.rst``
+   * - top, ECO on sign-off parasitics and spare groups for every row (trial)
+     - c6c5ece
+     - GDS, sign-off slack group
+     - +41.7 ps (the same in sign-off)
+     - 0
+     - +10.9 ps (FF), the same in sign-off
+     - not recorded
+     - 0
+     - not recorded
+     - ``top_eco_timing.rst``
+   * - top, supply belts over the replicas (trial)
+     - 3694440
+     - GDS, sign-off power and IR groups
+     - +27.9 ps
+     - 0
+     - +14.6 ps (FF)
+     - 0
+     - 0
+     - not recorded
+     - ``top_ir.rst``
+   * - replica, clean run
+     - e6329b5
+     - GDS, sign-off PASS
+     - +53.2 ps
+     - 0
+     - +8.5 ps (FF)
+     - not recorded
+     - 0
+     - 2,199 um2
+     - ``clean_signoff.rst``
+   * - top R13, clean run
+     - e6329b5
+     - GDS, sign-off PASS
+     - +45.2 ps
+     - 0
+     - +10.8 ps (FF)
+     - not recorded
+     - 0
+     - 2,410 um2
+     - ``clean_signoff.rst``
 
 Cell area counts placed standard cells without taps, end caps and macros.
 The "copy" rows ran the committed flow in a copy of the checkout with
-``HASH_WAYS`` changed, and were not kept.
+``HASH_WAYS`` changed, and were not kept. The "trial" rows ran their change in
+a copy of the checkout before the commit named, which holds it. The clean-run
+rows give the sign-off command's slacks.

@@ -3,23 +3,23 @@ elgafar_lpm,bench_latency_cycles,13
 elgafar_lpm,bench_lookups_per_cycle,8
 elgafar_lpm,bench_steady_end_ns,179106
 elgafar_lpm,bench_steady_start_ns,177106
-elgafar_lpm,cell_area_um2,3338.67
+elgafar_lpm,cell_area_um2,2409.59
 elgafar_lpm,core_area_um2,243542
 elgafar_lpm,die_area_um2,245793
-elgafar_lpm,excepted_endpoints,940
-elgafar_lpm,exceptions,26
-elgafar_lpm,hold_slack_ns,0.011675
+elgafar_lpm,excepted_endpoints,1817
+elgafar_lpm,exceptions,27
+elgafar_lpm,hold_slack_ns,0.010827
 elgafar_lpm,max_delays_ns,1
 elgafar_lpm,period_ns,1
-elgafar_lpm,power_mw,342.997
-elgafar_lpm,setup_slack_ns,0.032437
+elgafar_lpm,power_mw,343.081
+elgafar_lpm,setup_slack_ns,0.045209
 elgafar_lpm,synth_cells,7071
-elgafar_lpm,timed_endpoints,15231
-elgafar_lpm,wire_length_um,423766
+elgafar_lpm,timed_endpoints,15345
+elgafar_lpm,wire_length_um,280925
 lpm_replica,bench_latency_cycles,13
-lpm_replica,bench_lookups_per_cycle,8
-lpm_replica,bench_steady_end_ns,179106
-lpm_replica,bench_steady_start_ns,177106
+lpm_replica,bench_lookups_per_cycle,1
+lpm_replica,bench_steady_end_ns,34422
+lpm_replica,bench_steady_start_ns,32422
 lpm_replica,cell_area_um2,2199.39
 lpm_replica,core_area_um2,24557.4
 lpm_replica,die_area_um2,25281
@@ -27,7 +27,7 @@ lpm_replica,excepted_endpoints,0
 lpm_replica,exceptions,2
 lpm_replica,hold_slack_ns,0.008492
 lpm_replica,period_ns,1
-lpm_replica,power_mw,42.2248
+lpm_replica,power_mw,42.2201
 lpm_replica,setup_slack_ns,0.053239
 lpm_replica,synth_cells,11803
 lpm_replica,timed_endpoints,12174
