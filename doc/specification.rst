@@ -1576,8 +1576,10 @@ With five ways the replica is 159 x 159 um and places at 53.6% utilization
 The spine offers about 16,000 um2. The top places 15,638 cells (the synthesis
 gave 6,959), of which about 2,700 are hold buffers on ``pclk`` paths, where
 the 300 ps hold uncertainty applies, about 700 are the key and result port
-gates and buffers beside the replicas, and 525 are spares. The clock and
-IR-drop margins are derived in `Clocking`_ and `Power`_.
+gates and buffers beside the replicas, and 525 are spares. The routed top
+of the clean sign-off run (layout R13) holds 17,179 cells, of which 3,938 are
+hold cells and 931 are spares. The clock and IR-drop margins are derived in
+`Clocking`_ and `Power`_.
 
 Each hash way holds 256 rows of three entries, 768 entries in all, which
 bounds the long routes that a way can hold. The reference model's capacity

@@ -32,7 +32,7 @@ were free. The entries are taken from the least A0 slack up, and each tries
 the three nearest free NOR2 and the three nearest free AO22 cells (the AO22 as
 an AND2 of the old inverter's output and the not-pending QN net). The spare
 with the most setup slack at SS on the placement's wire estimate is kept. The
-script stops when that slack is below the flow's setup margin (10 ps) or when
+script stops when that slack is below the flow's setup margin (10 ps, 40 ps since the plan's review) or when
 a join is longer than 50 um, twice the spare reach.
 
 .. list-table:: Spares of the replica change, joins in um, setup slack at SS
@@ -351,3 +351,69 @@ The A0 databases used here are older than the top's M6 supply belt (commit
 3694440), so B0 must be made again from the A0 layouts of the commit that
 ships. The scripts find every net, flop and spare on the database that they
 are given, and a new A0 layout may give other spares and figures.
+
+On the A0 of the clean run
+--------------------------
+
+After the clean ``make signoff`` run of commit e6329b5 (record "Whole
+sign-off from a clean checkout"), the B0 stages ran on its A0 databases at
+commit 28e62c3, which holds the reviewed plan (replica spares must leave
+40 ps, the top's joins may reach 120 um)::
+
+   make THREADS=6 b0-layout b0-gates
+   make THREADS=6 b0-signoff B0_SIGNOFF_ONLY=lock,frozen,equiv,slack,routing,goals
+   make xor-base-layers
+   make THREADS=6 handoff HANDOFF_STEPPING=B0
+
+The first try at commit bdfcfe2 stopped at the top, whose longest join came
+to 59.3 um against the 50 um then set for both levels.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Replica
+     - Top
+   * - spare cells taken (``make b0-gates``, limit 30)
+     - 15 (10 NOR2, 5 AO22)
+     - 11
+   * - nets routed again
+     - 65
+     - 25
+   * - frozen (ports, logic, placement, base layers)
+     - pass
+     - pass
+   * - equivalence with the synthesized B0 RTL
+     - pass
+     - pass
+   * - setup slack at SS, sign-off
+     - +53.2 ps (A0 +53.2)
+     - +45.2 ps (A0 +45.2)
+   * - hold slack, sign-off
+     - +8.5 ps (A0 +8.5)
+     - -8.2 ps in ``shift`` at FF (A0 +10.8)
+   * - routing
+     - pass
+     - pass
+   * - goals of 0 cells added, removed, moved and resized
+     - pass
+     - pass
+   * - XOR below M1 against A0, 16 layers
+     - 0 differences (9.0 million polygons)
+     - 0 differences, merged top (100.5 million polygons)
+
+The hit registers of the replica keep at least 165.1 ps of estimated setup
+slack (entry 13); the script's table for the fifteen entries is in
+``build/b0/lpm_replica/b0_eco.log``. The goals group also reported the
+locked goals on die area and bench figures as not measured, because those
+figures come from groups that the partial run left out.
+
+The top misses hold in the ``shift`` mode by 0.4 ps at SS, 3.1 ps at TT and
+8.2 ps at FF, on the chain 5 hop from ``u_apb.u_init_done_sync.capture`` into
+the falling-edge spare flop (``spare_5_sdfhx1_6/SI``). The clock AO22 of the
+change delays that flop's clock by about 25 ps at FF, and on this A0 the hop
+had less hold slack than that, where the A0 of commit 702ac44 gave the hop
+into its flop 338.4 ps. The script picks the falling-edge flop by distance and
+does not yet weigh the hold slack of its chain hop, so this miss stands in
+``signoff/pending``. Neither B0 level had a whole sign-off run on this A0.
