@@ -82,6 +82,16 @@ Not in this run
   the same A0 databases (record "B0 ECO on the routed A0").
 * The strap pairs beside the replica's SRAM halos (record "Top static IR
   drop") are not in the flow of this commit.
-* The release run of the sign-off command (``--release``) is a separate run.
+* The release bars were run afterwards with ``signoff run --release`` on the
+  databases of this run, from a checkout at commit bdfcfe2 whose A0
+  configurations, constraints, RTL, bench and pending list equal those of
+  e6329b5. Both passed (excerpts ``release_lpm_replica.txt`` and
+  ``release_elgafar_lpm.txt``)::
+
+     SIGNOFF PASS lpm_replica: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+     SIGNOFF PASS elgafar_lpm: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+  The top's release run also passed the record check against the figures
+  that this run wrote into ``runs/signoff.csv``.
 * CI passed on commit 6a6342c in 24 minutes. The later commits change the
   B0 patches, the B0 ECO limits and documents, which CI does not run.
