@@ -1403,55 +1403,57 @@ check pairs them by name.
      - Spare instance
      - Connections
    * - falling-edge flop
-     - ``spare_6_sdfhx1_6``
-     - ``clknet_leaf_1_pclk`` in A0, scan chain 5. D from the next-state
-       AO22 (0.9), clock from the clock AO22 (19.0), QN to both inputs of
-       the copy NOR2 (19.4)
+     - ``spare_84_sdfhx1_6``
+     - ``clknet_leaf_0_pclk`` in A0, scan chain 5. D from the next-state
+       AO22 (28.9), clock from the clock AO22 (0.9), QN to both inputs of
+       the copy NOR2 (1.6)
    * - next-state AO22
-     - ``spare_6_ao22x1_5``
-     - A1 hold, A2 clear_n, B1 and B2 ``push_while_full`` (19.1 from its
-       driver)
+     - ``spare_5_ao22x1_5``
+     - A1 hold, A2 clear_n (46.0), B1 and B2 ``push_while_full`` (17.0 from
+       its driver)
    * - clear NAND2
-     - ``spare_15_nand2x1_1``
-     - clear_n = NAND2 of ``status_write_strobe`` (13.8 from its driver) and
-       ``pwdata[16]`` after its input buffer, to the AO22 (31.4)
+     - ``spare_4_nand2x1_1``
+     - clear_n = NAND2 of ``status_write_strobe`` (43.3 from its driver) and
+       ``pwdata[16]`` after its input buffer (29.1), to the AO22 (46.0)
    * - hold NOR2
-     - ``spare_6_nor2x1_2``
-     - hold = NOR2 of the copy's QN (19.1) and the APB block's active-high
-       reset, the complement of ``u_apb``'s ``rst_n``, which A0 builds from
-       ``bypass_n`` and ``synchronized_n`` of ``u_apb_reset_pclk`` and buffers
-       to every APB register
+     - ``spare_5_nor2x1_2``
+     - hold = NOR2 of the copy's QN (1.6) and the APB block's active-high
+       reset (4.2), the complement of ``u_apb``'s ``rst_n``, which A0 builds
+       from ``bypass_n`` and ``synchronized_n`` of ``u_apb_reset_pclk`` and
+       buffers to every APB register
    * - copy flop
-     - ``spare_25_sdfhx1_6``
-     - ``clknet_leaf_0_pclk``, scan chain 5, unchanged. D from the copy NOR2
-       (1.4), QN to the hold NOR2 and the output inverter (52.9)
+     - ``spare_5_sdfhx1_6``
+     - ``clknet_leaf_1_pclk``, scan chain 5, unchanged. D from the copy NOR2
+       (31.5), QN to the hold NOR2 and the output inverter (0.8)
    * - copy NOR2
-     - ``spare_25_nor2x1_2``
+     - ``spare_84_nor2x1_2``
      - both inputs on the falling-edge flop's QN, an inverter that does not
        depend on the level of its group's tie cell
    * - output inverter
-     - ``spare_29_invx1_4``
-     - the bit from the copy's QN, to the read AO22 (0.3)
+     - ``spare_6_invx1_3``
+     - the bit from the copy's QN (42.8), to the read AO22 (35.6)
    * - read AO22
-     - ``spare_29_ao22x1_5``
+     - ``spare_15_ao22x1_5``
      - A1 ``status_read_select``, A2 the bit, B1 and B2 the net that drives
-       the first hold buffer of ``prdata[16]`` (9.2), whose input it then
-       drives
+       the first hold buffer of ``prdata[16]`` (11.4), whose input it then
+       drives (12.4)
    * - clock AO22 and two inverters
-     - ``spare_25_ao22x1_5``, ``spare_25_invx1_3``, ``spare_25_invx1_4``
-     - clock = ``pclk`` XNOR ``scan_en``, from ``clknet_leaf_1_pclk`` (0.8
+     - ``spare_84_ao22x1_5``, ``spare_84_invx1_4``, ``spare_84_invx1_3``
+     - clock = ``pclk`` XNOR ``scan_en``, from ``clknet_leaf_0_pclk`` (0.3
        from a sink of that leaf) and the falling-edge flop's own ``scan_en``
        net
 
 In the ``shift`` mode ``scan_en`` is 1, the clock AO22 passes ``pclk``
 itself, and the falling-edge flop shifts on the rising edge like the rest of
 chain 5, whose length does not change. The AO22 delays that flop's clock by
-about 25 ps at FF. The chain hop into it comes from
-``u_apb.g_data[0].stored[9]`` through nine hold buffers and has 338.4 ps of
-hold slack in the ``shift`` mode at FF in the routed A0 top of commit 702ac44
-(its FF SPEF, timed in the layout tool), so the hop is kept. The sink moves
-from its leaf to the AO22, so the frozen clock tree check must list it as an
-exception.
+about 33 ps at FF, and the chain hop into the flop loses that much hold
+slack. The ECO script therefore times the hop into each free ``pclk`` spare
+flop in the ``shift`` mode at FF, on the sign-off parasitics of the routed A0
+top, and takes the falling-edge flop only from those with 45 ps or more. On
+the A0 of the clean run of commit e6329b5 the five hops had 23.9 to 79.9 ps,
+and ``spare_84_sdfhx1_6`` alone qualified. The cells above are that run's
+choice, with their joins in um from its ECO log. The sink moves from its leaf
+to the AO22, so the frozen clock tree check must list it as an exception.
 
 The read AO22 stands at the head of the four hold buffers that A0 put on
 ``prdata[16]``, so every A0 path to that port keeps them and gains the AO22's

@@ -51,10 +51,16 @@ $(B0_REPLICA)/5_route.odb: $(BUILD)/lpm_replica/7_eco.odb flow/lpm_replica/b0_ec
 	set -o pipefail; LEVEL=lpm_replica BUILD=$(B0) B0_START=$< B0_MAX_JOIN=$(B0_MAX_JOIN) B0_MIN_SLACK=$(B0_MIN_SLACK) \
 	  $(PNR) flow/lpm_replica/b0_eco.tcl 2>&1 | tee $(@D)/b0_eco.log
 
-$(B0_TOP)/5_route.odb: $(BUILD)/elgafar_lpm/7_eco.odb flow/elgafar_lpm/b0_eco.tcl $(B0_REPLICA)/views/views.done \
-  $(call b0_layout_inputs,elgafar_lpm)
+# The falling-edge flop's clock AO22 takes about 33 ps of hold from its scan hop at FF, and the hop keeps 12 ps
+# more for the change's own wires.
+B0_SCAN_HOLD_MIN ?= 45
+$(BUILD)/elgafar_lpm/6_final_FF.spef: $(BUILD)/elgafar_lpm/7_eco.odb ;
+
+$(B0_TOP)/5_route.odb: $(BUILD)/elgafar_lpm/7_eco.odb $(BUILD)/elgafar_lpm/6_final_FF.spef flow/elgafar_lpm/b0_eco.tcl \
+  $(B0_REPLICA)/views/views.done $(call b0_layout_inputs,elgafar_lpm)
 	mkdir -p $(@D)
 	set -o pipefail; LEVEL=elgafar_lpm BUILD=$(B0) B0_START=$< B0_MAX_JOIN=$(B0_TOP_MAX_JOIN) \
+	  B0_PARASITICS_FF=$(BUILD)/elgafar_lpm/6_final_FF.spef B0_SCAN_HOLD_MIN=$(B0_SCAN_HOLD_MIN) \
 	  $(PNR) flow/elgafar_lpm/b0_eco.tcl 2>&1 | tee $(@D)/b0_eco.log
 
 # Extract and report as A0 does
@@ -116,8 +122,8 @@ b0-gates-bad:
 B0_SIGNOFF_ONLY ?=
 b0-signoff: b0-layout b0-designs
 	rm -f $(B0)/signoff.failed
-	$(SIGNOFF) run signoff/lpm_replica_b0.toml -D b0=$(B0) $(if $(B0_SIGNOFF_ONLY),--only $(B0_SIGNOFF_ONLY)) \
+	$(SIGNOFF) run signoff/lpm_replica_b0.toml -D b0=$(B0) $(SIGNOFF_FLAGS) $(if $(B0_SIGNOFF_ONLY),--only $(B0_SIGNOFF_ONLY)) \
 	  --out $(B0)/signoff_lpm_replica || touch $(B0)/signoff.failed
-	$(SIGNOFF) run signoff/elgafar_lpm_b0.toml -D b0=$(B0) $(if $(B0_SIGNOFF_ONLY),--only $(B0_SIGNOFF_ONLY)) \
+	$(SIGNOFF) run signoff/elgafar_lpm_b0.toml -D b0=$(B0) $(SIGNOFF_FLAGS) $(if $(B0_SIGNOFF_ONLY),--only $(B0_SIGNOFF_ONLY)) \
 	  --out $(B0)/signoff_elgafar_lpm || touch $(B0)/signoff.failed
 	test ! -e $(B0)/signoff.failed

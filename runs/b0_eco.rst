@@ -417,3 +417,32 @@ had less hold slack than that, where the A0 of commit 702ac44 gave the hop
 into its flop 338.4 ps. The script picks the falling-edge flop by distance and
 does not yet weigh the hold slack of its chain hop, so this miss stands in
 ``signoff/pending``. Neither B0 level had a whole sign-off run on this A0.
+
+Scan hop hold of the falling-edge flop
+--------------------------------------
+
+The top's ECO script now times the chain 5 hop into each free ``pclk`` spare
+flop in the ``shift`` mode at FF, on the sign-off parasitics of the routed A0
+top (``6_final_FF.spef``), and takes the falling-edge flop only from hops
+with 45 ps or more (``B0_SCAN_HOLD_MIN``). The miss above showed what the
+clock AO22 costs: the hop into ``spare_5_sdfhx1_6`` went from +24.7 ps in A0
+to -8.2 ps in B0, 32.9 ps. On the same A0 (the clean run of commit e6329b5)
+the script printed::
+
+   b0: spare_0_sdfhx1_6       scan input hold 28.7 ps at FF
+   b0: spare_5_sdfhx1_6       scan input hold 24.7 ps at FF
+   b0: spare_83_sdfhx1_6      scan input hold 23.9 ps at FF
+   b0: spare_84_sdfhx1_6      scan input hold 79.9 ps at FF
+   b0: spare_131_sdfhx1_6     scan input hold 43.1 ps at FF
+
+It took ``spare_84_sdfhx1_6`` as the falling-edge flop and
+``spare_5_sdfhx1_6`` as the copy, with a longest join of 59.3 um and 11 spare
+cells (``make b0-gates``). ``make THREADS=6 b0-top b0-gates`` and then
+``signoff run signoff/elgafar_lpm_b0.toml -D b0=build/b0`` with ``--only
+slack`` gave::
+
+   PASS  slack        39 of 39 items passed, 257 s
+   figures: period_ns=1 setup_slack_ns=0.045228 hold_slack_ns=0.010827
+
+The B0 top's sign-off setup and hold slack are now those of A0 (+45.2 ps and
++10.8 ps), and the pending row of the hold miss is removed.

@@ -201,7 +201,32 @@ proc nearest_flop {flops points} {
   lappend ::taken_spares $best
   return $best
 }
-set falling [nearest_flop $flops [list [center [[driver $push_while_full] getInst]] \
+
+# Keep the falling-edge flop off scan hops with little hold slack
+# In shift mode its clock passes the clock AO22, which delays it by about 33 ps at FF, and the hop into its scan
+# input loses that much hold slack. Only flops whose hop has B0_SCAN_HOLD_MIN in A0 are candidates.
+read_spef -corner shift_FF [setting B0_PARASITICS_FF]
+proc scan_hold_slack {flop} {
+  with_output_to_variable text {
+    report_checks -path_delay min -scenes [get_scenes shift_FF] -to [get_pins [$flop getName]/SI] -format end -digits 1
+  }
+  if {![regexp {(-?[0-9]+\.[0-9]+) \((VIOLATED|MET)\)} $text -> slack]} {
+    error "no shift hold check reaches [$flop getName]/SI"
+  }
+  return $slack
+}
+set candidates {}
+foreach flop $flops {
+  set slack [scan_hold_slack $flop]
+  puts [format "b0: %-22s scan input hold %.1f ps at FF" [$flop getName] $slack]
+  if {$slack >= [setting B0_SCAN_HOLD_MIN]} {
+    lappend candidates $flop
+  }
+}
+if {![llength $candidates]} {
+  error "no free pclk spare flop has [setting B0_SCAN_HOLD_MIN] ps of scan input hold slack"
+}
+set falling [nearest_flop $candidates [list [center [[driver $push_while_full] getInst]] \
   [center [[driver $write_strobe] getInst]]]]
 set copy [nearest_flop $flops [list [center $falling]]]
 
