@@ -8,6 +8,7 @@ import re
 import sys
 
 CORNERS = ("SS", "TT", "FF")
+CLOCK_SLEW = 20.0
 
 
 def contents(top, replica):
@@ -64,6 +65,41 @@ def table(rows, widths):
     return lines
 
 
+def pin_block(text, pin):
+    """Give the Liberty text of one pin group"""
+    start = text.find(f'pin("{pin}")')
+    if start < 0:
+        return None
+    depth = 0
+    for index in range(text.index("{", start), len(text)):
+        depth += {"{": 1, "}": -1}.get(text[index], 0)
+        if depth == 0:
+            return text[start:index]
+    return None
+
+
+def clock_figures(lib, clock, slew):
+    """Give a clock pin's minimum period and its rising clock tree paths at one input slew"""
+    with open(lib) as handle:
+        text = handle.read()
+    block = pin_block(text, clock)
+    if block is None:
+        sys.exit(f"handoff: {lib} has no pin {clock}")
+    figures = {}
+    period = re.search(r"timing_type : minimum_period;\s*rise_constraint\(scalar\)\s*\{\s*values\(\"([-0-9.]+)\"\)", block)
+    figures["period"] = float(period.group(1)) if period else None
+    for kind in ("min", "max"):
+        found = re.search(rf"timing_type : {kind}_clock_tree_path;\s*cell_rise\((\w+)\)\s*\{{\s*values\(\"([^\"]+)\"\)", block)
+        if not found:
+            sys.exit(f"handoff: {lib} gives {clock} no {kind} clock tree path")
+        template = re.search(rf"lu_table_template\({found.group(1)}\)\s*\{{[^}}]*index_1\(\"([^\"]+)\"\)", text)
+        slews = [float(value) for value in template.group(1).split(",")]
+        if slew not in slews:
+            sys.exit(f"handoff: {lib} has no {slew} ps point in the clock tree table of {clock}")
+        figures[kind] = float(found.group(2).split(",")[slews.index(slew)])
+    return figures
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--folder", required=True)
@@ -112,6 +148,25 @@ def main():
         "The two SDC files are the modes as the layout tool read them on the final layout, drivers",
         "included. Their port budgets name the register clock pin whose arrival is nearest the mean,",
         "so they apply to the netlists and SPEF files of this folder only.",
+        "",
+        "Clock figures",
+        "-------------",
+        "",
+        f"The abstracts give these figures in ps, the clock tree paths for a rising clock at a {CLOCK_SLEW:g} ps",
+        "input slew, from the early to the late arrival with the 5% derate applied.",
+        "",
+    ]
+    clocks = {corner: {clock: clock_figures(os.path.join(args.folder, f"elgafar_lpm_{corner}.lib"), clock, CLOCK_SLEW)
+                       for clock in ("clk_core", "pclk")} for corner in CORNERS}
+    rows = [("Figure",) + CORNERS,
+            ("clk_core minimum period",) + tuple(
+                "none" if clocks[corner]["clk_core"]["period"] is None else f"{clocks[corner]['clk_core']['period']:.1f}"
+                for corner in CORNERS)]
+    for clock in ("clk_core", "pclk"):
+        rows.append((f"{clock} clock tree path",) + tuple(
+            f"{clocks[corner][clock]['min']:.1f} to {clocks[corner][clock]['max']:.1f}" for corner in CORNERS))
+    text += table(rows, [max(len(row[column]) for row in rows) for column in range(4)])
+    text += [
         "",
         "Estimates",
         "---------",
