@@ -13,7 +13,7 @@ diff -ruN a/tb/elgafar_lpm_tb.sv b/tb/elgafar_lpm_tb.sv
    // Register offsets
    localparam logic [11:0] INFO = 12'h000;
    localparam logic [11:0] STATUS = 12'h004;
-@@ -225,6 +230,7 @@
+@@ -222,6 +227,7 @@
    logic [7:0] location_row;
    bit sticky_corrected;
    bit sticky_uncorrected;
@@ -21,7 +21,7 @@ diff -ruN a/tb/elgafar_lpm_tb.sv b/tb/elgafar_lpm_tb.sv
  
    // Bench-built hash rows
    logic [119:0] built_hash [5][256];
-@@ -877,20 +883,43 @@
+@@ -853,20 +859,43 @@
      end
    end
  
@@ -69,7 +69,7 @@ diff -ruN a/tb/elgafar_lpm_tb.sv b/tb/elgafar_lpm_tb.sv
      while (pready !== 1'b1) begin
        if (pready !== 1'b0)
          fail($sformatf("pready %b during an access to %03h", pready, job_address));
-@@ -899,16 +928,24 @@
+@@ -875,16 +904,24 @@
          fail($sformatf("no pready within 16 cycles at %03h", job_address));
          break;
        end
@@ -98,7 +98,7 @@ diff -ruN a/tb/elgafar_lpm_tb.sv b/tb/elgafar_lpm_tb.sv
  
      // Note where the completing edge lies against the core reset
      @(posedge pclk);
-@@ -928,7 +965,7 @@
+@@ -904,7 +941,7 @@
          presetn = 1'b1;
        end
      end
@@ -107,7 +107,7 @@ diff -ruN a/tb/elgafar_lpm_tb.sv b/tb/elgafar_lpm_tb.sv
      apb_edge_time = $realtime;
      psel = 1'b0;
      penable = 1'b0;
-@@ -954,6 +991,7 @@
+@@ -936,6 +973,7 @@
        IRQ_ENABLE: irq_enable = data & 32'h300;
        CMD_DATA0, CMD_DATA0 + 4, CMD_DATA0 + 8, CMD_DATA0 + 12: staged_data[(address - CMD_DATA0) / 4] = data;
        CMD_TARGET: staged_target = data & 32'h8000_ff0f;
@@ -115,7 +115,7 @@ diff -ruN a/tb/elgafar_lpm_tb.sv b/tb/elgafar_lpm_tb.sv
        default: ;
      endcase
    endfunction
-@@ -1016,6 +1054,8 @@
+@@ -992,6 +1030,8 @@
      if (staged_target !== target_word)
        apb_write(CMD_TARGET, target_word);
      apb_access(1'b1, CMD_PUSH, 32'h0, ignored, push_error, push_follow_up);
@@ -124,15 +124,15 @@ diff -ruN a/tb/elgafar_lpm_tb.sv b/tb/elgafar_lpm_tb.sv
      command.target = 4'(push_target);
      command.row = 8'(push_row);
      command.word = push_raw ? push_payload : encode(code, push_payload[119:0]);
-@@ -1357,6 +1397,7 @@
+@@ -1303,6 +1343,7 @@
      location_row = '0;
      sticky_corrected = 0;
      sticky_uncorrected = 0;
 +    overflow_state = OVERFLOW_CLEAR;
    endfunction
  
-   // Release presetn
-@@ -3004,6 +3045,280 @@
+   // Clear the APB side of the model
+@@ -2940,6 +2981,280 @@
      check_error_state("after test_mode");
    endtask
  
@@ -413,15 +413,7 @@ diff -ruN a/tb/elgafar_lpm_tb.sv b/tb/elgafar_lpm_tb.sv
    // Rearm once, reset the APB side, and let one uncorrectable row reach the collector near the reset's end
    // A level 1 flag follows edge t + 3 of a key taken at edge t and passes the column and half stages, so the
    // collector takes it at edge t + 6. The APB reset in clk_core rises three or four edges after presetn, so an
-@@ -3190,6 +3505,7 @@
-     location_row = '0;
-     sticky_corrected = 0;
-     sticky_uncorrected = 0;
-+    overflow_state = OVERFLOW_CLEAR;
-     for (int i = 0; i < 4; i++)
-       staged_data[i] = '0;
-     staged_target = '0;
-@@ -3230,6 +3546,7 @@
+@@ -3153,6 +3468,7 @@
          "ecc": watchdog_ns += 2.0e5;
          "reset_phases", "core_push": watchdog_ns += 1.0e5;
          "routes": watchdog_ns += 1.5e5;
@@ -429,7 +421,7 @@ diff -ruN a/tb/elgafar_lpm_tb.sv b/tb/elgafar_lpm_tb.sv
          "core_reset", "apb_reset", "empty", "fifo", "registers", "no_route", "apb_access", "reset_bypass",
          "rearm_reset": watchdog_ns += 6.0e4;
          default: begin
-@@ -3278,6 +3595,8 @@
+@@ -3201,6 +3517,8 @@
          "apb_access": test_apb_access();
          "reset_bypass": test_reset_bypass();
          "rearm_reset": test_rearm_reset();
@@ -441,7 +433,7 @@ diff -ruN a/tb/elgafar_lpm_tb.sv b/tb/elgafar_lpm_tb.sv
 diff -ruN a/tb/lpm_replica_tb.sv b/tb/lpm_replica_tb.sv
 --- a/tb/lpm_replica_tb.sv
 +++ b/tb/lpm_replica_tb.sv
-@@ -1159,6 +1159,120 @@
+@@ -1130,6 +1130,120 @@
      look_up_known(1);
    endtask
  
@@ -562,7 +554,7 @@ diff -ruN a/tb/lpm_replica_tb.sv b/tb/lpm_replica_tb.sv
    // Main sequence
    initial begin
      rst_core_n = 1'b0;
-@@ -1211,6 +1325,7 @@
+@@ -1182,6 +1296,7 @@
        "workload": test_workload();
        "walk": test_walk();
        "errors": test_errors();

@@ -37,42 +37,41 @@ REPLICA_BIN := $(REPLICA_DIR)/V$(REPLICA_TOP)
 
 .PHONY: bench-verilator bench-verilator-build bench-replica
 
+# Build a bench binary
+# Arguments: the bench's top, its folder and its files.
+define verilator_build
+@mkdir -p $(2)
+verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style \
+  --top-module $(1) -Mdir $(2) -o V$(1) $(3) > $(2)/build.log 2>&1 \
+  || { tail -n 30 $(2)/build.log; exit 1; }
+endef
+
+# Run each plusargs entry of a list and judge its log
+# Arguments: the runs, the simulator command and the log path up to the run's name.
+define bench_runs
+@status=0; \
+for run in $(1); do \
+  args="+$$(echo $$run | sed 's/,/ +/g')"; \
+  log=$(3)$$(echo $$run | tr '=,:' '-__').log; \
+  start=$$(date +%s%N); \
+  $(2) $$args +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1; code=$$?; \
+  seconds=$$(awk "BEGIN { print ($$(date +%s%N) - $$start) / 1e9 }"); \
+  $(bench_verdict); \
+  printf '%-24s %s %6.1f s   %s\n' "$$run" $$verdict $$seconds "$$(grep '^FIGURE' $$log | tr '\n' ' ')"; \
+done; \
+exit $$status
+endef
+
 bench-verilator-build: $(BENCH_BIN)
 
 $(BENCH_BIN): $(BENCH_FILES) tb/bench.mk
-	@mkdir -p $(BENCH_DIR)
-	verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style \
-	  --top-module $(BENCH_TOP) -Mdir $(BENCH_DIR) -o V$(BENCH_TOP) $(BENCH_FILES) > $(BENCH_DIR)/build.log 2>&1 \
-	  || { tail -n 30 $(BENCH_DIR)/build.log; exit 1; }
+	$(call verilator_build,$(BENCH_TOP),$(BENCH_DIR),$(BENCH_FILES))
 
 bench-verilator: $(BENCH_BIN)
-	@status=0; \
-	for run in $(BENCH_RUNS); do \
-	  args="+$$(echo $$run | sed 's/,/ +/g')"; \
-	  log=$(BENCH_DIR)/$$(echo $$run | tr '=,:' '-__').log; \
-	  start=$$(date +%s%N); \
-	  $(BENCH_BIN) $$args +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1; code=$$?; \
-	  seconds=$$(awk "BEGIN { print ($$(date +%s%N) - $$start) / 1e9 }"); \
-	  $(bench_verdict); \
-	  printf '%-24s %s %6.1f s   %s\n' "$$run" $$verdict $$seconds "$$(grep '^FIGURE' $$log | tr '\n' ' ')"; \
-	done; \
-	exit $$status
+	$(call bench_runs,$(BENCH_RUNS),$(BENCH_BIN),$(BENCH_DIR)/)
 
 $(REPLICA_BIN): $(REPLICA_FILES) tb/bench.mk
-	@mkdir -p $(REPLICA_DIR)
-	verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style \
-	  --top-module $(REPLICA_TOP) -Mdir $(REPLICA_DIR) -o V$(REPLICA_TOP) $(REPLICA_FILES) > $(REPLICA_DIR)/build.log 2>&1 \
-	  || { tail -n 30 $(REPLICA_DIR)/build.log; exit 1; }
+	$(call verilator_build,$(REPLICA_TOP),$(REPLICA_DIR),$(REPLICA_FILES))
 
 bench-replica: $(REPLICA_BIN)
-	@status=0; \
-	for run in $(REPLICA_RUNS); do \
-	  args="+$$(echo $$run | sed 's/,/ +/g')"; \
-	  log=$(REPLICA_DIR)/$$(echo $$run | tr '=,' '-_').log; \
-	  start=$$(date +%s%N); \
-	  $(REPLICA_BIN) $$args +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1; code=$$?; \
-	  seconds=$$(awk "BEGIN { print ($$(date +%s%N) - $$start) / 1e9 }"); \
-	  $(bench_verdict); \
-	  printf '%-24s %s %6.1f s   %s\n' "$$run" $$verdict $$seconds "$$(grep '^FIGURE' $$log | tr '\n' ' ')"; \
-	done; \
-	exit $$status
+	$(call bench_runs,$(REPLICA_RUNS),$(REPLICA_BIN),$(REPLICA_DIR)/)

@@ -12,7 +12,7 @@ module elgafar_lpm_tb;
   localparam int QUEUE = 64;
   localparam int COMMANDS = 1024;
   localparam int MAX_ROWS = 8192;
-  localparam int MAX_WORDS = 8192;
+  localparam int MAX_ROUTES = 8192;
   localparam int MAX_POOL = 16384;
   localparam int MAX_ERRORS = 20;
   localparam real PCLK_PERIOD = 10.0;
@@ -29,12 +29,9 @@ module elgafar_lpm_tb;
   localparam logic [11:0] UNCORRECTED_COUNT = 12'h034;
   localparam logic [11:0] ERR_LOCATION = 12'h038;
 
-  // Vector end markers and buffer fill
-  // The buffers are filled before each read with a word that no file holds, so a missing marker is found.
+  // Vector end markers, all ones in the file's width
   localparam logic [139:0] ROWS_END = '1;
-  localparam logic [63:0] WORDS_END = '1;
-  localparam logic [139:0] ROWS_FILL = {4'hd, 8'h5a, {4{32'hdeadbeef}}};
-  localparam logic [63:0] WORDS_FILL = 64'h0123_4567_dead_beef;
+  localparam logic [139:0] WORDS_END = 140'({64{1'b1}});
 
   // Expected result and queued command
   typedef struct packed {
@@ -285,26 +282,18 @@ module elgafar_lpm_tb;
 
   // Vectors
   logic [139:0] row_words [MAX_ROWS];
-  logic [63:0] words [MAX_WORDS];
   int row_count;
   int word_count;
   int route_count;
-  logic [31:0] route_prefix [MAX_WORDS];
-  int route_length [MAX_WORDS];
-  logic [23:0] route_next_hop [MAX_WORDS];
+  logic [31:0] route_prefix [MAX_ROUTES];
+  int route_length [MAX_ROUTES];
+  logic [23:0] route_next_hop [MAX_ROUTES];
 
   // Report a failure
   function automatic void fail(string message);
     errors++;
     if (errors <= MAX_ERRORS)
       $display("BENCH FAIL %s cycle %0d (%0t): %s", test_name, cycle, $realtime, message);
-  endfunction
-
-  function automatic logic [31:0] next_random(inout logic [31:0] state);
-    state ^= state << 13;
-    state ^= state >> 17;
-    state ^= state << 5;
-    return state;
   endfunction
 
   function automatic logic [31:0] sequence_word();
@@ -315,13 +304,6 @@ module elgafar_lpm_tb;
     if (earliest == latest)
       return $sformatf("%0d", earliest);
     return $sformatf("%0d or %0d", earliest, latest);
-  endfunction
-
-  function automatic int lowest_bit(logic [15:0] bits);
-    for (int i = 0; i < 16; i++)
-      if (bits[i])
-        return i;
-    return -1;
   endfunction
 
   // Clocks
@@ -809,24 +791,28 @@ module elgafar_lpm_tb;
       apb_rise_pclk = pclk_count;
   end
 
+  // Judge pready after an edge of presetn, and return 1 once it has followed the edge or failed to
+  function automatic bit pready_followed(logic level, int since, int earliest, int latest, string moved);
+    if (pready === level) begin
+      if (since < earliest || since > latest)
+        fail($sformatf("pready %s %0d pclk edges after presetn %s, expected %s", moved, since, moved,
+                       edge_range(earliest, latest)));
+      $display("[%s] pready %s %0d pclk edges after presetn %s", test_name, moved, since, moved);
+      return 1;
+    end
+    if (pready !== !level || since >= latest) begin
+      fail($sformatf("pready %b %0d pclk edges after presetn %s", pready, since, moved));
+      return 1;
+    end
+    return 0;
+  endfunction
+
   // Measure when pready falls and rises around an APB reset
   // At power-up pready is unknown until the reset synchronizer has taken presetn, which takes up to three edges.
   function automatic void watch_pready();
-    int since;
-    if (pready_watch == 1) begin
-      since = pclk_count - apb_fall_pclk;
-      if (pready === 1'b0) begin
-        if (since < pready_fall_earliest || since > pready_fall_latest)
-          fail($sformatf("pready fell %0d pclk edges after presetn fell, expected %s", since,
-                         edge_range(pready_fall_earliest, pready_fall_latest)));
-        $display("[%s] pready fell %0d pclk edges after presetn fell", test_name, since);
-        pready_watch = 2;
-      end
-      else if (pready !== 1'b1 || since >= pready_fall_latest) begin
-        fail($sformatf("pready %b %0d pclk edges after presetn fell", pready, since));
-        pready_watch = 2;
-      end
-    end
+    if (pready_watch == 1
+        && pready_followed(1'b0, pclk_count - apb_fall_pclk, pready_fall_earliest, pready_fall_latest, "fell"))
+      pready_watch = 2;
     if (pready_watch != 2)
       return;
     if (presetn !== 1'b1 || apb_rise_pclk < apb_fall_pclk) begin
@@ -834,18 +820,8 @@ module elgafar_lpm_tb;
         fail($sformatf("pready %b during the APB reset", pready));
       return;
     end
-    since = pclk_count - apb_rise_pclk;
-    if (pready === 1'b1) begin
-      if (since < pready_rise_earliest || since > pready_rise_latest)
-        fail($sformatf("pready rose %0d pclk edges after presetn rose, expected %s", since,
-                       edge_range(pready_rise_earliest, pready_rise_latest)));
-      $display("[%s] pready rose %0d pclk edges after presetn rose", test_name, since);
+    if (pready_followed(1'b1, pclk_count - apb_rise_pclk, pready_rise_earliest, pready_rise_latest, "rose"))
       pready_watch = 0;
-    end
-    else if (pready !== 1'b0 || since >= pready_rise_latest) begin
-      fail($sformatf("pready %b %0d pclk edges after presetn rose", pready, since));
-      pready_watch = 0;
-    end
   endfunction
 
   // Judge a push by the pclk edge that completes it
@@ -936,15 +912,21 @@ module elgafar_lpm_tb;
       note_write(job_address & 12'hffc, job_data);
   endtask
 
-  task automatic apb_access(input bit write, input logic [11:0] address, input logic [31:0] data,
-                            output logic [31:0] read_data, output logic error, input int follow_up = 0);
+  // Post one transfer to the APB process and wait for it
+  task automatic apb_post(input bit write, input logic [11:0] address, input logic [31:0] data, input int follow_up,
+                          input bit check);
     job_write = write;
     job_address = address;
     job_data = data;
     job_follow_up = follow_up;
-    job_check = 0;
+    job_check = check;
     apb_requested++;
     wait (apb_served == apb_requested);
+  endtask
+
+  task automatic apb_access(input bit write, input logic [11:0] address, input logic [31:0] data,
+                            output logic [31:0] read_data, output logic error, input int follow_up = 0);
+    apb_post(write, address, data, follow_up, 1'b0);
     read_data = job_read_data;
     error = job_error;
   endtask
@@ -975,16 +957,10 @@ module elgafar_lpm_tb;
 
   task automatic expect_register(input logic [11:0] address, input logic [31:0] value, input logic [31:0] mask,
                                  input string what);
-    job_write = 0;
-    job_address = address;
-    job_data = '0;
-    job_follow_up = 0;
-    job_check = 1;
     job_value = value;
     job_mask = mask;
     job_what = what;
-    apb_requested++;
-    wait (apb_served == apb_requested);
+    apb_post(1'b0, address, '0, 0, 1'b1);
   endtask
 
   // Push commands in one process
@@ -1008,7 +984,7 @@ module elgafar_lpm_tb;
     code = code_of(push_target, hash_ways);
     if (push_flip_shadow)
       push_payload = encode(code, lpm_tb_table::data[push_target][push_row]) ^ push_payload;
-    words_needed = (code == CODE_NEXT_HOP) ? 1 : (code == CODE_HASH || code == CODE_NONE) ? 4 : 2;
+    words_needed = word_bits(code) / 32;
     for (int i = 0; i < words_needed; i++)
       if (staged_data[i] !== push_payload[32 * i +: 32])
         apb_write(CMD_DATA0 + 12'(4 * i), push_payload[32 * i +: 32]);
@@ -1045,13 +1021,13 @@ module elgafar_lpm_tb;
   endfunction
 
   task automatic push_command(input int target, input int row, input logic [127:0] payload, input bit raw,
-                              output logic error, input int follow_up = 0);
+                              output logic error, input int follow_up = 0, input bit flip_shadow = 0);
     push_target = target;
     push_row = row;
     push_payload = payload;
     push_raw = raw;
     push_follow_up = follow_up;
-    push_flip_shadow = 0;
+    push_flip_shadow = flip_shadow;
     push_requested++;
     wait (push_served == push_requested);
     error = push_error;
@@ -1155,67 +1131,42 @@ module elgafar_lpm_tb;
   endfunction
 
   // Vector files
+  task automatic load_words(input string path, input logic [139:0] marker);
+    if (!read_lines(path, marker, word_count))
+      fail($sformatf("%s has no end marker", path));
+  endtask
+
+  // Copy the rows out, so that a key or route file read before they are pushed cannot overwrite them
   task automatic load_rows(input string name);
     string path;
     path = {"tests/cases/", name, ".rows"};
-    for (int i = 0; i < MAX_ROWS; i++)
-      row_words[i] = ROWS_FILL;
-    $readmemh(path, row_words);
-    row_count = -1;
-    for (int i = 0; i < MAX_ROWS; i++) begin
-      if (row_words[i] === ROWS_END) begin
-        row_count = i;
-        break;
-      end
-      if (row_words[i] === ROWS_FILL || $isunknown(row_words[i]))
-        break;
-    end
-    if (row_count < 0) begin
-      fail($sformatf("%s has no end marker", path));
-      row_count = 0;
-    end
+    load_words(path, ROWS_END);
+    row_count = word_count;
+    for (int i = 0; i < row_count; i++)
+      row_words[i] = lines[i];
     $display("[%s] %s: %0d rows", test_name, path, row_count);
-  endtask
-
-  task automatic load_words(input string path);
-    for (int i = 0; i < MAX_WORDS; i++)
-      words[i] = WORDS_FILL;
-    $readmemh(path, words);
-    word_count = -1;
-    for (int i = 0; i < MAX_WORDS; i++) begin
-      if (words[i] === WORDS_END) begin
-        word_count = i;
-        break;
-      end
-      if (words[i] === WORDS_FILL || $isunknown(words[i]))
-        break;
-    end
-    if (word_count < 0) begin
-      fail($sformatf("%s has no end marker", path));
-      word_count = 0;
-    end
   endtask
 
   // Add a key file to the pool
   task automatic load_keys(input string name);
     string path;
     path = {"tests/cases/", name, ".keys"};
-    load_words(path);
+    load_words(path, WORDS_END);
     for (int i = 0; i < word_count; i++)
-      add_pool(words[i][63:32], 1, words[i][24:0]);
+      add_pool(lines[i][63:32], 1, lines[i][24:0]);
     $display("[%s] %s: %0d keys", test_name, path, word_count);
   endtask
 
   task automatic load_routes(input string name);
     string path;
     path = {"tests/cases/", name, ".routes"};
-    load_words(path);
+    load_words(path, WORDS_END);
     route_count = word_count;
     for (int i = 0; i < route_count; i++) begin
-      route_prefix[i] = words[i][63:32];
-      route_length[i] = int'(words[i][29:24]);
-      route_next_hop[i] = words[i][23:0];
-      if (words[i][31:30] != 0 || route_length[i] > 32)
+      route_prefix[i] = lines[i][63:32];
+      route_length[i] = int'(lines[i][29:24]);
+      route_next_hop[i] = lines[i][23:0];
+      if (lines[i][31:30] != 0 || route_length[i] > 32)
         fail($sformatf("%s line %0d is not a route", path, i + 2));
     end
     $display("[%s] %s: %0d routes", test_name, path, route_count);
@@ -1336,17 +1287,12 @@ module elgafar_lpm_tb;
       fail("the replicas did not finish their init");
   endtask
 
-  // Clear the APB side of the model
-  // Commands still queued become optional, because the core side may have taken them already.
-  function automatic void apb_reset_fall();
-    presetn = 1'b0;
-    apb_reset_time = $realtime;
+  // Clear the APB register model
+  function automatic void clear_apb_model();
     for (int i = 0; i < 4; i++)
       staged_data[i] = '0;
     staged_target = '0;
     irq_enable = '0;
-    for (int i = command_head; i < command_tail; i++)
-      commands[i % COMMANDS].optional = 1;
     model_corrected = '0;
     model_uncorrected = '0;
     location_valid = 0;
@@ -1357,6 +1303,16 @@ module elgafar_lpm_tb;
     location_row = '0;
     sticky_corrected = 0;
     sticky_uncorrected = 0;
+  endfunction
+
+  // Clear the APB side of the model
+  // Commands still queued become optional, because the core side may have taken them already.
+  function automatic void apb_reset_fall();
+    presetn = 1'b0;
+    apb_reset_time = $realtime;
+    clear_apb_model();
+    for (int i = command_head; i < command_tail; i++)
+      commands[i % COMMANDS].optional = 1;
   endfunction
 
   // Release presetn
@@ -1493,6 +1449,23 @@ module elgafar_lpm_tb;
     $display("[%s] %s loaded", test_name, name);
   endtask
 
+  // Load the basic keys and table, and check the keys against the walk
+  task automatic load_basic(input int percent);
+    clear_pool();
+    load_keys("basic");
+    load_table("basic", percent, 1'b0);
+    check_keys_with_walk(0, pool_size, "basic");
+  endtask
+
+  // Reload the basic table in traffic, then look up every key
+  task automatic reload_basic();
+    load_table("basic", 100, 1'b0);
+    check_keys_with_walk(0, pool_size, "basic");
+    use_reference = 1;
+    spread_pool();
+    run_traffic(pool_size, 100, 0);
+  endtask
+
   // Find a key by its walk
   function automatic int find_key(bit both_levels, bit group_needed, bit hit_needed, bit group_zero);
     walk_t walk_result;
@@ -1513,15 +1486,9 @@ module elgafar_lpm_tb;
 
   // Rewrite a row through the bypass
   task automatic write_raw(input int target, input int row, input logic [127:0] flips);
-    push_target = target;
-    push_row = row;
-    push_payload = flips;
-    push_raw = 1;
-    push_follow_up = 0;
-    push_flip_shadow = 1;
-    push_requested++;
-    wait (push_served == push_requested);
-    if (push_error !== 1'b0)
+    logic error;
+    push_command(target, row, flips, 1'b1, error, 0, 1'b1);
+    if (error !== 1'b0)
       fail($sformatf("pslverr on a raw push to target %0d row %0d", target, row));
     wait_commands(200);
   endtask
@@ -2058,10 +2025,7 @@ module elgafar_lpm_tb;
   task automatic test_core_reset();
     logic error;
     logic [127:0] payload;
-    clear_pool();
-    load_keys("basic");
-    load_table("basic", 50, 1'b0);
-    check_keys_with_walk(0, pool_size, "basic");
+    load_basic(50);
     apb_write(IRQ_ENABLE, 32'h100);
     apb_write(CMD_DATA0 + 12'h8, 32'h1357_9bdf);
     irq_must_stay_low = 1;
@@ -2092,12 +2056,7 @@ module elgafar_lpm_tb;
     check_error_state("after the core reset");
     expect_register(STATUS, 32'h9, '1, "status after the core reset");
 
-    // Reload the table
-    load_table("basic", 100, 1'b0);
-    check_keys_with_walk(0, pool_size, "basic");
-    use_reference = 1;
-    spread_pool();
-    run_traffic(pool_size, 100, 0);
+    reload_basic();
     check_error_state("after the reload");
 
     // Pulse the core reset between two clock edges in traffic
@@ -2124,10 +2083,7 @@ module elgafar_lpm_tb;
     int kept;
     logic [119:0] clean;
     logic error;
-    clear_pool();
-    load_keys("basic");
-    load_table("basic", 0, 1'b0);
-    check_keys_with_walk(0, pool_size, "basic");
+    load_basic(0);
 
     // Corrupt one next-hop row
     key_index = find_key(0, 0, 1, 0);
@@ -2202,10 +2158,7 @@ module elgafar_lpm_tb;
     int hop_row;
     int unread_row;
     logic [119:0] unread_clean;
-    clear_pool();
-    load_keys("basic");
-    load_table("basic", 0, 1'b0);
-    check_keys_with_walk(0, pool_size, "basic");
+    load_basic(0);
     key_index = find_key(1, 1, 1, 0);
     if (key_index < 0) begin
       fail("no basic key walks both level 1 rows into a hash group and a next hop");
@@ -2451,12 +2404,7 @@ module elgafar_lpm_tb;
     expect_register(STATUS, 32'h9, 32'hf, "status after the FIFO drained");
     check_error_state("after the FIFO drained");
 
-    // Reload the table
-    load_table("basic", 100, 1'b0);
-    check_keys_with_walk(0, pool_size, "basic");
-    use_reference = 1;
-    spread_pool();
-    run_traffic(pool_size, 100, 0);
+    reload_basic();
     clear_sticky(32'h300);
     rearm_location();
     check_error_state("after the reload");
@@ -2614,6 +2562,20 @@ module elgafar_lpm_tb;
     check_error_state("after the core resets");
   endtask
 
+  // Look up keys that hit one next hop and keys that miss, twice over in traffic
+  task automatic look_up_listed(input logic [31:0] hits [$], input logic [31:0] misses [$],
+                                input logic [23:0] next_hop, input string what);
+    clear_pool();
+    foreach (hits[i])
+      add_pool(hits[i], 1, {1'b1, next_hop});
+    foreach (misses[i])
+      add_pool(misses[i], 1, 25'h0);
+    check_keys_with_walk(0, pool_size, what);
+    use_reference = 1;
+    spread_pool();
+    run_traffic(2 * pool_size, 100, 0);
+  endtask
+
   // Front trie runs after a prefix
   // The table holds 10.1.0.0/16 alone. Slot 2 of front level 3 starts a run that no route covers, and slot 0
   // takes the carried index 0.
@@ -2644,15 +2606,7 @@ module elgafar_lpm_tb;
     misses = '{32'h0a02_0001, 32'h0a02_0000, 32'h0a00_ffff, 32'h0a0f_ffff, 32'h0b00_0001, 32'h0000_0000,
                32'h0a00_0000, 32'h0a03_0405, 32'h0a10_0000, 32'h0aff_ffff, 32'h09ff_ffff, 32'hffff_ffff,
                32'h1a01_0001, 32'h8a01_0001};
-    clear_pool();
-    foreach (hits[i])
-      add_pool(hits[i], 1, {1'b1, 24'h000101});
-    foreach (misses[i])
-      add_pool(misses[i], 1, 25'h0);
-    check_keys_with_walk(0, pool_size, "10.1.0.0/16");
-    use_reference = 1;
-    spread_pool();
-    run_traffic(2 * pool_size, 100, 0);
+    look_up_listed(hits, misses, 24'h000101, "10.1.0.0/16");
 
     // Let the run index of slot 2 wrap to 0 with raw rows
     // Next-hop row 0 holds a route, which a lookup with index 0 must never read.
@@ -2661,14 +2615,7 @@ module elgafar_lpm_tb;
     push(TARGET_NEXT_HOP, 255, encode(CODE_NEXT_HOP, 120'h100_ff55), 1'b1);
     push(TARGET_NEXT_HOP, 0, encode(CODE_NEXT_HOP, 120'h1ba_d000), 1'b1);
     wait_commands(400);
-    clear_pool();
-    foreach (hits[i])
-      add_pool(hits[i], 1, {1'b1, 24'h00ff55});
-    foreach (misses[i])
-      add_pool(misses[i], 1, 25'h0);
-    check_keys_with_walk(0, pool_size, "leaf base 255");
-    spread_pool();
-    run_traffic(2 * pool_size, 100, 0);
+    look_up_listed(hits, misses, 24'h00ff55, "leaf base 255");
     check_error_state("after the front trie runs");
   endtask
 
@@ -2745,6 +2692,25 @@ module elgafar_lpm_tb;
     check_error_state("after the pushes at the core reset");
   endtask
 
+  // Drive the setup phase of a write on the APB pins, outside the transfer process
+  function automatic void apb_setup_write(logic [11:0] address, logic [31:0] data);
+    psel = 1'b1;
+    penable = 1'b0;
+    pwrite = 1'b1;
+    paddr = address;
+    pwdata = data;
+  endfunction
+
+  // End a direct write at the falling edge after the next rising edge
+  task automatic apb_end_write(input logic [11:0] address, input logic [31:0] data);
+    @(posedge pclk);
+    @(negedge pclk);
+    psel = 1'b0;
+    penable = 1'b0;
+    apb_edge_time = $realtime;
+    note_write(address & 12'hffc, data);
+  endtask
+
   // Write through an APB reset
   // The access waits in its access phase while presetn rises just after a pclk edge.
   task automatic write_across_apb_reset(input logic [11:0] address, input logic [31:0] data);
@@ -2754,11 +2720,7 @@ module elgafar_lpm_tb;
     #(3.0);
     apb_reset_fall();
     @(negedge pclk);
-    psel = 1'b1;
-    penable = 1'b0;
-    pwrite = 1'b1;
-    paddr = address;
-    pwdata = data;
+    apb_setup_write(address, data);
     @(negedge pclk);
     penable = 1'b1;
     repeat (2) @(negedge pclk);
@@ -2784,12 +2746,7 @@ module elgafar_lpm_tb;
                      address, since));
     if (pslverr !== 1'b0)
       fail($sformatf("pslverr %b on a write to %03h held through presetn", pslverr, address));
-    @(posedge pclk);
-    @(negedge pclk);
-    psel = 1'b0;
-    penable = 1'b0;
-    apb_edge_time = $realtime;
-    note_write(address & 12'hffc, data);
+    apb_end_write(address, data);
     $display("[%s] write to %03h held through presetn completed %0d pclk edges after it rose", test_name, address,
              since + 1);
     check_apb_registers("after a write held through presetn");
@@ -2811,11 +2768,7 @@ module elgafar_lpm_tb;
       @(negedge pclk);
     if (pready !== 1'b0)
       fail($sformatf("pready %b 3 pclk edges after presetn rose", pready));
-    psel = 1'b1;
-    penable = 1'b0;
-    pwrite = 1'b1;
-    paddr = address;
-    pwdata = data;
+    apb_setup_write(address, data);
     @(negedge pclk);
     penable = 1'b1;
     since = pclk_count - rise;
@@ -2827,12 +2780,7 @@ module elgafar_lpm_tb;
       fail($sformatf("pready rose %0d pclk edges after presetn rose, expected 4 or 5", since));
     if (pslverr !== 1'b0)
       fail($sformatf("pslverr %b on a write to %03h after presetn", pslverr, address));
-    @(posedge pclk);
-    @(negedge pclk);
-    psel = 1'b0;
-    penable = 1'b0;
-    apb_edge_time = $realtime;
-    note_write(address & 12'hffc, data);
+    apb_end_write(address, data);
     $display("[%s] write to %03h completed at pclk edge %0d after presetn rose, the first with pready high",
              test_name, address, since + 1);
     check_apb_registers("after a write in the first ready cycle");
@@ -2843,11 +2791,7 @@ module elgafar_lpm_tb;
     use_reference = 0;
     core_reset_fall();
     repeat (6) @(negedge pclk);
-    psel = 1'b1;
-    penable = 1'b0;
-    pwrite = 1'b1;
-    paddr = IRQ_ENABLE;
-    pwdata = 32'h0000_0200;
+    apb_setup_write(IRQ_ENABLE, 32'h0000_0200);
     @(posedge pclk);
     #(2.0);
     core_reset_raise();
@@ -2855,12 +2799,7 @@ module elgafar_lpm_tb;
     penable = 1'b1;
     if (pready !== 1'b1 || pslverr !== 1'b0)
       fail($sformatf("pready %b pslverr %b in the first pclk cycle after rst_core_n rose", pready, pslverr));
-    @(posedge pclk);
-    @(negedge pclk);
-    psel = 1'b0;
-    penable = 1'b0;
-    apb_edge_time = $realtime;
-    note_write(IRQ_ENABLE, 32'h0000_0200);
+    apb_end_write(IRQ_ENABLE, 32'h0000_0200);
     $display("[%s] write in the first pclk cycle after rst_core_n rose", test_name);
     expect_register(STATUS, 32'h2, 32'h3, "STATUS three pclk edges after rst_core_n rose");
     check_apb_registers("after the write at the end of the core reset");
@@ -2871,10 +2810,7 @@ module elgafar_lpm_tb;
   endtask
 
   task automatic test_apb_access();
-    clear_pool();
-    load_keys("basic");
-    load_table("basic", 0, 1'b0);
-    check_keys_with_walk(0, pool_size, "basic");
+    load_basic(0);
     irq_must_stay_low = 1;
 
     // APB resets in traffic, which runs on with the table
@@ -3180,20 +3116,7 @@ module elgafar_lpm_tb;
     window_results = 0;
     command_head = 0;
     command_tail = 0;
-    model_corrected = '0;
-    model_uncorrected = '0;
-    location_valid = 0;
-    location_dropped = 0;
-    location_cleared = 1;
-    location_pipeline = '0;
-    location_target = '0;
-    location_row = '0;
-    sticky_corrected = 0;
-    sticky_uncorrected = 0;
-    for (int i = 0; i < 4; i++)
-      staged_data[i] = '0;
-    staged_target = '0;
-    irq_enable = '0;
+    clear_apb_model();
     apb_edge_time = -1;
     traffic_on = 0;
     traffic_pipes = '0;

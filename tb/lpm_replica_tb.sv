@@ -17,14 +17,11 @@ module lpm_replica_tb;
   localparam int POOL_KEYS = 500;
   localparam int BACK_SAMPLES = 3000;
   localparam int ROW_KEYS = 4;
-  localparam int MAX_WORDS = 8192;
   localparam int STEADY_WINDOW = 2000;
 
-  // Vector end markers and buffer fill
-  // The buffer is filled before each read with a word that no file holds, so a missing marker is found.
+  // Vector end markers, all ones in the file's width
   localparam logic [139:0] ROWS_END = '1;
   localparam logic [139:0] KEYS_END = 140'({64{1'b1}});
-  localparam logic [139:0] WORDS_FILL = {12'h5a5, {4{32'hdeadbeef}}};
 
   // Edge after the key edge at which each memory raises its flag
   localparam int FLAG_DELAY [MEMORIES] = '{2, 2, 3, 5, 7, 3, 5, 7, 13, 10, 10, 10, 10, 10};
@@ -151,8 +148,6 @@ module lpm_replica_tb;
   int multi_hit_keys;
   int tie_keys;
 
-  // Vectors
-  logic [139:0] words [MAX_WORDS];
   int word_count;
 
   function automatic void fail(string message);
@@ -162,21 +157,11 @@ module lpm_replica_tb;
   endfunction
 
   function automatic logic [31:0] next_random();
-    random_state ^= random_state << 13;
-    random_state ^= random_state >> 17;
-    random_state ^= random_state << 5;
-    return random_state;
+    return lpm_tb_code::next_random(random_state);
   endfunction
 
   function automatic int pick(int range);
     return int'(next_random() % 32'(range));
-  endfunction
-
-  function automatic int lowest_bit(logic [MEMORIES-1:0] bits);
-    for (int i = 0; i < MEMORIES; i++)
-      if (bits[i])
-        return i;
-    return -1;
   endfunction
 
   // Clock and edge count
@@ -845,24 +830,10 @@ module lpm_replica_tb;
       key_queue.push_back(next_random());
   endfunction
 
-  // Read a vector file up to its end marker, all ones in the file's width
+  // Read a vector file up to its end marker
   task automatic load_words(input string path, input logic [139:0] marker);
-    for (int i = 0; i < MAX_WORDS; i++)
-      words[i] = WORDS_FILL;
-    $readmemh(path, words);
-    word_count = -1;
-    for (int i = 0; i < MAX_WORDS; i++) begin
-      if (words[i] === marker) begin
-        word_count = i;
-        break;
-      end
-      if (words[i] === WORDS_FILL || $isunknown(words[i]))
-        break;
-    end
-    if (word_count < 0) begin
+    if (!read_lines(path, marker, word_count))
       fail($sformatf("%s has no end marker", path));
-      word_count = 0;
-    end
     $display("[%s] %s: %0d lines", test_name, path, word_count);
   endtask
 
@@ -878,7 +849,7 @@ module lpm_replica_tb;
     // Load the rows in push order
     load_words("tests/cases/large.rows", ROWS_END);
     for (int i = 0; i < word_count; i++)
-      queue_row(int'(words[i][139:136]), int'(words[i][135:128]), words[i][119:0]);
+      queue_row(int'(lines[i][139:136]), int'(lines[i][135:128]), lines[i][119:0]);
     wait_bubbles(40000);
     wait_edges(LATENCY + 2);
 
@@ -886,13 +857,13 @@ module lpm_replica_tb;
     load_words("tests/cases/large.keys", KEYS_END);
     mismatches = 0;
     for (int i = 0; i < word_count; i++) begin
-      keys.push_back(words[i][63:32]);
-      walk_result = walk(words[i][63:32]);
-      if ({walk_result.hit, walk_result.next_hop} !== words[i][24:0] || walk_result.error) begin
+      keys.push_back(lines[i][63:32]);
+      walk_result = walk(lines[i][63:32]);
+      if ({walk_result.hit, walk_result.next_hop} !== lines[i][24:0] || walk_result.error) begin
         mismatches++;
         if (mismatches <= 4)
-          fail($sformatf("key %08h: key file expects %07h, walk over the rows gives %07h", words[i][63:32],
-                         words[i][24:0], {walk_result.hit, walk_result.next_hop}));
+          fail($sformatf("key %08h: key file expects %07h, walk over the rows gives %07h", lines[i][63:32],
+                         lines[i][24:0], {walk_result.hit, walk_result.next_hop}));
       end
     end
     $display("[%s] %0d keys walked over the shadow rows, %0d differ from the key file", test_name, keys.size(),
@@ -1007,7 +978,7 @@ module lpm_replica_tb;
         fail($sformatf("no known key reads memory %0d", m));
         continue;
       end
-      width = (code_of(m, WAYS) == CODE_NODE) ? 64 : (code_of(m, WAYS) == CODE_NEXT_HOP) ? 32 : 128;
+      width = word_bits(code_of(m, WAYS));
       data_bits = DATA_BITS[code_of(m, WAYS)];
       unseen = 0;
       for (int b = 0; b < width; b++) begin
@@ -1068,7 +1039,7 @@ module lpm_replica_tb;
           row = pick(memory_rows(target));
         if (row_key_count[target][row] == 0)
           continue;
-        width = (code_of(target, WAYS) == CODE_NODE) ? 64 : (code_of(target, WAYS) == CODE_NEXT_HOP) ? 32 : 128;
+        width = word_bits(code_of(target, WAYS));
         first = pick(width);
         second = (first + 1 + pick(width - 1)) % width;
         clean = encode(code_of(target, WAYS), lpm_tb_table::data[target][row]);
@@ -1127,7 +1098,7 @@ module lpm_replica_tb;
         choice = pick(8);
         if (!walk_result.used[m] || choice < 3)
           continue;
-        width = (code_of(m, WAYS) == CODE_NODE) ? 64 : (code_of(m, WAYS) == CODE_NEXT_HOP) ? 32 : 128;
+        width = word_bits(code_of(m, WAYS));
         first = pick(width);
         saved[m] = lpm_tb_table::data[m][walk_result.rows[m]];
         clean = encode(code_of(m, WAYS), saved[m]);

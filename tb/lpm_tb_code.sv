@@ -83,6 +83,15 @@ package lpm_tb_code;
     return check;
   endfunction
 
+  // Codeword width by code
+  function automatic int word_bits(int code);
+    case (code)
+      CODE_NODE: return 64;
+      CODE_NEXT_HOP: return 32;
+      default: return 128;
+    endcase
+  endfunction
+
   function automatic logic [119:0] data_mask(int code);
     return (120'b1 << DATA_BITS[code]) - 120'b1;
   endfunction
@@ -150,6 +159,21 @@ package lpm_tb_code;
     for (int j = 0; j < 8; j++)
       row[j] = ^(HASH_MATRIX[way][j] & vector);
     return row;
+  endfunction
+
+  // Step a xorshift generator
+  function automatic logic [31:0] next_random(inout logic [31:0] state);
+    state ^= state << 13;
+    state ^= state >> 17;
+    state ^= state << 5;
+    return state;
+  endfunction
+
+  function automatic int lowest_bit(logic [15:0] bits);
+    for (int i = 0; i < 16; i++)
+      if (bits[i])
+        return i;
+    return -1;
   endfunction
 
 endpackage

@@ -140,4 +140,29 @@ package lpm_tb_table;
     return result;
   endfunction
 
+  // Vector file buffer
+  // The buffer is filled before each read with a word that no file holds, so a missing end marker is found.
+  localparam int MAX_LINES = 8192;
+  localparam logic [139:0] LINES_FILL = {4'hd, 8'h5a, {4{32'hdeadbeef}}};
+
+  logic [139:0] lines [MAX_LINES];
+
+  // Read a vector file and count the lines before its end marker
+  // A file without the marker counts as empty, and the function returns 0.
+  function automatic bit read_lines(string path, logic [139:0] marker, output int count);
+    for (int i = 0; i < MAX_LINES; i++)
+      lines[i] = LINES_FILL;
+    $readmemh(path, lines);
+    count = 0;
+    for (int i = 0; i < MAX_LINES; i++) begin
+      if (lines[i] === marker) begin
+        count = i;
+        return 1;
+      end
+      if (lines[i] === LINES_FILL || $isunknown(lines[i]))
+        break;
+    end
+    return 0;
+  endfunction
+
 endpackage
