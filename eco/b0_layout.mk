@@ -43,7 +43,8 @@ B0_MAX_JOIN ?= 50
 B0_TOP_MAX_JOIN ?= 120
 # A replica entry's best spare must leave the compare stage the 40 ps (in the SDC's ps) that the plan reserves.
 B0_MIN_SLACK ?= 40
-b0_layout_inputs = $(wildcard flow/sdc/$(1)_*.sdc) flow/$(1)/settings.mk flow/$(1)/read_design.tcl eco/b0_layout.mk
+b0_layout_inputs = $(wildcard flow/sdc/$(1)_*.sdc) flow/$(1)/settings.mk flow/$(1)/read_design.tcl flow/common.tcl \
+  eco/b0_layout.mk
 
 $(B0_REPLICA)/5_route.odb: $(BUILD)/lpm_replica/7_eco.odb flow/lpm_replica/b0_eco.tcl \
   $(call b0_layout_inputs,lpm_replica)
@@ -64,7 +65,7 @@ $(B0_TOP)/5_route.odb: $(BUILD)/elgafar_lpm/7_eco.odb $(BUILD)/elgafar_lpm/6_fin
 	  $(PNR) flow/elgafar_lpm/b0_eco.tcl 2>&1 | tee $(@D)/b0_eco.log
 
 # Extract and report as A0 does
-$(B0)/%/6_final.odb: $(B0)/%/5_route.odb flow/%/final.tcl flow/report_modes.tcl
+$(B0)/%/6_final.odb: $(B0)/%/5_route.odb flow/%/final.tcl flow/report_modes.tcl flow/common.tcl
 	set -o pipefail; LEVEL=$* BUILD=$(B0) $(PNR) flow/$*/final.tcl 2>&1 | tee $(@D)/6_final.log
 
 # Skip the ECO round

@@ -32,7 +32,7 @@ endef
 
 $(HANDOFF_VIEWS)/views.done: $(HANDOFF_TOP)/6_final.def $(HANDOFF_TOP)/6_final_SS.spef $(HANDOFF_TOP)/6_final_FF.spef \
   $(HANDOFF_REPLICA)/6_final.def flow/elgafar_lpm/handoff_views.tcl flow/elgafar_lpm/handoff_sdc.tcl \
-  flow/elgafar_lpm/read_design.tcl $(wildcard flow/sdc/elgafar_lpm_*.sdc)
+  flow/elgafar_lpm/read_design.tcl flow/common.tcl $(wildcard flow/sdc/elgafar_lpm_*.sdc)
 	mkdir -p $(@D)
 	test -s $(HANDOFF_TOP)/7_eco.odb || { echo "handoff: $(HANDOFF_TOP)/7_eco.odb is missing"; exit 1; }
 	$(foreach corner,$(HANDOFF_CORNERS),$(call fresh,$(HANDOFF_REPLICA)/views/lpm_replica_$(corner).lib,$(HANDOFF_REPLICA)/6_final.def);)

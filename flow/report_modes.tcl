@@ -66,6 +66,15 @@ proc report_mode {name mode {corner ""}} {
   report_checks -path_delay max -scenes $scene -group_path_count 5 -endpoint_path_count 1 -format end -digits 1
 }
 
+# Report both modes at SS and FF
+proc report_corners {name} {
+  foreach corner {SS FF} {
+    foreach mode {func shift} {
+      report_mode $name $mode $corner
+    }
+  }
+}
+
 # Report the clock arrival at the register clock pins of one scene
 # Late arrivals are compared with late arrivals, so the spread is the tree's own skew without
 # the derates' difference. Flops and SRAMs are reported apart, and both go to NAME_clock.txt.

@@ -5,6 +5,8 @@ import os
 import subprocess
 import sys
 
+import layout
+
 LEVELS = ("lpm_replica", "elgafar_lpm")
 FLAVORS = ("R", "L", "SL")
 
@@ -104,6 +106,17 @@ def guarded(name, body):
     except Exception as error:
         reason = f"{type(error).__name__}: {error}"
     finish(name, reason)
+
+
+def read_layout(definition, lefs, tag):
+    """Read a layout with its nets, and the LEF of every cell in it"""
+    masters, _ = layout.read_lefs(lefs)
+    print(f"{tag}: reading {definition}", flush=True)
+    design = layout.read_def(definition)
+    for component in design.components.values():
+        if component.master not in masters:
+            raise CheckFailure(f"{component.name} ({component.master}) has no LEF")
+    return masters, design
 
 
 def stage_layout(build, level, stage):

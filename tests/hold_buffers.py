@@ -39,31 +39,19 @@ def port_clock(port):
     return "scan" if port.startswith("scan_out") else "clk_core"
 
 
-class Netlist:
-    """Connections of a layout, by pin and by net"""
+class Netlist(layout.Connections):
+    """Connections of a layout, with the clocks that start paths into each net"""
 
     def __init__(self, design, masters):
-        self.design = design
-        self.masters = masters
-        self.net_of = {}
-        for net, pins in design.nets.items():
-            for inst, pin in pins:
-                self.net_of[(inst, pin)] = net
+        super().__init__(design, masters)
         self.domains = {}
-
-    def master(self, inst):
-        return self.masters[self.design.components[inst].master]
-
-    def direction(self, inst, pin):
-        return "PORT" if inst == "PIN" else self.master(inst).directions.get(pin, "")
 
     def is_register(self, inst):
         master = self.master(inst)
         return "CLK" in master.directions and not CLOCK_GATE.match(master.name)
 
     def driver(self, net):
-        drivers = [(inst, pin) for inst, pin in self.design.nets.get(net, [])
-                   if inst != "PIN" and self.direction(inst, pin) == "OUTPUT"]
+        drivers = self.drivers(net)
         return drivers[0] if len(drivers) == 1 else None
 
     def clock_port(self, inst):
@@ -72,7 +60,7 @@ class Netlist:
         for _ in range(64):
             if net is None:
                 return None
-            ports = [pin for owner, pin in self.design.nets.get(net, []) if owner == "PIN"]
+            ports = self.ports(net)
             if ports:
                 return ports[0]
             source = self.driver(net)
@@ -155,12 +143,7 @@ class Netlist:
 
 
 def count(definition, lefs, pattern):
-    masters, _ = layout.read_lefs(lefs)
-    print(f"hold: reading {definition}", flush=True)
-    design = layout.read_def(definition)
-    for component in design.components.values():
-        if component.master not in masters:
-            raise common.CheckFailure(f"{component.name} ({component.master}) has no LEF")
+    masters, design = common.read_layout(definition, lefs, "hold")
     netlist = Netlist(design, masters)
     holds = sorted(name for name in design.components if re.match(pattern, name))
     if not holds:

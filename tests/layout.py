@@ -115,6 +115,31 @@ class Design:
                 max(box[2] for box in boxes), max(box[3] for box in boxes))
 
 
+class Connections:
+    """Nets of a layout, by pin and by net"""
+
+    def __init__(self, design, masters):
+        self.design = design
+        self.masters = masters
+        self.net_of = {}
+        for net, pins in design.nets.items():
+            for inst, pin in pins:
+                self.net_of[(inst, pin)] = net
+
+    def master(self, inst):
+        return self.masters[self.design.components[inst].master]
+
+    def direction(self, inst, pin):
+        return "PORT" if inst == "PIN" else self.master(inst).directions.get(pin, "")
+
+    def drivers(self, net):
+        return [(inst, pin) for inst, pin in self.design.nets.get(net, [])
+                if inst != "PIN" and self.direction(inst, pin) == "OUTPUT"]
+
+    def ports(self, net):
+        return [pin for inst, pin in self.design.nets.get(net, []) if inst == "PIN"]
+
+
 def statements(handle):
     """Give the DEF's statements, each up to its semicolon"""
     buffer = []

@@ -27,32 +27,8 @@ CLOCK_GATE = re.compile(r"^ICG")
 CLOCK_PORTS = ("clk_core", "pclk")
 
 
-class Connections:
-    """Nets of the layout, by pin and by net"""
-
-    def __init__(self, design, masters):
-        self.design = design
-        self.masters = masters
-        self.net_of = {}
-        for net, pins in design.nets.items():
-            for inst, pin in pins:
-                self.net_of[(inst, pin)] = net
-
-    def direction(self, inst, pin):
-        if inst == "PIN":
-            return "PORT"
-        master = self.masters[self.design.components[inst].master]
-        return master.directions.get(pin, "")
-
-    def drivers(self, net):
-        return [(inst, pin) for inst, pin in self.design.nets.get(net, [])
-                if inst != "PIN" and self.direction(inst, pin) == "OUTPUT"]
-
-    def ports(self, net):
-        return [pin for inst, pin in self.design.nets.get(net, []) if inst == "PIN"]
-
-    def master(self, inst):
-        return self.design.components[inst].master
+class Connections(layout.Connections):
+    """Nets of the layout, traced through buffers to their sources and scan sinks"""
 
     def source(self, net, depth=0):
         """Follow a net back through buffers, inverters and clock gates to a port or a cell output"""
@@ -65,7 +41,7 @@ class Connections:
         if len(drivers) != 1:
             return ("undriven" if not drivers else "multiple", net)
         inst, pin = drivers[0]
-        master = self.master(inst)
+        master = self.master(inst).name
         through = "A" if BUFFER.match(master) else "CLK" if CLOCK_GATE.match(master) else None
         if through and (inst, through) in self.net_of:
             return self.source(self.net_of[(inst, through)], depth + 1)
@@ -79,7 +55,7 @@ class Connections:
         for inst, pin in self.design.nets.get(net, []):
             if inst == "PIN" or self.direction(inst, pin) == "OUTPUT":
                 continue
-            master = self.master(inst)
+            master = self.master(inst).name
             if pin == "SI":
                 found.append(("scan", inst))
             elif BUFFER.match(master) and pin == "A" and (inst, "Y") in self.net_of:
@@ -111,12 +87,7 @@ def check_flop(name, connections):
 
 
 def check_level(level, definition, lefs):
-    masters, _ = layout.read_lefs(lefs)
-    print(f"spares: reading {definition}", flush=True)
-    design = layout.read_def(definition)
-    for component in design.components.values():
-        if component.master not in masters:
-            raise common.CheckFailure(f"{component.name} ({component.master}) has no LEF")
+    masters, design = common.read_layout(definition, lefs, "spares")
     cells = [component for component in design.components.values()
              if not masters[component.master].is_block and not masters[component.master].is_physical]
     spares = [component for component in cells if SPARE.match(component.name)]

@@ -431,10 +431,6 @@ report_clock_trees 4_cts
 # Report timing in both modes at SS and FF
 source flow/report_modes.tcl
 report_check_types -max_slew -max_capacitance -max_fanout -violators
-foreach corner {SS FF} {
-  foreach mode {func shift} {
-    report_mode 4_cts $mode $corner
-  }
-}
+report_corners 4_cts
 
 write_stage 4_cts

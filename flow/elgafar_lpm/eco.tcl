@@ -2,6 +2,7 @@
 
 source flow/elgafar_lpm/read_design.tcl
 source flow/elgafar_lpm/clock_report.tcl
+source flow/elgafar_lpm/hold_repair.tcl
 source flow/report_modes.tcl
 set ::clock_tree_built 1
 set round [setting ECO_ROUND]
@@ -29,40 +30,6 @@ proc count_misses {} {
     report_check_types -max_slew -max_capacitance -max_fanout -violators
   }
   list $setup $hold [regexp -all -line {\(VIOLATED\)} $text]
-}
-
-# Repair hold with the hold cells alone
-# Every other buffer is barred meanwhile, as in the route stage. The hold cells get no padding here, because the
-# locked hold cells of the placement stage abut their neighbours and would fail the placement check.
-proc repair_hold_eco {} {
-  set buffers [get_lib_cells {*/BUF* */HB*}]
-  set hold_cells [get_lib_cells [lmap name [setting HOLD_BUFFER_CELLS] { string cat */ $name }]]
-  set_dont_use $buffers
-  unset_dont_use $hold_cells
-  repair_timing -hold -hold_margin [setting HOLD_MARGIN] -max_buffer_percent [setting HOLD_BUFFER_PERCENT]
-  unset_dont_use $buffers
-  set_dont_use [setting DONT_USE]
-}
-
-# Lock the cells that keep their master and place since the round began
-# Legalizing then moves only new and resized cells.
-proc lock_unchanged {before} {
-  set locked {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName] &&
-        [$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
-  return $locked
-}
-
-proc unlock {insts} {
-  foreach inst $insts {
-    $inst setPlacementStatus PLACED
-  }
 }
 
 if {$round == 0} {
@@ -117,10 +84,7 @@ if {$round == 0} {
 if {$round > 0 && $repair} {
 
   # Repair in an incremental session
-  set before [dict create]
-  foreach inst [$block getInsts] {
-    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-  }
+  set before [eco_places]
   remove_fillers
   global_route -start_incremental
   repair_design
@@ -130,8 +94,10 @@ if {$round > 0 && $repair} {
 
   # Repair hold only where an end misses it
   # The repair also pads ends that meet hold narrowly, which put 350 hold cells into a round that repaired setup alone.
+  # The hold cells get no padding here, because the locked hold cells of the placement stage abut their neighbours
+  # and would fail the placement check.
   if {$hold} {
-    repair_hold_eco
+    repair_hold_with_hold_cells
   }
 
   # Legalize the new and resized cells alone
@@ -145,31 +111,14 @@ if {$round > 0 && $repair} {
   set added [expr {[add_spares_in_reach spare_eco] + [add_spares_for_share spare_share]}]
   unlock $locked
   if {$added && [sta::worst_slack -min] < 0} {
-    repair_hold_eco
+    repair_hold_with_hold_cells
   }
   set locked [lock_unchanged $before]
   detailed_placement
   unlock $locked
 
   # Route the changed nets again
-  # Each net with a new or moved pin loses its wire and is routed again from fresh guides.
-  set touched [dict create]
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} continue
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-        dict set touched [$net getName] $net
-      }
-    }
-  }
-  dict for {name net} $touched {
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  puts "eco: [dict size $touched] nets routed again"
+  unroute_changed_nets $before
   global_route -end_incremental -congestion_report_file $results/7_eco_congestion.rpt
   detailed_route -output_drc $results/7_eco_drc.rpt \
     -bottom_routing_layer [setting MIN_ROUTING_LAYER] -top_routing_layer [setting MAX_ROUTING_LAYER] -verbose 1
@@ -201,11 +150,7 @@ if {$round > 0 && $repair} {
   # Report the clock trees and both modes at both corners
   report_clock_trees 7_eco
   report_check_types -max_slew -max_capacitance -max_fanout -violators
-  foreach corner {SS FF} {
-    foreach mode {func shift} {
-      report_mode 7_eco $mode $corner
-    }
-  }
+  report_corners 7_eco
   puts [format "eco: after %d rounds %d setup ends, %d hold ends and %d limits miss, %d cells are out of reach of a\
     spare group, spares %.2f%% of cell area" [expr {$round - 1}] $setup $hold $limits $far $share]
   puts $outcome done

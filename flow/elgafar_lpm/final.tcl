@@ -3,9 +3,7 @@
 source flow/elgafar_lpm/read_design.tcl
 source flow/elgafar_lpm/clock_report.tcl
 source flow/report_modes.tcl
-set ::clock_tree_built 1
-read_stage 5_route
-add_corner_scenes
+read_stage_on_tree 5_route
 set block [ord::get_db_block]
 
 # Write the routed layout
@@ -31,11 +29,7 @@ report_clock_trees 6_final
 
 # Report timing in both modes at SS and FF
 report_check_types -max_slew -max_capacitance -max_fanout -violators
-foreach corner {SS FF} {
-  foreach mode {func shift} {
-    report_mode 6_final $mode $corner
-  }
-}
+report_corners 6_final
 
 # Count the top's cells
 # Taps, fillers and the replicas are left out.

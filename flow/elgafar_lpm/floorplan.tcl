@@ -3,13 +3,7 @@
 source flow/elgafar_lpm/read_design.tcl
 
 # Read the netlist
-read_lef [setting TECH_LEF]
-foreach lef [concat [setting CELL_LEFS] [setting MACRO_LEFS]] {
-  read_lef $lef
-}
-read_libraries
-read_verilog $results/1_synth.v
-link_design [setting TOP]
+read_netlist
 
 set db [ord::get_db]
 set block [ord::get_db_block]

@@ -3,9 +3,7 @@
 source flow/elgafar_lpm/read_design.tcl
 source flow/elgafar_lpm/hold_repair.tcl
 source flow/report_modes.tcl
-set ::clock_tree_built 1
-read_stage 4_cts
-add_corner_scenes
+read_stage_on_tree 4_cts
 set db [ord::get_db]
 set block [ord::get_db_block]
 
@@ -64,24 +62,8 @@ check_supplies
 
 # Report timing on the global routes
 estimate_parasitics -global_routing
-foreach corner {SS FF} {
-  foreach mode {func shift} {
-    report_mode 5_1_grt $mode $corner
-  }
-}
+report_corners 5_1_grt
 
-# Route in detail
-detailed_route -output_drc $results/5_route_drc.rpt \
-  -bottom_routing_layer [setting MIN_ROUTING_LAYER] -top_routing_layer [setting MAX_ROUTING_LAYER] -verbose 1
-
-# Check antennas
-# ASAP7's technology LEF has no antenna rules, so the check is expected to find nothing.
-set antennas [check_antennas -report_file $results/5_route_antenna.rpt]
-puts "route: $antennas antenna violations"
-
-# Fill the rows
-filler_placement [setting FILL_CELLS]
-global_connect
-check_placement -verbose
-
+# Route in detail and fill the rows
+route_in_detail
 write_stage 5_route

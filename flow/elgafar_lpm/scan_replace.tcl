@@ -13,8 +13,6 @@ proc is_reset_synchronizer {inst} {
 }
 
 # Swap every other flop for the scan flop of its size and flavor
-# D, CLK and QN carry over, SE joins scan_en, and SI stays open until the chains are stitched after global
-# placement.
 set scan_enable [[$block findBTerm scan_en] getNet]
 set swapped 0
 set kept 0
@@ -27,25 +25,7 @@ foreach inst [$block getInsts] {
   if {[string match DFFASR* $master]} {
     error "[$inst getName] ($master) has an asynchronous reset outside the reset synchronizers"
   }
-  if {![regexp {^DFFHQNx([1-3])_ASAP7_75t_(R|L|SL)$} $master -> size flavor]} continue
-  set scan_master [$db findMaster SDFHx${size}_ASAP7_75t_$flavor]
-  if {$scan_master eq "NULL"} {
-    error "no scan flop SDFHx${size}_ASAP7_75t_$flavor for [$inst getName]"
-  }
-  set name [$inst getName]
-  set nets [dict create]
-  foreach pin {D CLK QN} {
-    dict set nets $pin [[$inst findITerm $pin] getNet]
-  }
-  odb::dbInst_destroy $inst
-  set scan_inst [odb::dbInst_create $block $scan_master $name]
-  dict for {pin net} $nets {
-    if {$net ne "NULL"} {
-      [$scan_inst findITerm $pin] connect $net
-    }
-  }
-  [$scan_inst findITerm SE] connect $scan_enable
-  incr swapped
+  incr swapped [swap_for_scan_flop $inst $scan_enable]
 }
 
 # Refuse storage that the chains can't reach

@@ -191,12 +191,6 @@ global_connect
 
 # Report the tree and both modes at both corners
 estimate_parasitics -placement
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $results/4_cts_electrical.rpt
-foreach corner {SS FF} {
-  report_clock_tree 4_cts func_$corner
-  foreach mode {func shift} {
-    report_mode 4_cts $mode $corner
-  }
-}
+report_stage 4_cts
 
 write_stage 4_cts

@@ -2,13 +2,12 @@
 
 source flow/lpm_replica/read_design.tcl
 source flow/report_modes.tcl
-read_stage 5_route
-add_corners
-read_constraints_on_tree
+read_stage_on_tree 5_route
 
 # Write the routed layout
 # The database and DEF are written ahead of extraction, which drops the router's patches.
-write_final_outputs 6_final
+write_db $results/6_final.odb
+write_routed 6_final
 
 # Report cells and area
 # Fillers and taps are counted apart from the cells.
@@ -37,18 +36,7 @@ puts [format "final: %d cells (%.1f um2), %d taps, %d fillers, %d macros" [dict 
   [dict get $counts cell_area] [dict get $counts taps] [dict get $counts fillers] [dict get $counts macros]]
 
 # Extract the parasitics
-# The kit has one set of extraction rules, so every corner gets the same file.
-extract_parasitics -ext_model_file [setting RCX_RULES]
-foreach corner {SS TT FF} {
-  write_spef $results/6_final_$corner.spef
-}
-read_spef $results/6_final_SS.spef
+extract_final_parasitics
 
 # Report the tree and both modes at both corners
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $results/6_final_electrical.rpt
-foreach corner {SS FF} {
-  report_clock_tree 6_final func_$corner
-  foreach mode {func shift} {
-    report_mode 6_final $mode $corner
-  }
-}
+report_stage 6_final

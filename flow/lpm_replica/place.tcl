@@ -81,18 +81,7 @@ check_placement -verbose
 
 # Refuse an unconnected supply
 global_connect
-set open 0
-foreach inst [$block getInsts] {
-  foreach iterm [$inst getITerms] {
-    if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
-      puts "unconnected supply pin [$inst getName]/[[$iterm getMTerm] getName]"
-      incr open
-    }
-  }
-}
-if {$open} {
-  error "$open supply pins are unconnected"
-}
+check_supplies
 foreach net {VDD VSS} {
   check_power_grid -net $net
 }

@@ -1,22 +1,6 @@
 # Design loading for the layout stages
 
-proc setting {name} {
-  if {![info exists ::env($name)] || [string trim $::env($name)] eq ""} {
-    error "the flow setting $name is not given"
-  }
-  return [string trim $::env($name)]
-}
-
-set level [setting LEVEL]
-set results [file join [setting BUILD] $level]
-
-proc microns {dbu} {
-  expr {double($dbu) / [[ord::get_db_tech] getDbUnitsPerMicron]}
-}
-
-proc dbu {microns} {
-  expr {round($microns * [[ord::get_db_tech] getDbUnitsPerMicron])}
-}
+source flow/common.tcl
 
 # List the cells of one corner, and the macros' views of that corner where a level has them
 # The clock tree's own cells come in from the tree stage on, once ::clock_cells is set.
@@ -30,12 +14,6 @@ proc corner_libraries {{corner SS}} {
     set clock [setting CLOCK_LIBS_$corner]
   }
   concat [setting ${corner}_LIBS] $clock [setting $macros]
-}
-
-proc read_libraries {{corner SS}} {
-  foreach file [corner_libraries $corner] {
-    read_liberty $file
-  }
 }
 
 # Read one mode's constraints
@@ -62,37 +40,10 @@ proc read_checked_sdc {args} {
   }
 }
 
-# Read the functional constraints as sign-off reads them
-proc read_constraints {} {
-  set_mode func
-  read_checked_sdc [setting SDC_FUNC]
-  source [setting SETRC_TCL]
-  set_dont_use [setting DONT_USE]
-  foreach pattern [setting KEEP_NAMES] {
-    set_dont_touch [get_nets -quiet $pattern]
-  }
-}
-
-# Add the shift mode beside the functional one
-# Each mode gets a scene of its own at SS, so that hold repair sees the chain paths with
-# scan_en high and the functional paths with it low. The wire RC is set again for the new scene.
-proc add_shift_mode {} {
-  define_scene func -mode func -liberty [corner_libraries]
-  read_checked_sdc -mode shift [setting SDC_SHIFT]
-  define_scene shift -mode shift -liberty [corner_libraries]
-  source [setting SETRC_TCL]
-}
-
 # Time both modes at the slow and the fast corner
 # The scenes are named MODE_CORNER. The SRAMs have one view, which serves both corners.
 proc add_corners {} {
-  read_libraries FF
-  define_scene func_SS -mode func -liberty [corner_libraries SS]
-  define_scene func_FF -mode func -liberty [corner_libraries FF]
-  read_checked_sdc -mode shift [setting SDC_SHIFT]
-  define_scene shift_SS -mode shift -liberty [corner_libraries SS]
-  define_scene shift_FF -mode shift -liberty [corner_libraries FF]
-  source [setting SETRC_TCL]
+  define_corner_scenes
   price_clock_wires
 }
 
@@ -126,20 +77,30 @@ proc read_stage {name} {
   read_constraints
 }
 
-proc write_stage {name} {
-  write_db $::results/$name.odb
-  write_def $::results/$name.def
-  puts "wrote $::results/$name.odb and .def"
+# Read a stage behind the clock tree, timed at both corners
+proc read_stage_on_tree {name} {
+  read_stage $name
+  add_corners
+  read_constraints_on_tree
 }
 
-# Write the database, DEF and netlist of a routed stage
-# The netlist leaves out taps and fillers, which have no function. The ECO round writes the final
-# DEF and netlist again without the final database, which stays its input.
-proc write_final_outputs {name {database 1}} {
-  if {$database} {
-    write_db $::results/$name.odb
+# Extract the final parasitics
+# The kit has one set of extraction rules, so every corner gets the same file.
+proc extract_final_parasitics {} {
+  extract_parasitics -ext_model_file [setting RCX_RULES]
+  foreach corner {SS TT FF} {
+    write_spef $::results/6_final_$corner.spef
   }
-  write_def $::results/$name.def
-  write_verilog -remove_cells [concat [setting TAP_CELL] [setting FILL_CELLS]] $::results/$name.v
-  puts "wrote $::results/$name.def and .v"
+  read_spef $::results/6_final_SS.spef
+}
+
+# Report the limits, the tree and both modes at both corners
+proc report_stage {name} {
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > $::results/${name}_electrical.rpt
+  foreach corner {SS FF} {
+    report_clock_tree $name func_$corner
+    foreach mode {func shift} {
+      report_mode $name $mode $corner
+    }
+  }
 }

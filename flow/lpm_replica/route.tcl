@@ -2,9 +2,7 @@
 
 source flow/lpm_replica/read_design.tcl
 source flow/report_modes.tcl
-read_stage 4_cts
-add_corners
-read_constraints_on_tree
+read_stage_on_tree 4_cts
 set_routing_layers -signal [setting MIN_ROUTING_LAYER]-[setting MAX_ROUTING_LAYER] \
   -clock [setting MIN_CLOCK_LAYER]-[setting MAX_ROUTING_LAYER]
 
@@ -25,24 +23,8 @@ global_route -end_incremental -congestion_report_file $results/5_1_grt_congestio
 
 # Report timing on the global routes
 estimate_parasitics -global_routing
-foreach corner {SS FF} {
-  foreach mode {func shift} {
-    report_mode 5_1_grt $mode $corner
-  }
-}
+report_corners 5_1_grt
 
-# Route in detail
-detailed_route -output_drc $results/5_route_drc.rpt \
-  -bottom_routing_layer [setting MIN_ROUTING_LAYER] -top_routing_layer [setting MAX_ROUTING_LAYER] -verbose 1
-
-# Check antennas
-# The kit's technology LEF has no antenna rules, so this only confirms that nothing is found.
-set antennas [check_antennas -report_file $results/5_route_antenna.rpt]
-puts "route: $antennas antenna violations"
-
-# Fill the rows
-filler_placement [setting FILL_CELLS]
-global_connect
-check_placement -verbose
-
+# Route in detail and fill the rows
+route_in_detail
 write_stage 5_route
