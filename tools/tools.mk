@@ -49,16 +49,13 @@ $(BUILD)/%/1_synth.v: $$(RTL_FILES) $$(SDC_FUNC) $$(SDC_FILES) $$(MACRO_LIBS) to
 	SYNTH_DONT_USE="$(DONT_USE)" SYNTH_THREADS=$(THREADS) SYNTH_EFFORT=$(or $(SYNTH_EFFORT),high) \
 	$(SYNTH) --run-record $(@D)/1_synth_record.json tools/synth.tcl 2>&1 | tee $(@D)/1_synth.log
 
-# Equivalence of the synthesized netlist
-# The checker refuses inputs through a link and in its working folder, so it works in the
-# real build folder with its inputs one folder below.
-$(BUILD)/%/1_synth.eq: $(BUILD)/%/1_synth.v
-	rm -rf $(@D)/eqcheck_synth && mkdir -p $(@D)/eqcheck_synth/in
-	cp $(@D)/1_synth_ref.v $(@D)/1_synth_ref.v.boxes $(@D)/1_synth.v $(@D)/eqcheck_synth/in/
-	cp -r $(@D)/1_synth_stages $(@D)/eqcheck_synth/in/stages
+# Write an equivalence job in a folder and run it
+# The arguments are the folder, the reference and the netlist below it (both read with the reference's
+# boxes), and any further lines of the job.
+define eqcheck_job
 	{ echo "input_paths:"; \
-	  echo "  - ['in/1_synth_ref.v', 'in/1_synth_ref.v.boxes']"; \
-	  echo "  - ['in/1_synth.v', 'in/1_synth_ref.v.boxes']"; \
+	  echo "  - ['in/$(2)', 'in/$(2).boxes']"; \
+	  echo "  - ['in/$(3)', 'in/$(2).boxes']"; \
 	  echo "verilog_design1_top: '$(TOP)'"; \
 	  echo "verilog_design2_top: '$(TOP)'"; \
 	  echo "liberty_files: [$(subst $() $(),$(comma) ,$(strip $(SS_LIBS) $(MACRO_LIBS)))]"; \
@@ -67,14 +64,25 @@ $(BUILD)/%/1_synth.eq: $(BUILD)/%/1_synth.v
 	  echo "coarse_cells: true"; \
 	  echo "clock: [$(subst $() $(),$(comma) ,$(strip $(CLOCKS)))]"; \
 	  $(if $(word 2,$(CLOCKS)),echo "control_rule: off";) \
+	  $(4) \
 	  echo "hints: ['in/stages']"; \
 	  echo "report_json: report.json"; \
 	  echo "budget_wall_s: 3600"; \
-	  echo "threads: $(THREADS)"; } > $(@D)/eqcheck_synth/job.yaml
-	set -o pipefail; cd $$(realpath $(@D)/eqcheck_synth) && $(EQCHECK) --config job.yaml 2>&1 | tee eqcheck.log
-	touch $@
+	  echo "threads: $(THREADS)"; } > $(1)/job.yaml
+	set -o pipefail; cd $$(realpath $(1)) && $(EQCHECK) --config job.yaml 2>&1 | tee eqcheck.log
+endef
 
 comma := ,
+
+# Equivalence of the synthesized netlist
+# The checker refuses inputs through a link and in its working folder, so it works in the
+# real build folder with its inputs one folder below.
+$(BUILD)/%/1_synth.eq: $(BUILD)/%/1_synth.v
+	rm -rf $(@D)/eqcheck_synth && mkdir -p $(@D)/eqcheck_synth/in
+	cp $(@D)/1_synth_ref.v $(@D)/1_synth_ref.v.boxes $(@D)/1_synth.v $(@D)/eqcheck_synth/in/
+	cp -r $(@D)/1_synth_stages $(@D)/eqcheck_synth/in/stages
+	$(call eqcheck_job,$(@D)/eqcheck_synth,1_synth_ref.v,1_synth.v)
+	touch $@
 
 # Equivalence of the placed netlist
 # Scan is held off, and the scan outputs are taken off both designs, because the chains
@@ -87,28 +95,12 @@ $(BUILD)/%/3_place.eq: $(BUILD)/%/3_place.odb $(BUILD)/%/1_synth.v
 	  $(foreach lib,$(SS_LIBS) $(MACRO_LIBS),--lib $(lib)) -o $(@D)/eqcheck_place/in/ref.v $(RTL_FILES)
 	perl -0pe 's/,\s*scan_out\s*\)\s*;/);/; s/\boutput(\s*\[\d+:\d+\])?\s+scan_out\s*;/wire$$1 scan_out;/' \
 	  $(@D)/3_place.v > $(@D)/eqcheck_place/in/net.v
-	{ echo "input_paths:"; \
-	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
-	  echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
-	  echo "verilog_design1_top: '$(TOP)'"; \
-	  echo "verilog_design2_top: '$(TOP)'"; \
-	  echo "liberty_files: [$(subst $() $(),$(comma) ,$(strip $(SS_LIBS) $(MACRO_LIBS)))]"; \
-	  echo "mode: replace"; \
-	  echo "golden_x: free"; \
-	  echo "coarse_cells: true"; \
-	  echo "clock: [$(subst $() $(),$(comma) ,$(strip $(CLOCKS)))]"; \
-	  $(if $(word 2,$(CLOCKS)),echo "control_rule: off";) \
-	  echo "constants: {scan_en: 0}"; \
-	  echo "hints: ['in/stages']"; \
-	  echo "report_json: report.json"; \
-	  echo "budget_wall_s: 3600"; \
-	  echo "threads: $(THREADS)"; } > $(@D)/eqcheck_place/job.yaml
-	set -o pipefail; cd $$(realpath $(@D)/eqcheck_place) && $(EQCHECK) --config job.yaml 2>&1 | tee eqcheck.log
+	$(call eqcheck_job,$(@D)/eqcheck_place,ref.v,net.v,echo "constants: {scan_en: 0}";)
 	touch $@
 
 # Layout stages
 # Each stage script lives in flow/LEVEL/ and reads the previous stage's database.
-PNR_DEPENDS = $$(SDC_FUNC) $$(SDC_FILES) flow/$$*/settings.mk flow/$$*/read_design.tcl
+PNR_DEPENDS = $$(SDC_FUNC) $$(SDC_FILES) flow/$$*/settings.mk flow/$$*/read_design.tcl flow/common.tcl
 
 $(BUILD)/%/2_floorplan.odb: $(BUILD)/%/1_synth.v flow/%/floorplan.tcl $$(wildcard flow/$$*/scan_replace.tcl) $(PNR_DEPENDS)
 	set -o pipefail; LEVEL=$* $(PNR) flow/$*/floorplan.tcl 2>&1 | tee $(@D)/2_floorplan.log
