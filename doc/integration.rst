@@ -10,19 +10,17 @@ and the broadcast tree on the spine between the rows. It is closed for
 0.63 V, 100 C). Signals use M1 to M7, and M8 and M9 carry only power. What
 you see at the ports and registers is given in the Elgafar-LPM interface.
 
-Both levels are signed off: one ``make signoff`` run from a clean checkout of
-commit e6329b5 ended SIGNOFF PASS at the replica and at the top (layout R13),
-and every check of the design's own passed (record "Whole sign-off from a
-clean checkout"). The hand-off files of stepping A0 were built from the
-databases of that run. Figures marked H1 come from an earlier A0 build of
-commit 702ac44 (``make handoff``, ``make check-scan-top`` and ``make
-xor-base-layers``), whose top held 28,858 cells, and were not measured again
-on R13.
+Both levels of both steppings are signed off: the release run (``make
+signoff`` from a clean checkout of commit b21817f) ended SIGNOFF PASS at the
+replica and the top of A0 and of B0 (top layout R13), and every check of the
+design's own passed (record "Release 1.0"). The hand-off files of A0 and B0
+were built by that run, and the chain lengths, abstract figures and XOR
+figures below are from it.
 
 Pins
 ====
 
-Every signal pin lies on the die edge, as the abstract of H1 places it. The
+Every signal pin lies on the die edge, as the abstract places it. The
 key and result pins of each
 pipeline stand on the edge beside its replica, so pipeline P and pipeline
 P + 4 have their pins at the same x, one on the north edge and one on the
@@ -248,9 +246,9 @@ clocks.
      - 1
      - both at 100 MHz
 
-The chain lengths below are from ``make check-scan-top`` on the databases of
-H1, which shifted every chain clean. Chains 4 and 5 invert, because the kit's
-scan flop has only an inverting output.
+The chain lengths below are from ``make check-scan-top`` in the release
+run, which shifted every chain clean. A chain inverts when it holds an odd
+number of flops, because the kit's scan flop has only an inverting output.
 
 .. list-table::
    :header-rows: 1
@@ -274,13 +272,13 @@ scan flop has only an inverting output.
      - the same for chain k
    * - 4
      - ``clk_core``
-     - 2,011
+     - 2,069
      - inverted
      - the top's own ``clk_core`` flops
    * - 5
      - ``pclk``
-     - 879
-     - inverted
+     - 878
+     - as sent
      - the top's ``pclk`` flops
 
 Hand-off
@@ -335,25 +333,26 @@ parasitics into its instance (``read_spef -path u_replicaP``).
    :header-rows: 1
    :widths: 46 18 18 18
 
-   * - Figure of the abstracts, H1
+   * - Figure of the A0 abstracts
      - SS
      - TT
      - FF
    * - ``clk_core`` minimum period
-     - 959.0 ps
-     - 687.3 ps
-     - 550.0 ps
+     - 955.5 ps
+     - 665.4 ps
+     - 523.8 ps
    * - ``clk_core`` clock tree path, rising, 20 ps input slew, min to max
-     - 427.3 to 527.7 ps
-     - 347.7 to 421.3 ps
-     - 302.4 to 363.8 ps
+     - 433.4 to 539.3 ps
+     - 353.8 to 428.8 ps
+     - 308.2 to 367.9 ps
    * - ``pclk`` clock tree path, the same
-     - 94.9 to 247.2 ps
-     - 73.4 to 187.3 ps
-     - 60.4 to 153.2 ps
+     - 91.5 to 229.5 ps
+     - 70.9 to 173.1 ps
+     - 58.6 to 140.4 ps
 
 The minimum and maximum clock tree paths are the early and late arrivals with
-the 5% derate applied.
+the 5% derate applied. The ``README.rst`` of each hand-off folder gives the
+same figures for its stepping.
 
 Note these limits of the abstracts:
 
@@ -369,6 +368,10 @@ Note these limits of the abstracts:
 * The kit has one set of extraction rules, so the SPEF files of one level are
   the same extraction at every corner. The top's TT file is a copy of its SS
   file.
+* The A0 top's SPEF and abstracts use the sign-off extraction, which its ECO
+  stage puts in place. B0 skips that stage, so its top's files use the layout
+  tool's extraction, and its clock tree paths read about 15 ps shorter
+  (960.6 ps minimum period and 417.9 to 522.9 ps for ``clk_core`` at SS).
 * The SDC files name the register clock pin nearest the mean arrival as the
   reference of each port budget, so they fit only the netlists of their own
   folder.
@@ -385,12 +388,12 @@ and the cell boundary. The four paths are the variables ``XOR_A0_REPLICA``,
 ``XOR_B0_REPLICA``, ``XOR_A0_TOP`` and ``XOR_B0_TOP``, and the log is written
 to ``build/handoff/xor_base_layers.log``.
 
-On the databases of H1, A0 against itself passed with no difference, in
-26 s for the replica (9.0 million polygons below M1) and 121 s for the merged
-top (100.5 million polygons, about 1.6 GB of memory). ``make
+In the release run, A0 against B0 passed with no difference, in 20.3 s for
+the replica (9.0 million polygons below M1) and 80.4 s for the merged top
+(100.5 million polygons). ``make
 xor-base-layers-bad`` moves one NAND2 of the replica by a site in a copy of
-its GDS and passes only when the XOR fails on it, as it did with 55
-differences on twelve layers.
+its GDS and passes only when the XOR fails on it, as it did on the databases
+of commit 702ac44 with 55 differences on twelve layers.
 
 B0 for software
 ===============

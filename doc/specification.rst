@@ -1280,7 +1280,8 @@ the 40 ps reserve. Hold at FF is met as well: every input of a new cell
 changes at 161.4 ps or later (the earliest pending flop output, in the form
 that takes it), and the latest hold requirement of a hit register is
 147.6 ps, before the spare cell's own delay is counted. These figures are
-estimates until the B0 layout is extracted and signed off.
+estimates. The release run's sign-off of the B0 replica gave setup +53.2 ps
+and hold +8.5 ps, the same as A0 (record "Release 1.0").
 
 A pending entry counts as absent in the table software's merge of pushed
 groups (DR-9), so the route that it replaces stays in the group. A lookup that

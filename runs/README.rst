@@ -212,9 +212,49 @@ The records beside this table explain the runs that decided something.
      - 0
      - 2,410 um2
      - ``clean_signoff.rst``
+   * - replica A0, release run
+     - b21817f
+     - GDS, sign-off PASS
+     - +53.2 ps
+     - 0
+     - +8.5 ps (FF)
+     - not recorded
+     - 0
+     - 2,199 um2
+     - ``release.rst``
+   * - replica B0, release run
+     - b21817f
+     - GDS, sign-off PASS
+     - +53.2 ps
+     - 0
+     - +8.5 ps (FF)
+     - not recorded
+     - 0
+     - 2,199 um2
+     - ``release.rst``
+   * - top R13 A0, release run
+     - b21817f
+     - GDS, sign-off PASS
+     - +45.2 ps
+     - 0
+     - +10.8 ps (FF)
+     - not recorded
+     - 0
+     - 2,410 um2
+     - ``release.rst``
+   * - top B0, release run
+     - b21817f
+     - GDS, sign-off PASS
+     - +45.2 ps
+     - 0
+     - +10.8 ps (FF)
+     - not recorded
+     - 0
+     - 2,410 um2
+     - ``release.rst``
 
 Cell area counts placed standard cells without taps, end caps and macros.
 The "copy" rows ran the committed flow in a copy of the checkout with
 ``HASH_WAYS`` changed, and were not kept. The "trial" rows ran their change in
 a copy of the checkout before the commit named, which holds it. The clean-run
-rows give the sign-off command's slacks.
+and release-run rows give the sign-off command's slacks.

@@ -16,6 +16,23 @@ elgafar_lpm,setup_slack_ns,0.045209
 elgafar_lpm,synth_cells,7071
 elgafar_lpm,timed_endpoints,15345
 elgafar_lpm,wire_length_um,280925
+elgafar_lpm_b0,bench_latency_cycles,13
+elgafar_lpm_b0,bench_lookups_per_cycle,8
+elgafar_lpm_b0,bench_steady_end_ns,179106
+elgafar_lpm_b0,bench_steady_start_ns,177106
+elgafar_lpm_b0,cell_area_um2,2409.59
+elgafar_lpm_b0,core_area_um2,243542
+elgafar_lpm_b0,die_area_um2,245793
+elgafar_lpm_b0,excepted_endpoints,1817
+elgafar_lpm_b0,exceptions,27
+elgafar_lpm_b0,hold_slack_ns,0.010827
+elgafar_lpm_b0,max_delays_ns,1
+elgafar_lpm_b0,period_ns,1
+elgafar_lpm_b0,power_mw,343.107
+elgafar_lpm_b0,setup_slack_ns,0.045228
+elgafar_lpm_b0,synth_cells,7191
+elgafar_lpm_b0,timed_endpoints,15349
+elgafar_lpm_b0,wire_length_um,281256
 lpm_replica,bench_latency_cycles,13
 lpm_replica,bench_lookups_per_cycle,1
 lpm_replica,bench_steady_end_ns,34422
@@ -32,3 +49,19 @@ lpm_replica,setup_slack_ns,0.053239
 lpm_replica,synth_cells,11803
 lpm_replica,timed_endpoints,12174
 lpm_replica,wire_length_um,202981
+lpm_replica_b0,bench_latency_cycles,13
+lpm_replica_b0,bench_lookups_per_cycle,1
+lpm_replica_b0,bench_steady_end_ns,34422
+lpm_replica_b0,bench_steady_start_ns,32422
+lpm_replica_b0,cell_area_um2,2199.39
+lpm_replica_b0,core_area_um2,24557.4
+lpm_replica_b0,die_area_um2,25281
+lpm_replica_b0,excepted_endpoints,0
+lpm_replica_b0,exceptions,2
+lpm_replica_b0,hold_slack_ns,0.008492
+lpm_replica_b0,period_ns,1
+lpm_replica_b0,power_mw,42.2234
+lpm_replica_b0,setup_slack_ns,0.05321
+lpm_replica_b0,synth_cells,11496
+lpm_replica_b0,timed_endpoints,12174
+lpm_replica_b0,wire_length_um,203607
