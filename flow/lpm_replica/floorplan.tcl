@@ -196,6 +196,24 @@ add_pdn_stripe -grid core -layer M1 -width [setting RAIL_WIDTH] -followpins
 add_pdn_stripe -grid core -layer M2 -width [setting RAIL_WIDTH] -followpins
 add_pdn_stripe -grid core -layer M5 -width [setting STRAP_WIDTH] -spacing [setting STRAP_SPACING] \
   -pitch [setting STRAP_PITCH] -offset [setting STRAP_OFFSET]
+
+# Feed the rails beside the trie columns' pin edges
+# The rails between a column's halo and the first strap beyond it end at the halo, fed from one end only. A strap
+# pair stands just outside each halo over the full height, so every such rail is fed from both ends. The two pairs
+# are one pitch apart, which gives pdngen a single extra stripe.
+set pair_width [expr {2 * [setting STRAP_WIDTH] + [setting STRAP_SPACING]}]
+set halo_gap [setting HALO_STRAP_GAP]
+set front_edge [tcl::mathfunc::max {*}[lmap inst $front { microns [[$inst getBBox] xMax] }]]
+set back_edge [tcl::mathfunc::min {*}[lmap inst $back { microns [[$inst getBBox] xMin] }]]
+set front_pair [expr {$front_edge + [setting MACRO_HALO_X] + $halo_gap}]
+set back_pair [expr {$back_edge - [setting MACRO_HALO_X] - $halo_gap - $pair_width}]
+set front_pair [expr {$core_left + ceil(($front_pair - $core_left) / $site_width) * $site_width}]
+set back_pair [expr {$core_left + floor(($back_pair - $core_left) / $site_width) * $site_width}]
+add_pdn_stripe -grid core -layer M5 -width [setting STRAP_WIDTH] -spacing [setting STRAP_SPACING] \
+  -pitch [format %.3f [expr {$back_pair - $front_pair}]] \
+  -offset [format %.3f [expr {$front_pair - $core_left + [setting STRAP_WIDTH] / 2}]]
+puts [format "straps beside the trie columns at %.3f and %.3f um" $front_pair $back_pair]
+
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 define_pdn_grid -name sram -voltage_domains CORE -macro -cells [lsort -unique [lmap inst $macros {[$inst getMaster] getName}]] -halo [list $halo_x $halo_y $halo_x $halo_y]

@@ -47,6 +47,8 @@ $(replica): export STRAP_WIDTH = 0.216
 $(replica): export STRAP_SPACING = 0.264
 $(replica): export STRAP_PITCH = 10.8
 $(replica): export STRAP_OFFSET = 2.7
+# The pairs beside the trie columns stand this far outside the halos.
+$(replica): export HALO_STRAP_GAP = 0.1
 
 # Scan
 $(replica): export SCAN_CHAINS = 4
