@@ -30,7 +30,7 @@ proc read_libraries {{corner SS}} {
 proc read_constraints {} {
   set_mode func
   read_checked_sdc [setting SDC_FUNC]
-  source [setting SETRC_TCL]
+  source flow/parasitics.tcl
   set_dont_use [setting DONT_USE]
   foreach pattern [setting KEEP_NAMES] {
     set_dont_touch [get_nets -quiet $pattern]
@@ -44,7 +44,7 @@ proc add_shift_mode {} {
   define_scene func -mode func -liberty [corner_libraries]
   read_checked_sdc -mode shift [setting SDC_SHIFT]
   define_scene shift -mode shift -liberty [corner_libraries]
-  source [setting SETRC_TCL]
+  source flow/parasitics.tcl
 }
 
 # Read the technology, the cells and the synthesized netlist
@@ -66,7 +66,7 @@ proc define_corner_scenes {} {
   read_checked_sdc -mode shift [setting SDC_SHIFT]
   define_scene shift_SS -mode shift -liberty [corner_libraries SS]
   define_scene shift_FF -mode shift -liberty [corner_libraries FF]
-  source [setting SETRC_TCL]
+  source flow/parasitics.tcl
 }
 
 # Stop on a supply pin that is on no net

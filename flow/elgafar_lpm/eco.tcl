@@ -61,7 +61,7 @@ if {$round == 0} {
       set_propagated_clock [all_clocks]
     }
   }
-  source [setting SETRC_TCL]
+  source flow/parasitics.tcl
   set_dont_use [setting DONT_USE]
   foreach pattern [setting KEEP_NAMES] {
     set_dont_touch [get_nets -quiet $pattern]

@@ -17,6 +17,7 @@ check_supplies
 
 # Extract parasitics
 # The kit has one set of extraction rules, so the SS and FF files hold the same extraction.
+set_cut_resistances
 extract_parasitics -ext_model_file [setting RCX_RULES]
 foreach corner {SS FF} {
   write_spef $results/6_final_$corner.spef

@@ -18,7 +18,7 @@ read_checked_sdc [setting SDC_FUNC]
 define_scene func -mode func -liberty [concat [setting SS_LIBS] [setting VIEW_REPLICA_LIB]]
 read_checked_sdc -mode shift [setting SDC_SHIFT]
 define_scene shift -mode shift -liberty [concat [setting SS_LIBS] [setting VIEW_REPLICA_LIB]]
-source [setting SETRC_TCL]
+source flow/parasitics.tcl
 foreach mode {func shift} {
   set_mode $mode
   set_propagated_clock [all_clocks]

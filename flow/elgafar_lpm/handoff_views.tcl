@@ -18,7 +18,7 @@ foreach lib [concat [setting ${corner}_LIBS] [setting VIEW_REPLICA_LIB]] {
 read_db $database
 set_mode func
 read_checked_sdc [setting SDC_FUNC]
-source [setting SETRC_TCL]
+source flow/parasitics.tcl
 set_propagated_clock [all_clocks]
 read_spef [setting VIEW_SPEF]
 puts "views: $corner from $database with [setting VIEW_SPEF] and [setting VIEW_REPLICA_LIB]"

@@ -80,8 +80,6 @@ foreach mode {func shift} {
 # Estimate the static drop
 # The bumps are pad-sized sources on the M9 straps. The replicas draw an assumed power each, because their views
 # carry no power figure.
-set_layer_rc -layer M8 -resistance 8.4e-3
-set_layer_rc -layer M9 -resistance 8.9e-3
 foreach inst [$block getInsts] {
   if {[$inst isBlock]} {
     set_pdnsim_inst_power -inst [$inst getName] -power [setting REPLICA_POWER]

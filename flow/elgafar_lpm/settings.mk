@@ -113,6 +113,8 @@ $(BUILD)/elgafar_lpm/4_cts.odb: flow/elgafar_lpm/clock_report.tcl flow/elgafar_l
 $(BUILD)/elgafar_lpm/5_route.odb: flow/elgafar_lpm/spare_groups.tcl flow/elgafar_lpm/hold_repair.tcl
 $(BUILD)/elgafar_lpm/6_final.odb: flow/elgafar_lpm/clock_report.tcl
 $(BUILD)/elgafar_lpm/7_eco.odb: flow/elgafar_lpm/clock_report.tcl flow/elgafar_lpm/spare_groups.tcl
+$(addprefix $(BUILD)/elgafar_lpm/,2_floorplan.odb 3_1_global_place.odb 3_place.odb 4_cts.odb 5_route.odb 6_final.odb): \
+  flow/parasitics.tcl
 
 # Floorplan and scan checks
 $(top): private REPLICAS = u_replica*

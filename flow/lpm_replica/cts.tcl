@@ -7,7 +7,6 @@ read_stage 3_place
 read_lef [setting CLOCK_LEF]
 set_routing_layers -signal [setting MIN_ROUTING_LAYER]-[setting MAX_ROUTING_LAYER] \
   -clock [setting MIN_CLOCK_LAYER]-[setting MAX_ROUTING_LAYER]
-price_clock_wires
 set block [ord::get_db_block]
 
 # Take the SRAM clock pins off the clock net

@@ -44,14 +44,6 @@ proc read_checked_sdc {args} {
 # The scenes are named MODE_CORNER. The SRAMs have one view, which serves both corners.
 proc add_corners {} {
   define_corner_scenes
-  price_clock_wires
-}
-
-# Price clock wires on the layer of the tree
-# The platform prices every clock wire at the thin layers' 51 ohm/um, while the tree's
-# nets are routed on the upper layers (M5 has 19 ohm/um).
-proc price_clock_wires {} {
-  set_wire_rc -clock -layer [setting CLOCK_WIRE_LAYER]
 }
 
 # Read the constraints again behind the clock tree
@@ -87,6 +79,7 @@ proc read_stage_on_tree {name} {
 # Extract the final parasitics
 # The kit has one set of extraction rules, so every corner gets the same file.
 proc extract_final_parasitics {} {
+  set_cut_resistances
   extract_parasitics -ext_model_file [setting RCX_RULES]
   foreach corner {SS TT FF} {
     write_spef $::results/6_final_$corner.spef

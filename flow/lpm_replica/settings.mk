@@ -71,7 +71,6 @@ $(replica): export TIE_LOW = TIELOx1_ASAP7_75t_R
 $(replica): export CLOCK_PORT = clk_core
 $(replica): export SRAM_CLOCK_PIN = clk
 $(replica): export MIN_CLOCK_LAYER = M4
-$(replica): export CLOCK_WIRE_LAYER = M5
 $(replica): export CLOCK_VT = SL
 $(replica): export CLOCK_LEF = $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
 $(replica): export CLOCK_LIBS_SS = $(LIB_DIR)/asap7sc7p5t_INVBUF_SLVT_SS_nldm_220122.lib.gz
@@ -100,3 +99,7 @@ $(replica): export RCX_RULES = $(PLATFORM_DIR)/rcx_patterns.rules
 $(replica): export ECO_SETUP_MARGIN = 0
 $(replica): export ECO_HOLD_MARGIN = 5
 $(replica): VIEW_SOURCE = 7_eco
+
+# Stages that read the wire parasitics
+$(addprefix $(BUILD)/lpm_replica/,2_floorplan.odb 3_1_global_place.odb 3_place.odb 4_cts.odb 5_route.odb 6_final.odb \
+  7_eco.odb views/views.done): flow/parasitics.tcl
