@@ -28,7 +28,6 @@ corner_libs = $(foreach vt,$(ASAP7_VT),\
 export SS_LIBS = $(call corner_libs,SS)
 export TT_LIBS = $(call corner_libs,TT)
 export FF_LIBS = $(call corner_libs,FF)
-export SETRC_TCL = $(PLATFORM_DIR)/setRC.tcl
 export TRACKS_TCL = $(PLATFORM_DIR)/openRoad/make_tracks.tcl
 
 # Cells that no step may place
