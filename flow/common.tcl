@@ -192,3 +192,207 @@ proc unroute_changed_nets {before} {
   }
   puts "eco: [dict size $touched] nets routed again"
 }
+
+# Give the clock port that a net reaches upright through buffers, inverters and clock gates, and whether a gate
+# lies on the way, or nothing
+# A net behind an odd count of inverters, or driven by any other cell, gives nothing.
+proc clock_root {net} {
+  set upright 1
+  set gated 0
+  while {[llength [$net getBTerms]] == 0} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![regexp {^(BUF|HB|INV|ICG)} [[$driver getMaster] getName] kind]} {
+      return ""
+    }
+    if {$kind eq "INV"} {
+      set upright [expr {!$upright}]
+    }
+    if {$kind eq "ICG"} {
+      set gated 1
+      set net [[$driver findITerm CLK] getNet]
+    } else {
+      set net [[$driver findITerm A] getNet]
+    }
+  }
+  expr {$upright ? [list [[lindex [$net getBTerms] 0] getName] $gated] : ""}
+}
+
+# Tell whether a pin is the clock pin of a functional register
+proc functional_clock_pin {iterm} {
+  set inst [$iterm getInst]
+  set master [$inst getMaster]
+  expr {[$master isSequential] && ![$master isBlock] && ![string match ICG* [$master getName]] &&
+    ![string match spare_* [$inst getName]] && [[$iterm getMTerm] getName] eq "CLK"}
+}
+
+# List the functional clock pins by clock port, each with its place and the cost of its net
+# A net behind a clock gate costs SPARE_LEAF_GATED_PENALTY um, so that spare flops take free-running leaves where
+# they can.
+proc functional_clock_points {} {
+  set found [dict create]
+  set penalty [dbu [setting SPARE_LEAF_GATED_PENALTY]]
+  foreach net [[ord::get_db_block] getNets] {
+    set points {}
+    foreach iterm [$net getITerms] {
+      if {[functional_clock_pin $iterm]} {
+        lappend points [lrange [$iterm getAvgXY] 1 2]
+      }
+    }
+    if {![llength $points]} continue
+    set root [clock_root $net]
+    if {$root ne ""} {
+      lassign $root port gated
+      dict lappend found $port [list $net [expr {$gated ? $penalty : 0}] $points]
+    }
+  }
+  return $found
+}
+
+# Take the spare flops that a leaf can reach off their clock nets and return them
+# The tree builder then clusters the functional registers alone. A spare flop counts as in reach when a functional
+# register of its clock lies within SPARE_LEAF_REACH um, on a gated net only where the gate's penalty is below that.
+# Beyond that the wire from a leaf would break the clock slew limit, so such a flop stays on its net and the tree
+# builder gives it a leaf.
+proc unclock_spare_flops {} {
+  set registers [functional_clock_points]
+  set reach [dbu [setting SPARE_LEAF_REACH]]
+  set flops {}
+  set kept {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match spare_* [$inst getName]] || ![[$inst getMaster] isSequential]} continue
+    set pin [$inst findITerm CLK]
+    set net [$pin getNet]
+    set root [clock_root $net]
+    if {$root eq "" || [lindex $root 1]} {
+      error "spare flop [$inst getName] is not on a free-running clock"
+    }
+    set port [lindex $root 0]
+    lassign [$pin getAvgXY] found x y
+    set nearest inf
+    if {[dict exists $registers $port]} {
+      foreach leaf [dict get $registers $port] {
+        lassign $leaf other cost points
+        if {$cost >= $reach} continue
+        foreach point $points {
+          set nearest [expr {min($nearest, abs([lindex $point 0] - $x) + abs([lindex $point 1] - $y))}]
+        }
+      }
+    }
+    if {$nearest > $reach} {
+      lappend kept [$inst getName]
+      continue
+    }
+    lappend flops [list $inst $port]
+    $pin disconnect
+  }
+  puts "spares: [llength $flops] spare flops taken off their clock nets, [llength $kept] beyond reach of a register left on them"
+  foreach name $kept {
+    puts "spares: $name has no functional register of its clock within [setting SPARE_LEAF_REACH] um"
+  }
+  return $flops
+}
+
+# Hang each spare flop on a nearby leaf of its own clock
+# A leaf is a clock net that drives functional registers. The flop takes the leaf whose nearest register lies
+# closest to it, so it is clocked like its neighbours. Spare flops at the edges and in channels all find the same
+# few leaves, whose drivers then can't keep the clock slew, so each spare flop already on a leaf counts as
+# SPARE_LEAF_PENALTY um of extra distance, and no leaf takes more than SPARE_LEAF_MOST. Nearer flops choose first.
+# The chosen nets are returned by flop name.
+proc hang_spare_flops {flops} {
+  set leaves [functional_clock_points]
+
+  # Measure each flop's cost to each leaf of its clock
+  set choices {}
+  foreach flop $flops {
+    lassign $flop inst port
+    if {![dict exists $leaves $port]} {
+      error "no leaf of $port for spare flop [$inst getName]"
+    }
+    lassign [[$inst findITerm CLK] getAvgXY] found x y
+    set costs {}
+    foreach leaf [dict get $leaves $port] {
+      lassign $leaf net cost points
+      set nearest inf
+      foreach point $points {
+        set nearest [expr {min($nearest, abs([lindex $point 0] - $x) + abs([lindex $point 1] - $y))}]
+      }
+      lappend costs [list $net [expr {$cost + $nearest}] $nearest]
+    }
+    set costs [lsort -real -index 1 $costs]
+    lappend choices [list $inst [lindex $costs 0 1] $costs]
+  }
+
+  # Give each flop its cheapest leaf within reach, nearest flops first
+  # Where every leaf in reach is full, the cheapest of them takes one more, because a leaf farther off would put
+  # the flop at the end of a wire that breaks the slew limit.
+  set penalty [dbu [setting SPARE_LEAF_PENALTY]]
+  set most [setting SPARE_LEAF_MOST]
+  set reach [dbu [setting SPARE_LEAF_REACH]]
+  set taken [dict create]
+  set chosen [dict create]
+  set farthest 0
+  foreach choice [lsort -real -index 1 $choices] {
+    lassign $choice inst cheapest costs
+    set best ""
+    set best_cost inf
+    set full ""
+    set full_cost inf
+    foreach candidate $costs {
+      lassign $candidate net cost distance
+      if {$distance > $reach} continue
+      set count [expr {[dict exists $taken $net] ? [dict get $taken $net] : 0}]
+      set here [expr {$cost + $penalty * $count}]
+      if {$count < $most && $here < $best_cost} {
+        set best [list $net $distance]
+        set best_cost $here
+      } elseif {$count >= $most && $here < $full_cost} {
+        set full [list $net $distance]
+        set full_cost $here
+      }
+    }
+    if {$best eq ""} {
+      set best $full
+    }
+    if {$best eq ""} {
+      error "no leaf within reach of spare flop [$inst getName]"
+    }
+    lassign $best best best_distance
+    [$inst findITerm CLK] connect $best
+    dict incr taken $best
+    dict set chosen [$inst getName] $best
+    set farthest [expr {max($farthest, $best_distance)}]
+  }
+  if {[dict size $chosen]} {
+    puts [format "spares: %d spare flops hung on %d leaves, at most %d on one, at most %.1f um from a register of the leaf" \
+      [dict size $chosen] [dict size $taken] [tcl::mathfunc::max {*}[dict values $taken]] [microns $farthest]]
+  }
+  return $chosen
+}
+# Give the leaves that carry spare flops the strongest tree buffer where their slew is over the limit
+# A spare flop far out on a leaf adds its wire to the leaf driver's load. Returns the count of drivers changed.
+proc strengthen_spare_leaves {nets max_slew strongest} {
+  set master [[ord::get_db] findMaster $strongest]
+  set changed 0
+  foreach net [lsort -unique $nets] {
+    set worst 0
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      } else {
+        set worst [expr {max($worst, [get_property [get_pins [$iterm getName]] slew_max_rise])}]
+      }
+    }
+    if {$worst <= $max_slew || [$driver getMaster] eq $master} continue
+    puts [format "spares: %s slew %.1f ps, %s becomes %s" [$net getName] $worst [$driver getName] $strongest]
+    $driver swapMaster $master
+    incr changed
+  }
+  puts "spares: $changed leaf drivers strengthened"
+  return $changed
+}

@@ -221,6 +221,9 @@ foreach net [concat $trunk_nets $tree_nets] {
 }
 set_routing_layers -signal [setting MIN_ROUTING_LAYER]-[setting MAX_ROUTING_LAYER] -clock [setting CLOCK_TRUNK_LAYERS]
 
+# Take the spare flops off the taps and pclk for the tree builder
+set spare_flops [unclock_spare_flops]
+
 # Build the leaf trees below the taps and the pclk tree
 # Only the listed nets get a tree. The pclk clock gates' outputs are listed too, because a gated net that is left
 # out gets no tree.
@@ -233,8 +236,28 @@ foreach inst [$block getInsts] {
 }
 clock_tree_synthesis -clk_nets $leaf_nets -buf_list [setting CTS_BUFFERS] -sink_clustering_size [setting CTS_CLUSTER_SIZE] \
   -sink_clustering_max_diameter [setting CTS_CLUSTER_DIAMETER]
+
+# Hang the spare flops on the leaves of their neighbours
+# A spare flop on a tap's leaf counts with that tap's flops when the taps are delayed below.
+set spare_leaves [hang_spare_flops $spare_flops]
+dict for {name net} $spare_leaves {
+  foreach iterm [$net getITerms] {
+    set other [string map {\\ ""} [[$iterm getInst] getName]]
+    if {[functional_clock_pin $iterm] && [dict exists $flop_taps $other]} {
+      dict set flop_taps $name [dict get $flop_taps $other]
+      break
+    }
+  }
+}
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+# Strengthen the leaves that spare flops overload
+# The taps are delayed below on the strengthened leaves.
+if {[strengthen_spare_leaves [dict values $spare_leaves] [setting SPARE_LEAF_SLEW] [setting SPARE_LEAF_BUFFER]]} {
+  detailed_placement
+  estimate_parasitics -placement
+}
 
 # Measure a clock pin's latency, midway between early and late
 proc clock_latency {pin} {

@@ -82,6 +82,14 @@ $(top): private CLOCK_TRUNK_LAYERS = M6-M7
 $(top): private CTS_BUFFERS = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 $(top): private CTS_CLUSTER_SIZE = 24
 $(top): private CTS_CLUSTER_DIAMETER = 40
+# Spare flops hang on the functional leaves after the leaf trees are built, as in the replica. The pclk spare
+# flops stay off gated leaves, since the B0 status bit needs a free-running one.
+$(top): private SPARE_LEAF_REACH = 70
+$(top): private SPARE_LEAF_GATED_PENALTY = 1000
+$(top): private SPARE_LEAF_PENALTY = 10
+$(top): private SPARE_LEAF_MOST = 4
+$(top): private SPARE_LEAF_SLEW = 55
+$(top): private SPARE_LEAF_BUFFER = BUFx12f_ASAP7_75t_L
 $(top): private HOLD_MARGIN = 10
 $(top): private HOLD_BUFFER_PERCENT = 80
 # Hold repair after the tree uses the slowest hold cell alone: HB4xp67 gives about 37 ps at FF, so a pclk path's

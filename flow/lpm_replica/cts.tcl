@@ -25,6 +25,9 @@ foreach inst [$block getInsts] {
 }
 puts "cts: [llength $sram_clocks] SRAM clock pins taken off [$clock_net getName]"
 
+# Take the spare flops off the clock for the tree builder
+set spare_flops [unclock_spare_flops]
+
 # Build the register tree
 # The tree's SLVT buffers are kept from every other step, which may not use SLVT cells.
 unset_dont_use [get_lib_cells [concat [setting CTS_ROOT_BUFFER] [setting CTS_BUFFERS]]]
@@ -113,6 +116,9 @@ foreach pin $sram_clocks {
   incr count
 }
 
+# Hang the spare flops on the leaves of their neighbours
+set spare_leaves [hang_spare_flops $spare_flops]
+
 # Legalize the tree buffers
 detailed_placement
 
@@ -178,6 +184,12 @@ detailed_placement
 add_corners
 read_constraints_on_tree
 estimate_parasitics -placement
+
+# Strengthen the leaves that spare flops overload
+if {[strengthen_spare_leaves [dict values $spare_leaves] [setting SPARE_LEAF_SLEW] [setting SPARE_LEAF_BUFFER]]} {
+  detailed_placement
+  estimate_parasitics -placement
+}
 
 # Repair limits, setup and hold
 # Setup is repaired in the functional mode, hold in both modes at both corners.

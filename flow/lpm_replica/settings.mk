@@ -80,6 +80,16 @@ $(replica): export CTS_ROOT_BUFFER = BUFx12_ASAP7_75t_SL
 $(replica): export CTS_BUFFERS = BUFx12_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL
 $(replica): export CTS_MAX_SKEW = 30
 $(replica): export CTS_MAX_SLEW = 60
+# Spare flops hang on the functional leaves after the tree is built. A flop with no functional register of its
+# clock within reach keeps a leaf of its own, because a longer wire from a shared leaf breaks the clock slew limit
+# (about 80 um gave 60 ps at TT). A gated leaf costs extra distance, each spare flop already on a leaf too, a leaf
+# carries a few at most, and it gets the strongest buffer where the slew estimate at SS is over the limit.
+$(replica): export SPARE_LEAF_REACH = 70
+$(replica): export SPARE_LEAF_GATED_PENALTY = 20
+$(replica): export SPARE_LEAF_PENALTY = 10
+$(replica): export SPARE_LEAF_MOST = 4
+$(replica): export SPARE_LEAF_SLEW = 55
+$(replica): export SPARE_LEAF_BUFFER = BUFx12_ASAP7_75t_SL
 $(replica): export LEAF_WINDOW = 10
 
 # Timing repair
