@@ -60,6 +60,22 @@ puts "place: [llength $macros] macros legal"
 # met their loads directly.
 buffer_ports -inputs -buffer_cell [setting PORT_BUFFER]
 
+# Keep the port buffers through repair
+# Setup repair took out the buffer of a bubble input that fed a critical gate, which sign-off then failed.
+set kept 0
+foreach port [[ord::get_db_block] getBTerms] {
+  set net [$port getNet]
+  if {[$port getIoType] ne "INPUT" || $net eq "NULL"} continue
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] getName] eq [setting PORT_BUFFER] && [llength [$net getITerms]] == 1} {
+      $inst setDoNotTouch 1
+      incr kept
+    }
+  }
+}
+puts "place: $kept port buffers kept from repair"
+
 # Repair slew, capacitance and fanout, then setup in the functional mode
 estimate_parasitics -placement
 repair_design
