@@ -6,15 +6,26 @@
 HANDOFF_STEPPING ?= A0
 HANDOFF_SOURCE_A0 ?= $(BUILD)
 HANDOFF_SOURCE_B0 ?= $(BUILD)/b0
-HANDOFF_REPLICA = $(HANDOFF_SOURCE_$(HANDOFF_STEPPING))/lpm_replica
-HANDOFF_TOP = $(HANDOFF_SOURCE_$(HANDOFF_STEPPING))/elgafar_lpm
+HANDOFF_SOURCE = $(HANDOFF_SOURCE_$(HANDOFF_STEPPING))
+HANDOFF_REPLICA = $(HANDOFF_SOURCE)/lpm_replica
+HANDOFF_TOP = $(HANDOFF_SOURCE)/elgafar_lpm
 HANDOFF = $(BUILD)/handoff/$(HANDOFF_STEPPING)
 HANDOFF_CORNERS = SS TT FF
+HANDOFF_LEVELS = lpm_replica elgafar_lpm
 
-# The views are written under the top's folder, where the top's settings apply.
+# Sign-off's extraction of a level at one corner
+# Every SPEF file of the hand-off is a copy of the sign-off run's own extraction of its level and stepping, and
+# every timing view is written on it, so sign off both levels of the stepping first.
+handoff_run = $(HANDOFF_SOURCE)/signoff_$(1)
+handoff_spef = $(call handoff_run,$(1))/parasitics/$(2).spef
+handoff_spefs = $(wildcard $(foreach corner,$(HANDOFF_CORNERS),$(call handoff_spef,$(1),$(corner))))
+
+# The views are written under each level's folder, where its settings apply, apart from the flow's views that the
+# top's layout reads.
+HANDOFF_REPLICA_VIEWS = $(BUILD)/lpm_replica/handoff_$(HANDOFF_STEPPING)
 HANDOFF_VIEWS = $(BUILD)/elgafar_lpm/handoff_$(HANDOFF_STEPPING)
 
-.PHONY: handoff xor-base-layers xor-base-layers-bad
+.PHONY: handoff handoff-extraction xor-base-layers xor-base-layers-bad
 
 handoff: $(HANDOFF)/README.rst
 
@@ -22,46 +33,62 @@ handoff: $(HANDOFF)/README.rst
 fresh = test -s $(1) || { echo "handoff: $(1) is missing"; exit 1; }; \
   test ! $(1) -ot $(2) || { echo "handoff: $(1) is older than $(2)"; exit 1; }
 
+# Check sign-off's extraction of both levels on every call
+handoff-extraction:
+	@$(foreach level,$(HANDOFF_LEVELS),$(foreach corner,$(HANDOFF_CORNERS),\
+	  $(call fresh,$(call handoff_spef,$(level),$(corner)),$(HANDOFF_SOURCE)/$(level)/6_final.def);))
+	@echo "handoff: $(HANDOFF_STEPPING) takes $(HANDOFF_CORNERS) parasitics from $(foreach level,$(HANDOFF_LEVELS),$(call handoff_run,$(level)))"
+
+# Replica timing views, one session a corner
+$(HANDOFF_REPLICA_VIEWS)/views.done: $(HANDOFF_REPLICA)/6_final.def $(call handoff_spefs,lpm_replica) \
+  flow/lpm_replica/views.tcl flow/lpm_replica/read_design.tcl flow/lpm_replica/settings.mk flow/report_modes.tcl \
+  flow/common.tcl $(wildcard flow/sdc/lpm_replica_*.sdc) | handoff-extraction
+	mkdir -p $(@D)
+	test -s $(HANDOFF_REPLICA)/7_eco.odb || { echo "handoff: $(HANDOFF_REPLICA)/7_eco.odb is missing"; exit 1; }
+	set -o pipefail; for corner in $(HANDOFF_CORNERS); do \
+	  LEVEL=lpm_replica VIEW_CORNER=$$corner VIEW_DB=$(HANDOFF_REPLICA)/7_eco.odb VIEW_OUT=$(@D) \
+	    VIEW_SPEF=$(call handoff_spef,lpm_replica,$$corner) $(PNR) flow/lpm_replica/views.tcl 2>&1 | \
+	    tee $(@D)/views_$$corner.log || exit 1; \
+	done
+	touch $@
+
 # Top timing views, one session a corner
-# The top's final stage writes SS and FF parasitics from the kit's one set of extraction rules, so TT reads the SS file.
 define top_view
 set -o pipefail; LEVEL=elgafar_lpm VIEW_CORNER=$(1) VIEW_DB=$(HANDOFF_TOP)/7_eco.odb VIEW_OUT=$(@D) \
-  VIEW_SPEF=$(HANDOFF_TOP)/6_final_$(2).spef VIEW_REPLICA_LIB=$(HANDOFF_REPLICA)/views/lpm_replica_$(1).lib \
+  VIEW_SPEF=$(call handoff_spef,elgafar_lpm,$(1)) VIEW_REPLICA_LIB=$(HANDOFF_REPLICA_VIEWS)/lpm_replica_$(1).lib \
   $(PNR) flow/elgafar_lpm/handoff_views.tcl 2>&1 | tee $(@D)/views_$(1).log
 endef
 
-$(HANDOFF_VIEWS)/views.done: $(HANDOFF_TOP)/6_final.def $(HANDOFF_TOP)/6_final_SS.spef $(HANDOFF_TOP)/6_final_FF.spef \
-  $(HANDOFF_REPLICA)/6_final.def flow/elgafar_lpm/handoff_views.tcl flow/elgafar_lpm/handoff_sdc.tcl \
-  flow/elgafar_lpm/read_design.tcl flow/common.tcl $(wildcard flow/sdc/elgafar_lpm_*.sdc)
+$(HANDOFF_VIEWS)/views.done: $(HANDOFF_REPLICA_VIEWS)/views.done $(HANDOFF_TOP)/6_final.def \
+  $(call handoff_spefs,elgafar_lpm) flow/elgafar_lpm/handoff_views.tcl flow/elgafar_lpm/handoff_sdc.tcl \
+  flow/elgafar_lpm/read_design.tcl flow/common.tcl $(wildcard flow/sdc/elgafar_lpm_*.sdc) | handoff-extraction
 	mkdir -p $(@D)
 	test -s $(HANDOFF_TOP)/7_eco.odb || { echo "handoff: $(HANDOFF_TOP)/7_eco.odb is missing"; exit 1; }
-	$(foreach corner,$(HANDOFF_CORNERS),$(call fresh,$(HANDOFF_REPLICA)/views/lpm_replica_$(corner).lib,$(HANDOFF_REPLICA)/6_final.def);)
-	$(call top_view,SS,SS)
-	$(call top_view,TT,SS)
-	$(call top_view,FF,FF)
+	$(call top_view,SS)
+	$(call top_view,TT)
+	$(call top_view,FF)
 	set -o pipefail; LEVEL=elgafar_lpm VIEW_DB=$(HANDOFF_TOP)/7_eco.odb VIEW_OUT=$(@D) \
-	  VIEW_REPLICA_LIB=$(HANDOFF_REPLICA)/views/lpm_replica_SS.lib \
+	  VIEW_REPLICA_LIB=$(HANDOFF_REPLICA_VIEWS)/lpm_replica_SS.lib \
 	  $(PNR) flow/elgafar_lpm/handoff_sdc.tcl 2>&1 | tee $(@D)/sdc.log
 	touch $@
 
 # Hand-off folder
 $(HANDOFF)/README.rst: $(HANDOFF_VIEWS)/views.done $(HANDOFF_TOP)/6_final.v $(HANDOFF_REPLICA)/6_final.v \
-  $(foreach corner,SS FF,$(HANDOFF_TOP)/6_final_$(corner).spef) \
-  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_REPLICA)/6_final_$(corner).spef) flow/handoff_readme.py
+  flow/handoff_readme.py | handoff-extraction
 	mkdir -p $(@D)
 	$(call fresh,$(HANDOFF_TOP)/6_final.gds,$(HANDOFF_TOP)/6_final.def)
 	cp $(HANDOFF_TOP)/6_final.gds $(@D)/elgafar_lpm.gds
 	cp $(HANDOFF_VIEWS)/elgafar_lpm.lef $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_VIEWS)/elgafar_lpm_$(corner).lib) \
 	  $(HANDOFF_VIEWS)/elgafar_lpm_func.sdc $(HANDOFF_VIEWS)/elgafar_lpm_shift.sdc $(@D)/
 	cp $(HANDOFF_TOP)/6_final.v $(@D)/elgafar_lpm.v
-	cp $(HANDOFF_TOP)/6_final_SS.spef $(@D)/elgafar_lpm_SS.spef
-	cp $(HANDOFF_TOP)/6_final_SS.spef $(@D)/elgafar_lpm_TT.spef
-	cp $(HANDOFF_TOP)/6_final_FF.spef $(@D)/elgafar_lpm_FF.spef
-	cp $(HANDOFF_REPLICA)/views/lpm_replica.lef $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_REPLICA)/views/lpm_replica_$(corner).lib) $(@D)/
+	cp $(HANDOFF_REPLICA_VIEWS)/lpm_replica.lef \
+	  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_REPLICA_VIEWS)/lpm_replica_$(corner).lib) $(@D)/
 	cp $(HANDOFF_REPLICA)/6_final.v $(@D)/lpm_replica.v
-	$(foreach corner,$(HANDOFF_CORNERS),cp $(HANDOFF_REPLICA)/6_final_$(corner).spef $(@D)/lpm_replica_$(corner).spef;)
-	python3 flow/handoff_readme.py --folder $(@D) --stepping $(HANDOFF_STEPPING) --top $(HANDOFF_TOP) \
-	  --replica $(HANDOFF_REPLICA)
+	$(foreach level,$(HANDOFF_LEVELS),$(foreach corner,$(HANDOFF_CORNERS),\
+	  cp $(call handoff_spef,$(level),$(corner)) $(@D)/$(level)_$(corner).spef;))
+	python3 flow/handoff_readme.py --folder $(@D) --stepping $(HANDOFF_STEPPING) \
+	  --top $(HANDOFF_TOP) --top-run $(call handoff_run,elgafar_lpm) \
+	  --replica $(HANDOFF_REPLICA) --replica-run $(call handoff_run,lpm_replica)
 
 # Base-layer XOR of the two steppings, level by level
 # The layer numbers come from the kit's layer map, and every layer below M1 must be equal.

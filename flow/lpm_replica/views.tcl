@@ -3,7 +3,18 @@
 source flow/lpm_replica/read_design.tcl
 set corner [setting VIEW_CORNER]
 set database [setting VIEW_DB]
+set parasitics $results/6_final_$corner.spef
 set views $results/views
+
+# Take the hand-off's parasitics and folder where they are given
+# The clock report follows the views there, so the flow's own files are left as they are.
+if {[info exists ::env(VIEW_SPEF)]} {
+  set parasitics [setting VIEW_SPEF]
+}
+if {[info exists ::env(VIEW_OUT)]} {
+  set views [setting VIEW_OUT]
+  set results $views
+}
 file mkdir $views
 
 # Read the design at one corner
@@ -25,7 +36,7 @@ if {$stage >= 4} {
   set_propagated_clock [all_clocks]
 }
 if {$stage >= 5} {
-  read_spef $results/6_final_$corner.spef
+  read_spef $parasitics
 } else {
   estimate_parasitics -placement
 }
