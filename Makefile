@@ -90,9 +90,10 @@ top-final: $(TOP_LEVEL)/7_eco.odb $(TOP_LEVEL)/6_final.gds
 
 # Whole sign-off from a clean checkout
 # Both steppings of both levels go to GDS, then each is signed off in a run of its own, the replica ahead of its top
-# because the top's run reads its verdict. The design's own checks, the base-layer XOR and the hand-off views of
-# both steppings follow. A failure is noted and the later steps still run. SIGNOFF_FLAGS=--record writes the runs'
-# figures into runs/signoff.csv, and --release applies the release bars.
+# because the top's run reads its verdict. The design's own checks of both steppings, the base-layer XOR and the
+# hand-off views of both steppings follow, the hand-off last because it reads the sign-off runs' extraction. A
+# failure is noted and the later steps still run. SIGNOFF_FLAGS=--record writes the runs' figures into
+# runs/signoff.csv, and --release applies the release bars.
 .PHONY: signoff
 signoff: replica-final replica-views top-final b0-layout b0-designs
 	rm -f $(BUILD)/signoff.failed
@@ -100,6 +101,7 @@ signoff: replica-final replica-views top-final b0-layout b0-designs
 	$(SIGNOFF) run signoff/elgafar_lpm.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff_elgafar_lpm || touch $(BUILD)/signoff.failed
 	$(MAKE) b0-signoff || touch $(BUILD)/signoff.failed
 	$(MAKE) -k checks CHECK_STAGE=6_final || touch $(BUILD)/signoff.failed
+	$(MAKE) -k checks CHECK_STAGE=6_final CHECK_STEPPING=B0 || touch $(BUILD)/signoff.failed
 	$(MAKE) xor-base-layers || touch $(BUILD)/signoff.failed
 	$(MAKE) handoff HANDOFF_STEPPING=A0 || touch $(BUILD)/signoff.failed
 	$(MAKE) handoff HANDOFF_STEPPING=B0 || touch $(BUILD)/signoff.failed

@@ -2,21 +2,39 @@
 
 CHECK_STAGE ?= 6_final
 CHECK_THREADS ?= 4
-CHECK_FLAGS = --build $(BUILD)
 BAD := $(BUILD)/checks/bad
+
+# Stepping
+# B0 reads its layouts, its RTL copy and its sign-off runs under $(BUILD)/b0 and writes its results there.
+CHECK_STEPPING ?= A0
+ifeq ($(CHECK_STEPPING),A0)
+CHECK_BUILD = $(BUILD)
+else ifeq ($(CHECK_STEPPING),B0)
+CHECK_BUILD = $(BUILD)/b0
+RESET_X_RTL = $(addprefix $(B0_COPY)/,$(BENCH_RTL) $(B0_NEW_RTL))
+RESET_X_MODELS = $(addprefix $(B0_COPY)/,$(BENCH_MODELS))
+else
+$(error CHECK_STEPPING is A0 or B0, not $(CHECK_STEPPING))
+endif
+CHECK_FLAGS = --build $(CHECK_BUILD) --stepping $(CHECK_STEPPING)
+RESET_X_DIR ?= $(CHECK_BUILD)/checks/reset_x
 
 include tools/checks_sim.mk
 
-.PHONY: checks checks-bad check-scan check-scan-replica check-scan-top check-flat-timing check-flat-timing-estimate \
-  check-vt check-floorplan check-spares check-ir
+.PHONY: checks checks-b0 checks-bad check-scan check-scan-replica check-scan-top check-flat-timing \
+  check-flat-timing-estimate check-vt check-floorplan check-spares check-ir
 
 checks: check-scan check-reset-x check-flat-timing check-vt check-floorplan check-spares check-ir
+
+checks-b0:
+	$(MAKE) --no-print-directory -k checks CHECK_STEPPING=B0
 
 # Scan shift through every chain
 check-scan: check-scan-replica check-scan-top
 
-# The simulator is the make include's, or Verilator where it names none.
-SCAN_FLAGS = $(CHECK_FLAGS) --threads $(CHECK_THREADS) $(if $(SCAN_SIMULATOR),--simulator "$(SCAN_SIMULATOR)")
+# The simulator is the make include's, or Verilator where it names none. A later stepping must keep A0's chains.
+SCAN_SIMULATION = --threads $(CHECK_THREADS) $(if $(SCAN_SIMULATOR),--simulator "$(SCAN_SIMULATOR)")
+SCAN_FLAGS = $(CHECK_FLAGS) $(SCAN_SIMULATION) $(if $(filter-out A0,$(CHECK_STEPPING)),--a0-build $(BUILD))
 
 check-scan-replica:
 	python3 tests/scan_shift.py $(SCAN_FLAGS) --level lpm_replica --stage $(CHECK_STAGE)
@@ -24,9 +42,13 @@ check-scan-replica:
 check-scan-top:
 	python3 tests/scan_shift.py $(SCAN_FLAGS) --level elgafar_lpm --stage $(CHECK_STAGE)
 
-# Flat timing, insertion and skew on the stage's SPEF
+# Flat timing, insertion and skew on sign-off's extraction
+# Each level of either stepping is read with the parasitics of its own sign-off run.
+FLAT_SPEF = $(foreach level,lpm_replica elgafar_lpm,$(foreach corner,SS FF,\
+  --spef $(level):$(corner)=$(CHECK_BUILD)/signoff_$(level)/parasitics/$(corner).spef))
+
 check-flat-timing:
-	python3 tests/flat_timing.py $(CHECK_FLAGS) --stage $(CHECK_STAGE) --threads $(CHECK_THREADS)
+	python3 tests/flat_timing.py $(CHECK_FLAGS) --stage $(CHECK_STAGE) --threads $(CHECK_THREADS) $(FLAT_SPEF)
 
 # Flat timing on placement estimates, for stages that have no SPEF yet
 check-flat-timing-estimate:
@@ -41,28 +63,65 @@ check-floorplan:
 	python3 tests/utilization_channels.py $(CHECK_FLAGS) --stage $(CHECK_STAGE)
 
 # Spare share, reach and connections
+# The spares that a later stepping took are listed from its netlists against A0's, and count as ordinary cells.
+SPARES_TAKEN = $(CHECK_BUILD)/checks/spares_taken
+
 check-spares:
+ifeq ($(CHECK_STEPPING),A0)
 	python3 tests/spare_cells.py $(CHECK_FLAGS) --stage $(CHECK_STAGE)
+else
+	python3 tests/spares_taken.py $(CHECK_FLAGS) --a0-build $(BUILD) --stage $(CHECK_STAGE) --out $(SPARES_TAKEN)
+	python3 tests/spare_cells.py $(CHECK_FLAGS) --stage $(CHECK_STAGE) \
+	  $(foreach level,lpm_replica elgafar_lpm,--taken $(level)=$(SPARES_TAKEN)/$(level)_taken.txt)
+endif
 
 # IR drop over both levels, from the sign-off reports
 check-ir:
-	python3 tests/ir_sum.py --replica $(BUILD)/signoff_lpm_replica/report.json \
-	  --top $(BUILD)/signoff_elgafar_lpm/report.json
+	python3 tests/ir_sum.py --stepping $(CHECK_STEPPING) --replica $(CHECK_BUILD)/signoff_lpm_replica/report.json \
+	  --top $(CHECK_BUILD)/signoff_elgafar_lpm/report.json
+
+# Endpoint slack after routing, the layout tool's on its own parasitics against sign-off's
+# The layout tool also times the layout on sign-off's SPEF, which shows what the timers alone differ by. The top's
+# own parasitics are those of its final stage, which its ECO stage replaces with sign-off's, so the top is compared
+# before the ECO stage runs. Each input can be named apart, for a layout of another build. ROUTE_SLACK_ESTIMATE
+# (placement or global_routing) times the database on its own estimates instead.
+ROUTE_SLACK_DB_lpm_replica ?= $(BUILD)/lpm_replica/7_eco.odb
+ROUTE_SLACK_DB_elgafar_lpm ?= $(BUILD)/elgafar_lpm/6_final.odb
+route_slack_spef = $(or $(ROUTE_SLACK_SPEF_$(1)),$(dir $(ROUTE_SLACK_DB_$(1)))6_final_SS.spef)
+route_slack_signoff = $(or $(ROUTE_SLACK_SIGNOFF_$(1)),$(BUILD)/signoff_$(1))
+
+check-route-slack: $(BUILD)/lpm_replica/route_slack.txt $(BUILD)/elgafar_lpm/route_slack.txt
+
+$(BUILD)/%/route_slack.txt: route-slack-always
+	set -o pipefail; LEVEL=$* SLACK_DB=$(ROUTE_SLACK_DB_$*) SLACK_OUT=$(@D)/route_slack/own \
+	  $(if $(ROUTE_SLACK_ESTIMATE),SLACK_ESTIMATE=$(ROUTE_SLACK_ESTIMATE),SLACK_SPEF=$(call route_slack_spef,$*)) \
+	  $(PNR) tests/route_slack.tcl 2>&1 | tee $(@D)/route_slack_own.log
+	$(if $(ROUTE_SLACK_ESTIMATE),,set -o pipefail; LEVEL=$* SLACK_DB=$(ROUTE_SLACK_DB_$*) \
+	  SLACK_SPEF=$(call route_slack_signoff,$*)/parasitics/SS.spef SLACK_OUT=$(@D)/route_slack/signoff_spef \
+	  $(PNR) tests/route_slack.tcl 2>&1 | tee $(@D)/route_slack_signoff_spef.log)
+	set -o pipefail; python3 tests/route_slack.py --level $* --layout $(@D)/route_slack/own \
+	  $(if $(ROUTE_SLACK_ESTIMATE),,--control $(@D)/route_slack/signoff_spef) \
+	  --signoff $(call route_slack_signoff,$*) | tee $@
+
+.PHONY: check-route-slack route-slack-always
+route-slack-always:
 
 # Bad inputs
 # Each target damages a copy of an input under $(BAD) and passes only when its check fails on it for the expected
 # reason.
 BAD_STAGE ?= 3_place
 
+# The log is named after the check, or after the fourth argument where one check has several bad inputs.
 define must_fail
-$(1) > $(BAD)/$(strip $(2)).log 2>&1; status=$$?; cat $(BAD)/$(strip $(2)).log; \
-test $$status -ne 0 && grep -q '^CHECK $(strip $(2)) FAIL: .*$(strip $(3))' $(BAD)/$(strip $(2)).log
+$(1) > $(BAD)/$(strip $(or $(4),$(2))).log 2>&1; status=$$?; cat $(BAD)/$(strip $(or $(4),$(2))).log; \
+test $$status -ne 0 && grep -q '^CHECK $(strip $(2)) FAIL\( on [A-Z][0-9]\)\?: .*$(strip $(3))' \
+  $(BAD)/$(strip $(or $(4),$(2))).log
 endef
 
-.PHONY: check-scan-bad check-reset-x-bad check-flat-timing-bad check-vt-bad check-floorplan-bad check-spares-bad \
-  check-ir-bad
+.PHONY: check-scan-bad check-scan-b0-bad check-reset-x-bad check-flat-timing-bad check-vt-bad check-floorplan-bad \
+  check-spares-bad check-ir-bad check-route-slack-bad
 
-checks-bad: check-scan-bad check-reset-x-bad check-flat-timing-bad check-vt-bad check-floorplan-bad \
+checks-bad: check-scan-bad check-scan-b0-bad check-reset-x-bad check-flat-timing-bad check-vt-bad check-floorplan-bad \
   check-spares-bad check-ir-bad
 
 # Hold one replica flop out of shift: its scan enable is tied low, which the chain trace can't see
@@ -75,6 +134,20 @@ check-scan-bad:
 	$(call must_fail,python3 tests/scan_shift.py $(SCAN_FLAGS) --level lpm_replica --stage $(BAD_STAGE) \
 	  --netlist $(BAD)/lpm_replica_scan.v --work $(BAD)/scan_lpm_replica,scan_shift,wrong bits)
 
+# Take B0's falling-edge flop out of chain 5, which still shifts, one flop shorter than A0's
+# The ECO names that flop's clock net u_apb.b0_clock. The next flop takes its scan input, and its own is tied low.
+BYPASS_FALLING_FLOP = my ($$out, $$in) = /\.CLK\(\\u_apb\.b0_clock \),\s*\.QN\(([^)]+)\)[^;]*?\.SI\(([^)]+)\)/ \
+  or die "no flop on u_apb.b0_clock\n"; s/\.SI\(\Q$$out\E\)/.SI($$in)/g; \
+  s/(\.CLK\(\\u_apb\.b0_clock \)[^;]*?\.SI\()\Q$$in\E\)/$${1}1\x27b0)/
+
+check-scan-b0-bad:
+	mkdir -p $(BAD)
+	perl -0777 -pe '$(BYPASS_FALLING_FLOP)' $(B0_TOP)/6_final.v > $(BAD)/elgafar_lpm_b0_scan.v
+	! cmp -s $(B0_TOP)/6_final.v $(BAD)/elgafar_lpm_b0_scan.v
+	$(call must_fail,python3 tests/scan_shift.py --build $(B0) --stepping B0 --a0-build $(BUILD) $(SCAN_SIMULATION) \
+	  --level elgafar_lpm --stage 6_final --netlist $(BAD)/elgafar_lpm_b0_scan.v --work $(BAD)/scan_b0_elgafar_lpm,\
+	  scan_shift,flops where A0 has,scan_shift_b0)
+
 # Leave irq without its reset
 check-reset-x-bad:
 	mkdir -p $(BAD)/rtl
@@ -86,8 +159,8 @@ check-reset-x-bad:
 
 # Drop the second half of the replica's nets from its parasitics, cut a file short, then leave them out
 check-flat-timing-bad:
-	python3 tests/estimate_spef.py $(CHECK_FLAGS) --level lpm_replica --stage 4_cts --work $(BAD)
-	python3 tests/estimate_spef.py $(CHECK_FLAGS) --level elgafar_lpm --stage 4_cts --work $(BAD)
+	python3 tests/estimate_spef.py --build $(BUILD) --level lpm_replica --stage 4_cts --work $(BAD)
+	python3 tests/estimate_spef.py --build $(BUILD) --level elgafar_lpm --stage 4_cts --work $(BAD)
 	half=$$(( $$(grep -c '^\*D_NET' $(BAD)/lpm_replica_4_cts_estimate.spef) / 2 )); \
 	awk -v half=$$half '/^\*D_NET/ { count++ } count > half { exit } { print }' \
 	  $(BAD)/lpm_replica_4_cts_estimate.spef > $(BAD)/lpm_replica_half.spef
@@ -136,3 +209,12 @@ check-ir-bad:
 	  ir_sum,add up to 3.400%)
 	$(call must_fail,python3 tests/ir_sum.py --replica $(BAD)/replica_ir.json --top $(BAD)/missing_report.json,\
 	  ir_sum,is missing)
+
+# Cut the replica's setup report after its first half
+check-route-slack-bad: $(BUILD)/lpm_replica/route_slack.txt
+	mkdir -p $(BAD)
+	for check in setup hold; do cp $(BUILD)/lpm_replica/route_slack/own_$$check.txt $(BAD)/route_slack_$$check.txt; done
+	head -n $$(( $$(wc -l < $(BUILD)/lpm_replica/route_slack/own_setup.txt) / 2 )) \
+	  $(BUILD)/lpm_replica/route_slack/own_setup.txt > $(BAD)/route_slack_setup.txt
+	$(call must_fail,python3 tests/route_slack.py --level lpm_replica --layout $(BAD)/route_slack \
+	  --signoff $(call route_slack_signoff,lpm_replica),route_slack,missing from the layout tool)

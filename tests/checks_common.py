@@ -9,6 +9,7 @@ import layout
 
 LEVELS = ("lpm_replica", "elgafar_lpm")
 FLAVORS = ("R", "L", "SL")
+STEPPINGS = ("A0", "B0")
 
 
 class CheckFailure(Exception):
@@ -88,24 +89,32 @@ def stage_netlist(build, level, stage, work, timeout=600):
     return netlist
 
 
-def finish(name, reason=None):
-    """Print the closing line and exit"""
+def stepping_argument(parser):
+    parser.add_argument("--stepping", choices=STEPPINGS, default="A0",
+                        help="stepping that the inputs belong to, named in the output")
+
+
+def finish(name, reason=None, stepping=None):
+    """Print the closing line, with the stepping that was checked, and exit"""
+    checked = f"CHECK {name} {'FAIL' if reason else 'PASS'}{f' on {stepping}' if stepping else ''}"
     if reason:
-        print(f"CHECK {name} FAIL: {reason}", flush=True)
+        print(f"{checked}: {reason}", flush=True)
         sys.exit(1)
-    print(f"CHECK {name} PASS", flush=True)
+    print(checked, flush=True)
     sys.exit(0)
 
 
-def guarded(name, body):
+def guarded(name, body, stepping=None):
     """Run a check body; any error it raises ends as a failure"""
+    if stepping:
+        print(f"{name}: checking the {stepping} stepping", flush=True)
     try:
         reason = body()
     except CheckFailure as error:
         reason = str(error)
     except Exception as error:
         reason = f"{type(error).__name__}: {error}"
-    finish(name, reason)
+    finish(name, reason, stepping)
 
 
 def read_layout(definition, lefs, tag):

@@ -22,6 +22,7 @@ TREE_STAGES = re.compile(r"^[4-6]_")
 CLOCK_LAYERS = {"lpm_replica": "M5", "elgafar_lpm": "M6"}
 HERE = os.path.dirname(os.path.abspath(__file__))
 QUIET_SECONDS = 60
+LEVEL_OF = {"replica": "lpm_replica", "top": "elgafar_lpm"}
 
 
 def corner_libraries(corner):
@@ -57,6 +58,22 @@ def find_spef(build, level, stage, corner, given):
     if os.path.isfile(plain):
         return plain
     raise common.CheckFailure(f"no SPEF of {level} {stage} for {corner} in {folder}")
+
+
+def spef_writer(path):
+    """Give the program, version and date that a SPEF header names"""
+    fields = {}
+    with open(path, errors="replace") as handle:
+        for _, line in zip(range(40), handle):
+            match = re.match(r'^\*(PROGRAM|VERSION|DATE)\s+"(.*)"', line)
+            if match:
+                fields[match.group(1)] = match.group(2).strip()
+    if not fields.get("PROGRAM"):
+        return "a writer that its header does not name"
+    version = fields.get("VERSION", "")
+    program = fields["PROGRAM"]
+    writer = version[version.index(program):] if program in version else f"{program} {version}".strip()
+    return f"{writer}, {fields['DATE']}" if fields.get("DATE") else f"{writer}, undated"
 
 
 def estimate(build, level, stage, work, timeout):
@@ -121,7 +138,7 @@ def session(mode, corner, inputs, work, tree, timeout, root):
                 figures[match.group(1)] = float(match.group(2))
     names = ["unannotated", "setup_ps", "hold_ps"]
     if mode == "func" and corner == "SS":
-        names += ["sinks", "insertion_ps", "skew_ps"]
+        names += ["sinks", "insertion_ps", "skew_ps", "entry_spread_ps"]
     for name in names:
         if name not in figures:
             raise common.CheckFailure(f"the {mode} {corner} session gave no {name} (log {log})")
@@ -140,6 +157,7 @@ def main():
     parser.add_argument("--work", help="folder for the sessions (default build/checks/flat_STAGE)")
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--timeout", type=int, default=3600)
+    common.stepping_argument(parser)
     args = parser.parse_args()
 
     def body():
@@ -161,10 +179,17 @@ def main():
                     inputs[f"{key}_{corner}"] = estimate(build, level, stage, work, args.timeout)
                 else:
                     inputs[f"{key}_{corner}"] = os.path.abspath(find_spef(build, level, stage, corner, given))
+        print(f"flat: {args.stepping} layouts from {build}", flush=True)
         for key, path in inputs.items():
             print(f"flat: {key} {path}", flush=True)
-        if args.estimate:
-            print("flat: parasitics are placement estimates, not extracted", flush=True)
+
+        # Name where each SPEF comes from
+        for key in sorted(key for key in inputs if not key.endswith("_netlist")):
+            level, corner = key.rsplit("_", 1)
+            stage = replica_stage if level == "replica" else args.stage
+            origin = "placement estimate" if args.estimate else \
+                "given on the command line" if f"{LEVEL_OF[level]}:{corner}" in given else f"the {stage} stage's"
+            print(f"flat: {level} {corner} parasitics: {origin}, written by {spef_writer(inputs[key])}", flush=True)
         tree = bool(TREE_STAGES.match(args.stage)) and bool(TREE_STAGES.match(replica_stage))
         print(f"flat: clocks {'propagated through the built tree' if tree else 'ideal, no tree yet'}", flush=True)
 
@@ -198,6 +223,7 @@ def main():
         if clock:
             print(f"flat: func SS clock over {clock['sinks']:.0f} sinks: insertion {clock['insertion_ps']:.1f} ps "
                   f"(limit {INSERTION_LIMIT:.0f}), skew {clock['skew_ps']:.1f} ps (limit {SKEW_LIMIT:.0f})", flush=True)
+            print(f"flat: func SS clock entries of the replicas within {clock['entry_spread_ps']:.1f} ps", flush=True)
             if not tree:
                 failures.append(f"no clock tree at {args.stage}, so insertion and skew are not measured")
             else:
@@ -207,7 +233,7 @@ def main():
                     failures.append(f"skew {clock['skew_ps']:.1f} ps")
         return "; ".join(failures) or None
 
-    common.guarded(NAME, body)
+    common.guarded(NAME, body, args.stepping)
 
 
 if __name__ == "__main__":

@@ -129,3 +129,25 @@ puts [format "flat: latest sink %s at %.1f ps, earliest %s at %.1f ps" \
 puts "FIGURE sinks [llength $sinks]"
 puts [format "FIGURE insertion_ps %.1f" [lindex $slowest 0]]
 puts [format "FIGURE skew_ps %.1f" [expr {[lindex $slowest 0] - [lindex $fastest 0]}]]
+
+# Measure where the clock enters each replica
+# The replica's pin is hierarchical in the flat netlist and has no arrival of its own, so the arrival at the
+# first cell behind it stands in, which adds the same short wire in every copy.
+set entries {}
+foreach replica $replicas {
+  set entry ""
+  foreach pin [get_pins -quiet -of_objects [get_nets $replica/clk_core] -filter "direction == input"] {
+    if {[get_property $pin is_hierarchical]} continue
+    set arrival [get_property $pin arrival_max_rise]
+    if {[string is double -strict $arrival] && abs($arrival) < 1e6 && ($entry eq "" || $arrival > $entry)} {
+      set entry $arrival
+    }
+  }
+  if {$entry eq ""} {
+    error "flat timing: no clock arrival behind $replica/clk_core"
+  }
+  puts [format "flat: %-11s clock entry %.1f ps" $replica $entry]
+  lappend entries $entry
+}
+set entries [lsort -real $entries]
+puts [format "FIGURE entry_spread_ps %.1f" [expr {[lindex $entries end] - [lindex $entries 0]}]]

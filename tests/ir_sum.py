@@ -39,6 +39,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--replica", default="build/signoff_lpm_replica/report.json")
     parser.add_argument("--top", default="build/signoff_elgafar_lpm/report.json")
+    common.stepping_argument(parser)
     args = parser.parse_args()
 
     def body():
@@ -52,7 +53,7 @@ def main():
             return f"the levels' drops add up to {total:.3f}%, above {LIMIT_PCT:.1f}%"
         return None
 
-    common.guarded(NAME, body)
+    common.guarded(NAME, body, args.stepping)
 
 
 if __name__ == "__main__":

@@ -202,6 +202,32 @@ def best_match(sent, seen, limit):
     return best
 
 
+def read_and_trace(build, level, stage, replica_stage, netlist, replica_netlist, work):
+    """Read a level's netlist, with the replica's inside the top, and trace its chains"""
+    files = []
+    if level == "elgafar_lpm":
+        replica = replica_netlist or common.stage_netlist(build, "lpm_replica", replica_stage or stage, work)
+        files.append(common.need(os.path.abspath(replica), "replica netlist"))
+    top = netlist or common.stage_netlist(build, level, stage, work)
+    files.append(common.need(os.path.abspath(top), "netlist"))
+    modules = {}
+    for path in files:
+        print(f"shift: reading {path}", flush=True)
+        modules.update(reader.read_file(path))
+    if level not in modules:
+        raise common.CheckFailure(f"no module {level} in {files[-1]}")
+    module = modules[level]
+    count = len(module.bits("scan_in"))
+    if count != len(module.bits("scan_out")) or count == 0:
+        raise common.CheckFailure(f"{level} has {count} scan inputs and {len(module.bits('scan_out'))} scan outputs")
+    tracer = Tracer(modules)
+    chains = [tracer.chain(level, index) for index in range(count)]
+    for index, (flops, _) in enumerate(chains):
+        if not flops:
+            raise common.CheckFailure(f"chain {index} of {level} has no flop")
+    return files, modules, module, chains
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--level", choices=common.LEVELS, required=True)
@@ -216,37 +242,21 @@ def main():
     parser.add_argument("--timeout", type=int, default=3600)
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--simulator", help="command that simulates files.f with top scan_shift_tb in the work folder")
+    parser.add_argument("--a0-build", help="A0 build folder, whose chains a later stepping must keep flop for flop")
+    common.stepping_argument(parser)
     args = parser.parse_args()
 
     def body():
         work = os.path.abspath(args.work or os.path.join(args.build, "checks", f"scan_{args.level}_{args.stage}"))
         os.makedirs(work, exist_ok=True)
 
-        # Read the netlists
-        files = []
-        if args.level == "elgafar_lpm":
-            replica = args.replica_netlist or common.stage_netlist(
-                args.build, "lpm_replica", args.replica_stage or args.stage, work)
-            files.append(common.need(os.path.abspath(replica), "replica netlist"))
-        top = args.netlist or common.stage_netlist(args.build, args.level, args.stage, work)
-        files.append(common.need(os.path.abspath(top), "netlist"))
-        modules = {}
-        for path in files:
-            print(f"shift: reading {path}", flush=True)
-            modules.update(reader.read_file(path))
-        if args.level not in modules:
-            raise common.CheckFailure(f"no module {args.level} in {files[-1]}")
-        module = modules[args.level]
-
-        # Trace every chain from its port
-        tracer = Tracer(modules)
-        count = len(module.bits("scan_in"))
-        if count != len(module.bits("scan_out")) or count == 0:
-            raise common.CheckFailure(f"{args.level} has {count} scan inputs and "
-                                      f"{len(module.bits('scan_out'))} scan outputs")
-        chains = []
-        for index in range(count):
-            flops, parity = tracer.chain(args.level, index)
+        # Read the netlists and trace every chain from its port
+        print(f"shift: {args.stepping} {args.level} from {os.path.abspath(args.build)}", flush=True)
+        files, modules, module, traced = read_and_trace(args.build, args.level, args.stage, args.replica_stage,
+                                                        args.netlist, args.replica_netlist, work)
+        count = len(traced)
+        failures = []
+        for index, (flops, parity) in enumerate(traced):
             blocks = {}
             for flop in flops:
                 if "/" in flop:
@@ -255,14 +265,43 @@ def main():
             print(f"shift: chain {index} has {len(flops)} flops"
                   f"{' (' + through + ')' if through else ''}, "
                   f"{'inverting' if parity else 'not inverting'}", flush=True)
-            if not flops:
-                raise common.CheckFailure(f"chain {index} has no flop")
-            chains.append((len(flops), parity))
+        chains = [(len(flops), parity) for flops, parity in traced]
         on_chains = sum(length for length, _ in chains)
         scan_flops = sum(1 for inst in module.instances.values() if SCAN_FLOP.match(inst.master))
         scan_flops += sum(sum(1 for inner in modules[inst.master].instances.values() if SCAN_FLOP.match(inner.master))
                           for inst in module.instances.values() if inst.master in modules)
         print(f"shift: {on_chains} of {scan_flops} scan flops are on the chains", flush=True)
+        if on_chains != scan_flops:
+            failures.append(f"{scan_flops - on_chains} scan flops of {args.level} are on no chain")
+
+        # Hold a later stepping to the A0 chains
+        # A metal-only change keeps the scan flops and their stitching, so every chain must keep A0's flops,
+        # length and inversion. The simulation below then shows that it shifts so.
+        if args.a0_build:
+            a0_work = os.path.join(work, "a0")
+            os.makedirs(a0_work, exist_ok=True)
+            print(f"shift: A0 {args.level} from {os.path.abspath(args.a0_build)}", flush=True)
+            _, _, _, expected = read_and_trace(args.a0_build, args.level, args.stage, args.replica_stage,
+                                               None, None, a0_work)
+            if len(expected) != count:
+                failures.append(f"{args.level} has {count} chains where A0 has {len(expected)}")
+            for index, ((flops, parity), (a0_flops, a0_parity)) in enumerate(zip(traced, expected)):
+                differences = []
+                if len(flops) != len(a0_flops):
+                    differences.append(f"{len(flops)} flops where A0 has {len(a0_flops)}")
+                if parity != a0_parity:
+                    differences.append("an inversion where A0 has none" if parity else "no inversion where A0 has one")
+                missing = sorted(set(a0_flops) - set(flops))
+                if missing:
+                    differences.append(f"{len(missing)} of A0's flops missing (first {missing[0]})")
+                if differences:
+                    print(f"shift: chain {index} FAIL against A0: {'; '.join(differences)}", flush=True)
+                    failures.append(f"chain {index} of {args.level} has {', '.join(differences)}")
+                else:
+                    print(f"shift: chain {index} keeps A0's {len(a0_flops)} flops, "
+                          f"{'inverting' if parity else 'not inverting'}", flush=True)
+        if failures:
+            return "; ".join(failures)
 
         # Write the stimulus and the testbench
         cycles = max(length for length, _ in chains) + args.extra
@@ -325,7 +364,7 @@ def main():
             return f"chain {', '.join(failures)} of {args.level} {args.stage} shifts wrong bits"
         return None
 
-    common.guarded(NAME, body)
+    common.guarded(NAME, body, args.stepping)
 
 
 if __name__ == "__main__":

@@ -63,6 +63,14 @@ class Connections(layout.Connections):
         return found
 
 
+def functional_register(inst, pin, connections, taken):
+    """Tell whether a net's pin is the clock pin of a register that is not a spare"""
+    if inst == "PIN" or SPARE.match(inst) and inst not in taken or pin != "CLK":
+        return False
+    master = connections.master(inst)
+    return not master.is_block and not CLOCK_GATE.match(master.name)
+
+
 def check_flop(name, connections):
     """Give what is wrong with a spare flop's clock, chain and data"""
     problems = []
@@ -86,11 +94,11 @@ def check_flop(name, connections):
     return problems
 
 
-def check_level(level, definition, lefs):
+def check_level(level, definition, lefs, taken=frozenset(), judge_reach=True):
     masters, design = common.read_layout(definition, lefs, "spares")
     cells = [component for component in design.components.values()
              if not masters[component.master].is_block and not masters[component.master].is_physical]
-    spares = [component for component in cells if SPARE.match(component.name)]
+    spares = [component for component in cells if SPARE.match(component.name) and component.name not in taken]
     if not spares:
         raise common.CheckFailure(f"{level} has no spare cells")
     failures = []
@@ -116,7 +124,7 @@ def check_level(level, definition, lefs):
     for function in FUNCTIONS:
         if function not in buckets:
             raise common.CheckFailure(f"{level} has no spare {function}")
-    others = [component for component in cells if not SPARE.match(component.name)]
+    others = [component for component in cells if not SPARE.match(component.name) or component.name in taken]
     for function in FUNCTIONS:
         far = []
         worst = 0.0
@@ -136,28 +144,37 @@ def check_level(level, definition, lefs):
               f"{REACH:.0f} um (farthest {worst:.1f} um)", flush=True)
         for name in far[:5]:
             print(f"spares: {level}: {name} has no spare {function} within {REACH:.0f} um", flush=True)
-        if far:
+        if far and judge_reach:
             failures.append(f"{len(far)} {level} cells have no spare {function} within {REACH:.0f} um")
+    if not judge_reach:
+        print(f"spares: {level}: reach is not judged here: it holds for the pool that a change starts from, and a "
+              f"later stepping keeps every spare where the first placed it", flush=True)
 
     # Check the spare flops' clock, chain and data
     connections = Connections(design, masters)
     flops = [component.name for component in spares if FUNCTIONS["scan flop"].match(component.master)]
     wrong = 0
-    alone = 0
+    alone = []
     for name in flops:
         leaf = connections.net_of.get((name, "CLK"))
-        if not any(inst != "PIN" and not SPARE.match(inst) and pin == "CLK"
-                   for inst, pin in connections.design.nets.get(leaf, [])):
-            alone += 1
+        if not any(functional_register(inst, pin, connections, taken) for inst, pin in connections.design.nets.get(leaf, [])):
+            alone.append(name)
         problems = check_flop(name, connections)
         if problems:
             wrong += 1
             if wrong <= 5:
                 print(f"spares: {level}: spare flop {name}: {'; '.join(problems)}", flush=True)
     print(f"spares: {level}: {len(flops) - wrong} of {len(flops)} spare flops are clocked from a clock port, sit "
-          f"on a chain and have their data tied; {alone} share their clock net with no other register", flush=True)
+          f"on a chain and have their data tied", flush=True)
+    print(f"spares: {level}: {len(flops) - len(alone)} of {len(flops)} spare flops hang on a clock leaf that drives "
+          f"a functional register, {len(alone)} on a leaf of spare flops alone", flush=True)
+    for name in alone[:5]:
+        print(f"spares: {level}: spare flop {name} hangs on clock net {connections.net_of.get((name, 'CLK'))}, "
+              f"which drives no functional register", flush=True)
     if wrong:
         failures.append(f"{wrong} {level} spare flops are off the clock tree or a chain, or have untied data")
+    if alone:
+        failures.append(f"{len(alone)} {level} spare flops hang on clock leaves that drive no functional register")
     return failures
 
 
@@ -167,21 +184,38 @@ def main():
     parser.add_argument("--build", default="build")
     parser.add_argument("--level", choices=common.LEVELS, action="append", help="default: both")
     parser.add_argument("--def", dest="definition", help="layout instead of the stage's (with one --level)")
+    parser.add_argument("--taken", action="append", default=[], metavar="LEVEL=FILE",
+                        help="spare cells that a later stepping's change took, one name a line; they count as "
+                             "ordinary cells (needed for every level of B0)")
+    common.stepping_argument(parser)
     args = parser.parse_args()
 
     def body():
         levels = args.level or list(common.LEVELS)
         if args.definition and len(levels) != 1:
             raise common.CheckFailure("--def needs exactly one --level")
+        taken_lists = dict(item.split("=", 1) for item in args.taken)
         failures = []
         for level in levels:
             definition, lefs = common.stage_layout(args.build, level, args.stage) if not args.definition \
                 else (common.need(args.definition, "layout"), [common.tech_lef()] + common.cell_lefs()
                       + common.macro_lefs(args.build))
-            failures += check_level(level, definition, lefs)
+
+            # Leave the spares that the change took out of the pool
+            # They are the change's logic now, so they count as cells that need a spare in reach.
+            if args.stepping != "A0" and level not in taken_lists:
+                raise common.CheckFailure(f"{args.stepping} {level} has no list of the spare cells that its change "
+                                          f"took")
+            taken = []
+            if level in taken_lists:
+                with open(common.need(taken_lists[level], "list of taken spares")) as handle:
+                    taken = sorted({line.strip() for line in handle if line.strip()})
+                print(f"spares: {args.stepping} {level}: {len(taken)} spare cells taken by the change, counted as "
+                      f"ordinary cells{': ' + ', '.join(taken) if taken else ''}", flush=True)
+            failures += check_level(level, definition, lefs, frozenset(taken), args.stepping == "A0")
         return "; ".join(failures) or None
 
-    common.guarded(NAME, body)
+    common.guarded(NAME, body, args.stepping)
 
 
 if __name__ == "__main__":

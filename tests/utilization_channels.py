@@ -65,6 +65,7 @@ def main():
     parser.add_argument("--build", default="build")
     parser.add_argument("--replica-def", help="replica layout instead of the stage's")
     parser.add_argument("--top-def", help="top layout instead of the stage's")
+    common.stepping_argument(parser)
     args = parser.parse_args()
 
     def body():
@@ -90,7 +91,7 @@ def main():
                 failures.append(f"the channel from {west} to {east} is {gap:.2f} um")
         return "; ".join(failures) or None
 
-    common.guarded(NAME, body)
+    common.guarded(NAME, body, args.stepping)
 
 
 if __name__ == "__main__":

@@ -36,6 +36,7 @@ def main():
     parser.add_argument("--build", default="build")
     parser.add_argument("--netlist", action="append", default=[], metavar="LEVEL=PATH",
                         help="a level's netlist instead of the stage's")
+    common.stepping_argument(parser)
     args = parser.parse_args()
 
     def body():
@@ -69,7 +70,7 @@ def main():
         print(f"vt: whole design: {cells} cells, SLVT {slvt} ({100.0 * slvt / cells:.1f}%)", flush=True)
         return "; ".join(failures) or None
 
-    common.guarded(NAME, body)
+    common.guarded(NAME, body, args.stepping)
 
 
 if __name__ == "__main__":
