@@ -10,12 +10,13 @@ and the broadcast tree on the spine between the rows. It is closed for
 0.63 V, 100 C). Signals use M1 to M7, and M8 and M9 carry only power. What
 you see at the ports and registers is given in the Elgafar-LPM interface.
 
-Both levels of both steppings are signed off: the release run (``make
-signoff`` from a clean checkout of commit b21817f) ended SIGNOFF PASS at the
-replica and the top of A0 and of B0 (top layout R13), and every check of the
-design's own passed (record "Release 1.0"). The hand-off files of A0 and B0
-were built by that run, and the chain lengths, abstract figures and XOR
-figures below are from it.
+Both levels of both steppings are signed off: the release 1.1 run (``make
+signoff`` from a clean checkout of commit c81731e) ended SIGNOFF PASS at the
+replica and the top of A0 and of B0, and the design's own checks passed on
+both steppings but for spare flops that keep a clock leaf of their own
+(record "Release 1.1"). The hand-off files of A0 and B0 were built by that
+run, and the chain lengths, clock and abstract figures below are from it.
+What changed since release 1.0 is listed under `Changes since release 1.0`_.
 
 Pins
 ====
@@ -88,7 +89,7 @@ die's lower left corner.
      - 19.83 + 50k, for k = 0 to 13
      - 26.071 + 50j, for j = 0 to 6
 
-The block drew 343.1 mW in the top's whole sign-off run on layout R13, from
+The block drew 342.5 mW in the top's whole sign-off run of release 1.1, from
 the activity of the sustained-workload testbench run, of which the SRAMs are
 assumed to draw 232 mW. The static drop allowed is 3% for each rail, shared
 as 0.5% inside a replica and 2.5% from the bumps to the replicas. The chip's
@@ -115,19 +116,19 @@ clock pin.
      - Run
    * - ``clk_core`` insertion, port to any sink, with 5% derate and the
        port's driver
-     - 572.0 ps
+     - 553.6 ps
      - 600 ps
-     - ``make check-flat-timing`` in the clean run of commit e6329b5
+     - ``make check-flat-timing`` in the release 1.1 run
    * - skew over the replicas' and the top's flops
-     - 67.6 ps
+     - 65.9 ps
      - 100 ps
      - the same
    * - spread between the eight replica clock pins
-     - 7.1 ps
+     - 10.9 ps
      - 30 ps
-     - layout R13, the ECO stage's clock report
+     - the same run, the ECO stage's clock report
 
-The registers therefore see ``clk_core`` about 430 to 530 ps after it reaches
+The registers therefore see ``clk_core`` about 415 to 520 ps after it reaches
 the pin at SS (the abstracts' clock tree paths under `Using the abstracts`_),
 and the port budgets below count from that arrival. The chip's clock
 tree must balance the block's pin against the pipelines' own flops with this
@@ -246,8 +247,8 @@ clocks.
      - 1
      - both at 100 MHz
 
-The chain lengths below are from ``make check-scan-top`` in the release
-run, which shifted every chain clean. A chain inverts when it holds an odd
+The chain lengths below are from ``make check-scan-top`` in the release 1.1
+run, which shifted every chain clean at both steppings. A chain inverts when it holds an odd
 number of flops, because the kit's scan flop has only an inverting output.
 
 .. list-table::
@@ -272,12 +273,12 @@ number of flops, because the kit's scan flop has only an inverting output.
      - the same for chain k
    * - 4
      - ``clk_core``
-     - 2,069
+     - 2,067
      - inverted
      - the top's own ``clk_core`` flops
    * - 5
      - ``pclk``
-     - 878
+     - 880
      - as sent
      - the top's ``pclk`` flops
 
@@ -290,8 +291,13 @@ replica-final replica-views top-final``), because the hand-off runs no flow
 stage and stops on an input that is missing or older than its level's final
 DEF. ``make handoff HANDOFF_STEPPING=B0`` does the same for the databases
 that the B0 ECO stage writes under ``build/b0/``, into ``build/handoff/B0/``.
-Each folder holds a ``README.rst`` with the sources and checksums of its
-files.
+Each folder holds a ``README.rst`` with the corner, source and checksum of
+each file. Every SPEF file and every Liberty view in both folders comes from
+the sign-off command's own extraction of its level and stepping, at its own
+corner (``parasitics/SS.spef``, ``TT.spef`` and ``FF.spef`` of
+``build/signoff_LEVEL``, or of ``build/b0/signoff_LEVEL`` for B0), so run
+``make signoff`` first. The replica's views in a hand-off folder are written
+anew on that extraction, apart from the views that the top's layout read.
 
 .. list-table::
    :header-rows: 1
@@ -323,8 +329,9 @@ Using the abstracts
 Read ``elgafar_lpm.lef`` with the kit's technology LEF, and time the chip
 with ``elgafar_lpm_SS.lib`` for setup and ``elgafar_lpm_FF.lib`` for hold.
 Each abstract was written in a session of its own, with the cells and the
-replicas' view of its corner and the top's parasitics, from the ``func``
-constraints without port drivers, so the chip's own drivers and loads apply.
+replicas' view of its corner and sign-off's parasitics of the top, from the
+``func`` constraints without port drivers, so the chip's own drivers and
+loads apply.
 The abstracts carry the ``func`` mode only. Time scan shift on the netlists
 with the SPEF files and ``elgafar_lpm_shift.sdc``, reading each replica's
 parasitics into its instance (``read_spef -path u_replicaP``).
@@ -338,17 +345,21 @@ parasitics into its instance (``read_spef -path u_replicaP``).
      - TT
      - FF
    * - ``clk_core`` minimum period
-     - 955.5 ps
-     - 665.4 ps
-     - 523.8 ps
+     - 962.0 ps
+     - 684.7 ps
+     - 527.4 ps
+   * - ``pclk`` minimum period
+     - 3,107.2 ps
+     - 2,135.5 ps
+     - 1,607.5 ps
    * - ``clk_core`` clock tree path, rising, 20 ps input slew, min to max
-     - 433.4 to 539.3 ps
-     - 353.8 to 428.8 ps
-     - 308.2 to 367.9 ps
+     - 415.8 to 521.8 ps
+     - 340.0 to 420.7 ps
+     - 298.1 to 364.9 ps
    * - ``pclk`` clock tree path, the same
-     - 91.5 to 229.5 ps
-     - 70.9 to 173.1 ps
-     - 58.6 to 140.4 ps
+     - 109.1 to 243.8 ps
+     - 84.5 to 183.1 ps
+     - 69.8 to 147.7 ps
 
 The minimum and maximum clock tree paths are the early and late arrivals with
 the 5% derate applied. The ``README.rst`` of each hand-off folder gives the
@@ -365,13 +376,13 @@ Note these limits of the abstracts:
   views read at every corner. Every SRAM figure is therefore an estimate, and
   so is the part of each clock tree path that the SRAM clock pins load. No
   port arc passes through an SRAM.
-* The kit has one set of extraction rules, so the SPEF files of one level are
-  the same extraction at every corner. The top's TT file is a copy of its SS
-  file.
-* The A0 top's SPEF and abstracts use the sign-off extraction, which its ECO
-  stage puts in place. B0 skips that stage, so its top's files use the layout
-  tool's extraction, and its clock tree paths read about 15 ps shorter
-  (960.6 ps minimum period and 417.9 to 522.9 ps for ``clk_core`` at SS).
+* The kit has one set of extraction rules, so the SPEF files of one level
+  hold the same extraction at every corner, and the abstracts of the three
+  corners differ only in the cells' and the replicas' Liberty.
+* The B0 abstracts give the A0 figures within 0.2 ps but for ``pclk``. The
+  falling-edge flop of the B0 status bit has a clock tree path of its own
+  (164.0 to 179.0 ps at SS), and a half-cycle path into it sets the ``pclk``
+  minimum period at 4,084.2 ps at SS, well inside the 10 ns period.
 * The SDC files name the register clock pin nearest the mean arrival as the
   reference of each port budget, so they fit only the netlists of their own
   folder.
@@ -388,8 +399,8 @@ and the cell boundary. The four paths are the variables ``XOR_A0_REPLICA``,
 ``XOR_B0_REPLICA``, ``XOR_A0_TOP`` and ``XOR_B0_TOP``, and the log is written
 to ``build/handoff/xor_base_layers.log``.
 
-In the release run, A0 against B0 passed with no difference, in 20.3 s for
-the replica (9.0 million polygons below M1) and 80.4 s for the merged top
+In the release 1.1 run, A0 against B0 passed with no difference, in 20.2 s
+for the replica (9.0 million polygons below M1) and 92.5 s for the merged top
 (100.5 million polygons). ``make
 xor-base-layers-bad`` moves one NAND2 of the replica by a site in a copy of
 its GDS and passes only when the XOR fails on it, as it did on the databases
@@ -407,3 +418,31 @@ A0 parts.
 lost to a full command FIFO. ``INFO`` reads the same in both steppings, so
 software cannot tell them apart from the registers. Both functions are
 specified in the Elgafar-LPM interface, section B0 stepping.
+
+Changes since release 1.0
+=========================
+
+Release 1.1 is the same RTL and bench as release 1.0, on a new layout of both
+levels. The pins, the outline, the power bumps, the port budgets and the
+constraints are unchanged. What changed for you:
+
+* Every SPEF file and Liberty view in the hand-off folders now comes from the
+  sign-off command's extraction at its own corner, for both levels and both
+  steppings. Before, the top's TT SPEF was a copy of its SS file, the B0
+  top's files came from the layout tool's extraction, and the replica's
+  files came from the layout tool's extraction at both steppings. A0's and
+  B0's abstracts now agree but for the one moved ``pclk`` sink.
+* Most spare flops now hang on the clock leaves of functional registers, so
+  an ECO finds them clocked like their neighbours: 57 of 62 in each replica
+  and 82 of 133 at the top. The rest stand where no register lies within
+  70 um and keep a leaf of their own. In the replica a spare flop may sit on
+  a gated leaf and then runs only when its neighbours do.
+* The layout stages price wires as sign-off extracts them, which moved
+  repair and the clock trees. The top's ``clk_core`` insertion fell from
+  572.0 to 553.6 ps and its clock tree paths in the abstracts by about
+  17 ps, and the ``pclk`` paths grew by about 15 ps.
+* The replica's rails beside its SRAM halos are fed from both ends. The
+  replica's drop stays at 0.291%.
+* The chains hold the same flops per replica; the top's chain 4 has 2,067
+  flops and chain 5 880, against 2,069 and 878.
+

@@ -252,6 +252,46 @@ The records beside this table explain the runs that decided something.
      - 0
      - 2,410 um2
      - ``release.rst``
+   * - replica A0, release 1.1 run
+     - c81731e
+     - GDS, sign-off PASS
+     - +82.9 ps
+     - 0
+     - +11.2 ps (FF)
+     - not recorded
+     - 0
+     - 2,183 um2
+     - ``release11.rst``
+   * - replica B0, release 1.1 run
+     - c81731e
+     - GDS, sign-off PASS
+     - +82.9 ps
+     - 0
+     - +11.2 ps (FF)
+     - not recorded
+     - 0
+     - 2,183 um2
+     - ``release11.rst``
+   * - top A0, release 1.1 run
+     - c81731e
+     - GDS, sign-off PASS
+     - +25.6 ps
+     - 0
+     - +10.4 ps (FF)
+     - not recorded
+     - 0
+     - 2,396 um2
+     - ``release11.rst``
+   * - top B0, release 1.1 run
+     - c81731e
+     - GDS, sign-off PASS
+     - +25.5 ps
+     - 0
+     - +10.4 ps (FF)
+     - not recorded
+     - 0
+     - 2,396 um2
+     - ``release11.rst``
 
 Cell area counts placed standard cells without taps, end caps and macros.
 The "copy" rows ran the committed flow in a copy of the checkout with

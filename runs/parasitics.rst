@@ -143,8 +143,8 @@ top      29.4, 0.150   32.3, 0.173    34.8, 0.121   51.4, 0.145
 
 The figures are ohm/um and fF/um.
 
-The top's ECO stage times sign-off's own SPEF and still sources the
-platform's values for the nets that it changes, as do the hand-off views.
+The top's ECO stage times sign-off's own SPEF, and the nets that it changes
+are priced by the same file, as are the hand-off views' unannotated nets.
 
 Timing after routing
 --------------------
