@@ -43,7 +43,7 @@ What changed from 1.0
   leaf whose nearest register lies closest, a few to a leaf, and an
   overloaded leaf gets the strongest tree buffer. A flop with no register of
   its clock within 70 um keeps its own leaf, because a longer wire from a
-  shared leaf broke the clock slew limit. Four rules were tried
+  shared leaf broke the clock slew limit. Five rules were tried
   (``runs/spare_leaves.rst``), and ``make check-spares`` now fails on a
   spare flop whose clock net drives no functional register.
 * The layout stages price wires and cuts as sign-off extracts them

@@ -68,6 +68,12 @@ the last two the new prices as well.
      - 48.2 ps
      - not timed
      - replica pass, top not run
+   * - 5: as 4 at the top only, the replica as in 3
+     - 5 of 62
+     - 19 of 142
+     - 48.6 ps
+     - 68.9 ps, 5 pins over
+     - top fail
 
 Attempt 1 put the replica's south-west flops ten to a leaf, and the long wires
 overloaded those leaves. Attempt 2 spread them, but at the top the far flops
@@ -94,9 +100,20 @@ brought most of the south-west flops within reach. The five left stand on
 the core's south edge. At the top the ``pclk`` spare flops
 keep to free-running leaves, because the B0 status bit needs one.
 
+Attempt 5 pulled the top's far flops only, on the replica of attempt 3
+(commit 2c771a6 with the pull, in a copy of the checkout). The top then
+routed and passed its ECO stage with nothing to repair, and sign-off's
+setup, hold and electrical groups passed (setup +42.9 ps, hold +9.4 ps), so
+the setup miss of attempt 4 came with the pulled replica's views. Its clocks
+group failed on the nine spare groups that the flow added for cells that
+repair had put out of the pulled flops' reach: their flops take the leaf of
+the nearest functional scan flop, and ``spare_leaf4_sdfhx1_6`` sat far enough
+out on its leaf for 68.9 ps of slew at TT.
+
 The flow keeps attempt 3. What is left stands in ``signoff/pending`` with the
 count of the release run (``runs/release11.rst``). The flops that remain lie
 more than 70 um from every register of their clock, because the cells they
-serve lie that far out. Attempt 4 showed that most of them can be pulled
-within reach of a leaf; it needs the repair stages to keep the pulled flops'
-reach before it can replace attempt 3.
+serve lie that far out. Attempts 4 and 5 showed that most of them can be
+pulled within reach of a leaf. Before the pull can replace attempt 3, the
+groups that later stages add must hang their flops within reach of a leaf as
+well, or the pull must keep room for the cells that repair adds.
