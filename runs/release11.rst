@@ -189,6 +189,22 @@ Its falling-edge sink has a clock tree path of its own, 164.0 to 179.0 ps at
 SS. In release 1.0 the B0 top's clock tree paths read about 15 ps shorter
 than A0's, because they came from the layout tool's extraction.
 
+Release bars
+------------
+
+``signoff run --release`` then ran at every level on the databases of the
+release run, in the same clone, one run at a time with its own ``--out``.
+Each compared its figures with the rows that the release run had just
+written, and each passed (excerpts ``release11_bars_*.txt``)::
+
+   SIGNOFF PASS lpm_replica: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS elgafar_lpm: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF PASS lpm_replica_b0: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS elgafar_lpm_b0: 31 passed; not applicable: antenna, rebuilt, faults
+
+They took 6, 34, 7 and 38 minutes. The open spare-leaf rows are the design's
+own and name no sign-off check, so the command judged none of them.
+
 CI
 --
 
