@@ -22,7 +22,7 @@ RESET_X_DIR ?= $(CHECK_BUILD)/checks/reset_x
 include tools/checks_sim.mk
 
 .PHONY: checks checks-b0 checks-bad check-scan check-scan-replica check-scan-top check-flat-timing \
-  check-flat-timing-estimate check-vt check-floorplan check-spares check-ir
+  check-flat-timing-estimate check-vt check-floorplan check-spares check-ir check-leakage report-power
 
 checks: check-scan check-reset-x check-flat-timing check-vt check-floorplan check-spares check-ir
 
@@ -80,6 +80,32 @@ check-ir:
 	python3 tests/ir_sum.py --stepping $(CHECK_STEPPING) --replica $(CHECK_BUILD)/signoff_lpm_replica/report.json \
 	  --top $(CHECK_BUILD)/signoff_elgafar_lpm/report.json
 
+# Standard cell leakage, cell mix and clock trees
+# corner_libs lists the files of the flavors in ASAP7_VT, which the loop sets to each flavor in turn. Clock trees
+# and repair may use all three.
+LEAKAGE_VT = R L SL
+leakage_libs = $(foreach ASAP7_VT,$(LEAKAGE_VT),$(call corner_libs,$(1)))
+LEAKAGE_FLAGS = $(CHECK_FLAGS) --stage $(CHECK_STAGE) --threads $(CHECK_THREADS) $(POWER_TAKEN)
+POWER_DIR ?= $(CHECK_BUILD)/checks/power
+POWER_TAKEN = $(if $(filter-out A0,$(CHECK_STEPPING)),\
+  $(foreach level,lpm_replica elgafar_lpm,--taken $(level)=$(SPARES_TAKEN)/$(level)_taken.txt))
+
+# The limits are half of each level's leakage at SS in release 1.1 (runs/release12_baseline.rst).
+LEAKAGE_LIMITS ?= lpm_replica=42107 elgafar_lpm=28491
+
+check-leakage:
+	python3 tests/leakage.py $(LEAKAGE_FLAGS) --corner SS --liberty $(call leakage_libs,SS) \
+	  $(foreach limit,$(LEAKAGE_LIMITS),--limit-nw $(limit))
+
+report-power:
+	mkdir -p $(POWER_DIR)
+	set -o pipefail; python3 tests/leakage.py $(LEAKAGE_FLAGS) --corner SS --liberty $(call leakage_libs,SS) \
+	  | tee $(POWER_DIR)/leakage_SS.txt
+	set -o pipefail; python3 tests/leakage.py $(LEAKAGE_FLAGS) --corner TT --liberty $(call leakage_libs,TT) \
+	  | tee $(POWER_DIR)/leakage_TT.txt
+	set -o pipefail; python3 tests/cell_mix.py $(CHECK_FLAGS) --stage $(CHECK_STAGE) $(POWER_TAKEN) --out $(POWER_DIR) \
+	  | tee $(POWER_DIR)/cell_mix.txt
+
 # Endpoint slack after routing, the layout tool's on its own parasitics against sign-off's
 # The layout tool also times the layout on sign-off's SPEF, which shows what the timers alone differ by. The top's
 # own parasitics are those of its final stage, which its ECO stage replaces with sign-off's, so the top is compared
@@ -119,10 +145,10 @@ test $$status -ne 0 && grep -q '^CHECK $(strip $(2)) FAIL\( on [A-Z][0-9]\)\?: .
 endef
 
 .PHONY: check-scan-bad check-scan-b0-bad check-reset-x-bad check-flat-timing-bad check-vt-bad check-floorplan-bad \
-  check-spares-bad check-ir-bad check-route-slack-bad
+  check-spares-bad check-ir-bad check-route-slack-bad check-leakage-bad report-power-bad
 
 checks-bad: check-scan-bad check-scan-b0-bad check-reset-x-bad check-flat-timing-bad check-vt-bad check-floorplan-bad \
-  check-spares-bad check-ir-bad
+  check-spares-bad check-ir-bad check-leakage-bad report-power-bad
 
 # Hold one replica flop out of shift: its scan enable is tied low, which the chain trace can't see
 TIE_SCAN_ENABLE = s/(SDFHx\d_ASAP7_75t_\w+ [^;]*?\.SE\()([^)]*)\)/++$$count == 1000 ? "$${1}1\x27b0)" : "$$1$$2)"/ge
@@ -209,6 +235,31 @@ check-ir-bad:
 	  ir_sum,add up to 3.400%)
 	$(call must_fail,python3 tests/ir_sum.py --replica $(BAD)/replica_ir.json --top $(BAD)/missing_report.json,\
 	  ir_sum,is missing)
+
+# Leave the RVT flops without a view, break a leakage group, name a missing file, then set a limit below the figure
+LEAKAGE_BAD = python3 tests/leakage.py $(CHECK_FLAGS) --stage $(BAD_STAGE) --level lpm_replica \
+  --threads $(CHECK_THREADS) --corner SS
+SEQUENTIAL_RVT = $(filter %/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib,$(call leakage_libs,SS))
+
+check-leakage-bad:
+	mkdir -p $(BAD)
+	$(call must_fail,$(LEAKAGE_BAD) --liberty $(filter-out $(SEQUENTIAL_RVT),$(call leakage_libs,SS)),\
+	  leakage,have no Liberty view,leakage_view)
+	sed '0,/^\( *\)when : /s//\1mode : /' $(SEQUENTIAL_RVT) > $(BAD)/sequential_rvt.lib
+	! cmp -s $(SEQUENTIAL_RVT) $(BAD)/sequential_rvt.lib
+	$(call must_fail,$(LEAKAGE_BAD) --liberty $(filter-out $(SEQUENTIAL_RVT),$(call leakage_libs,SS)) \
+	  $(BAD)/sequential_rvt.lib,leakage,unparsed attribute mode in a leakage_power group,leakage_group)
+	$(call must_fail,$(LEAKAGE_BAD) --liberty $(call leakage_libs,SS) $(BAD)/missing.lib,leakage,is missing,\
+	  leakage_missing)
+	$(call must_fail,$(LEAKAGE_BAD) --liberty $(call leakage_libs,SS) --limit-nw lpm_replica=1000,leakage,\
+	  above the limit,leakage_limit)
+
+# Give the replica's clock gates no row in the power table
+report-power-bad:
+	mkdir -p $(BAD)
+	printf 'instance\tcell\tinternal_w\tswitching_w\tleakage_w\ttotal_w\n' > $(BAD)/power_instances.tsv
+	$(call must_fail,python3 tests/cell_mix.py $(CHECK_FLAGS) --stage $(BAD_STAGE) --level lpm_replica \
+	  --power lpm_replica=$(BAD)/power_instances.tsv --out $(BAD)/power,cell_mix,missing from the power table)
 
 # Cut the replica's setup report after its first half
 check-route-slack-bad: $(BUILD)/lpm_replica/route_slack.txt
