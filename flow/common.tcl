@@ -141,6 +141,13 @@ proc route_in_detail {} {
   check_placement -verbose
 }
 
+# Name a cell's footprint
+# The kit draws each flavor of a cell alike but for its implant layer, so a change of flavor keeps the footprint.
+proc footprint {master_name} {
+  regsub {_ASAP7_75t_(R|L|SL)$} $master_name {} base
+  return $base
+}
+
 # Record the master and place of every cell before an ECO repair
 proc eco_places {} {
   set places [dict create]
@@ -150,13 +157,14 @@ proc eco_places {} {
   return $places
 }
 
-# Lock the cells that keep their master and place since the repair began
+# Lock the cells that keep their footprint and place since the repair began
 # Legalizing then moves only new and resized cells.
 proc lock_unchanged {before} {
   set locked {}
   foreach inst [[ord::get_db_block] getInsts] {
     set name [$inst getName]
-    if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName] &&
+    if {[dict exists $before $name] &&
+        [footprint [lindex [dict get $before $name] 0]] eq [footprint [[$inst getMaster] getName]] &&
         [$inst getPlacementStatus] eq "PLACED"} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
@@ -177,7 +185,10 @@ proc unroute_changed_nets {before} {
   set touched [dict create]
   foreach inst [[ord::get_db_block] getInsts] {
     set name [$inst getName]
-    if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} continue
+    if {[dict exists $before $name]} {
+      lassign [dict get $before $name] master location
+      if {[footprint $master] eq [footprint [[$inst getMaster] getName]] && $location eq [$inst getLocation]} continue
+    }
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {

@@ -37,7 +37,7 @@ if {$round == 0} {
   # Write the routed layout for the first extraction
   # A former run of this stage may have rewritten the DEF that the sign-off command reads.
   read_libraries
-  read_db $results/6_final.odb
+  read_db $results/6_1_power.odb
   write_db $state
   write_routed 6_final
   puts $outcome start

@@ -103,6 +103,13 @@ $(top): private ROUTING_ADJUSTMENT = 0
 $(top): private SETUP_MARGIN = 10
 $(top): private FILL_CELLS = FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
 
+# Leakage recovery
+# The margin leaves about 20 ps after the sign-off command's extraction.
+$(top): private LEAKAGE_SETUP_MARGIN = 30
+# A changed cell keeps the nets that it drives well under the kit's 320 ps slew limit, because the ECO round's
+# repair of a slew miss adds a buffer.
+$(top): private LEAKAGE_MAX_SLEW = 250
+
 # ECO
 # Each round times the sign-off command's own extraction of the routed layout, repairs what misses and routes the
 # changed nets again. With those parasitics the two timers differed by at most 4 ps of setup on the ends within
@@ -120,8 +127,10 @@ $(BUILD)/elgafar_lpm/3_place.odb: flow/elgafar_lpm/spare_groups.tcl flow/elgafar
 $(BUILD)/elgafar_lpm/4_cts.odb: flow/elgafar_lpm/clock_report.tcl flow/elgafar_lpm/spare_groups.tcl flow/elgafar_lpm/hold_repair.tcl
 $(BUILD)/elgafar_lpm/5_route.odb: flow/elgafar_lpm/spare_groups.tcl flow/elgafar_lpm/hold_repair.tcl
 $(BUILD)/elgafar_lpm/6_final.odb: flow/elgafar_lpm/clock_report.tcl
+$(BUILD)/elgafar_lpm/6_1_power.odb: flow/elgafar_lpm/clock_report.tcl
 $(BUILD)/elgafar_lpm/7_eco.odb: flow/elgafar_lpm/clock_report.tcl flow/elgafar_lpm/spare_groups.tcl
-$(addprefix $(BUILD)/elgafar_lpm/,2_floorplan.odb 3_1_global_place.odb 3_place.odb 4_cts.odb 5_route.odb 6_final.odb): \
+$(addprefix $(BUILD)/elgafar_lpm/,2_floorplan.odb 3_1_global_place.odb 3_place.odb 4_cts.odb 5_route.odb 6_final.odb \
+  6_1_power.odb): \
   flow/parasitics.tcl
 
 # Floorplan and scan checks

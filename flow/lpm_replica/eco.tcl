@@ -2,10 +2,10 @@
 
 source flow/lpm_replica/read_design.tcl
 source flow/report_modes.tcl
-read_stage_on_tree 6_final
+read_stage_on_tree 6_1_power
 set_routing_layers -signal [setting MIN_ROUTING_LAYER]-[setting MAX_ROUTING_LAYER] \
   -clock [setting MIN_CLOCK_LAYER]-[setting MAX_ROUTING_LAYER]
-read_spef $results/6_final_SS.spef
+read_spef $results/6_1_power_SS.spef
 
 # Count what is left to repair
 # An end counts when it misses the ECO margins at either corner in either mode.

@@ -78,13 +78,13 @@ proc read_stage_on_tree {name} {
 
 # Extract the final parasitics
 # The kit has one set of extraction rules, so every corner gets the same file.
-proc extract_final_parasitics {} {
+proc extract_final_parasitics {{name 6_final}} {
   set_cut_resistances
   extract_parasitics -ext_model_file [setting RCX_RULES]
   foreach corner {SS TT FF} {
-    write_spef $::results/6_final_$corner.spef
+    write_spef $::results/${name}_$corner.spef
   }
-  read_spef $::results/6_final_SS.spef
+  read_spef $::results/${name}_SS.spef
 }
 
 # Report the limits, the tree and both modes at both corners

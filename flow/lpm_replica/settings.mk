@@ -104,6 +104,15 @@ $(replica): export FILL_CELLS = FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_
   FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
 $(replica): export RCX_RULES = $(PLATFORM_DIR)/rcx_patterns.rules
 
+# Leakage recovery
+# The margin leaves about 20 ps after the final extraction. The compare-select path around the hit registers keeps
+# its cells for the B0 gate.
+$(replica): export LEAKAGE_SETUP_MARGIN = 30
+# A changed cell keeps the nets that it drives well under the kit's 320 ps slew limit, because the ECO round's
+# repair of a slew miss adds a buffer.
+$(replica): export LEAKAGE_MAX_SLEW = 250
+$(replica): export LEAKAGE_KEEP_REGISTERS = u_select.hit_q*
+
 # ECO round
 # Hold keeps 5 ps in hand, because hold inside a block read a few ps worse in flat timing.
 $(replica): export ECO_SETUP_MARGIN = 0
@@ -112,4 +121,4 @@ $(replica): VIEW_SOURCE = 7_eco
 
 # Stages that read the wire parasitics
 $(addprefix $(BUILD)/lpm_replica/,2_floorplan.odb 3_1_global_place.odb 3_place.odb 4_cts.odb 5_route.odb 6_final.odb \
-  7_eco.odb views/views.done): flow/parasitics.tcl
+  6_1_power.odb 7_eco.odb views/views.done): flow/parasitics.tcl

@@ -1,0 +1,163 @@
+# Leakage recovery on a routed layout
+
+proc flavored {master_name flavor} {
+  return "[footprint $master_name]_ASAP7_75t_$flavor"
+}
+
+# Give the worst setup slack through a cell's outputs, over every scene
+proc cell_slack {cell} {
+  set worst 1e30
+  foreach pin [get_pins -quiet -of_objects $cell -filter "direction == output"] {
+    set slack [get_property $pin slack_max]
+    if {$slack ne "" && $slack ne "INF" && $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
+# List the cells that keep their master
+# Clock tree cells and clock gates belong to the tree's own choice of cells. Cells that the flow holds by dont_touch,
+# spares, fillers and taps stay too, and so do the paths into and out of the registers that a later stepping's
+# change lands on.
+proc fixed_cells {registers} {
+  set fixed [dict create]
+  if {[llength $registers]} {
+    set flops [get_cells $registers]
+    set cone [concat [get_fanin -to [get_pins -of_objects $flops -filter "direction == input"] -only_cells] \
+      [get_fanout -from [get_pins -of_objects $flops -filter "direction == output"] -only_cells]]
+    foreach cell $cone {
+      dict set fixed [get_full_name $cell] 1
+    }
+    puts "leakage: [dict size $fixed] cells on the paths of [llength $flops] registers keep their masters"
+  }
+  foreach cell [get_cells *] {
+    set inst [sta::sta_to_db_inst $cell]
+    set master [$inst getMaster]
+    set clock 0
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {[$iterm isOutputSignal] && $net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+        set clock 1
+      }
+    }
+    if {$clock || [$inst isDoNotTouch] || [$master getType] ne "CORE" || [string match spare* [$inst getName]]} {
+      dict set fixed [get_full_name $cell] 1
+    }
+  }
+  return $fixed
+}
+
+# Give the worst slew on the nets that a cell drives
+proc driven_slew {cell} {
+  set worst 0
+  foreach pin [get_pins -quiet -of_objects $cell -filter "direction == output"] {
+    foreach load [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin]] {
+      set slew [get_property $load slew_max]
+      if {$slew ne "" && $slew > $worst} {
+        set worst $slew
+      }
+    }
+  }
+  return $worst
+}
+
+# Try a new master on each cell, best slack first, and keep it where every path through the cell keeps the margin
+# Each cell is timed after its own change, and a later change can only slow a path down, so every path through a
+# changed cell still has the margin at the end, and the nets that it drives keep their slew under the limit. The
+# count of kept changes is returned.
+proc change_cells_by_slack {changes margin max_slew} {
+  set kept 0
+  foreach change [lsort -real -decreasing -index 1 $changes] {
+    lassign $change cell slack master
+    if {$slack < $margin} continue
+    set old [get_property $cell ref_name]
+    replace_cell $cell $master
+    if {[cell_slack $cell] < $margin || [driven_slew $cell] > $max_slew} {
+      replace_cell $cell $old
+    } else {
+      incr kept
+    }
+  }
+  return $kept
+}
+
+# Move cells to the lowest-leakage flavor
+proc swap_flavor {fixed flavor margin max_slew} {
+  set changes {}
+  foreach cell [get_cells *] {
+    set master [get_property $cell ref_name]
+    set target [flavored $master $flavor]
+    if {$target eq $master || [dict exists $fixed [get_full_name $cell]] || [get_lib_cells -quiet */$target] eq ""} {
+      continue
+    }
+    lappend changes [list $cell [cell_slack $cell] $target]
+  }
+  set kept [change_cells_by_slack $changes $margin $max_slew]
+  puts [format "leakage: %d of %d cells moved to flavor %s" $kept [llength $changes] $flavor]
+}
+
+# Give the next smaller size of a cell in its flavor, or nothing
+# Sizes of one function share the name up to the drive strength and have the same pins. Cells that the flow may not
+# use are never taken.
+proc smaller_size {master} {
+  if {![regexp {^([A-Za-z0-9]+)x([0-9]+)(f?)_ASAP7_75t_(R|L|SL)$} $master -> function size fast flavor]} {
+    return ""
+  }
+  set best ""
+  set best_area 0
+  set area [get_property [lindex [get_lib_cells */$master] 0] area]
+  foreach lib_cell [get_lib_cells -quiet */${function}x*_ASAP7_75t_$flavor] {
+    set name [get_name $lib_cell]
+    if {![regexp "^${function}x\[0-9\]+f?_ASAP7_75t_$flavor\$" $name]} continue
+    set dont_use 0
+    foreach pattern [setting DONT_USE] {
+      if {[string match $pattern $name]} {
+        set dont_use 1
+      }
+    }
+    set other [get_property $lib_cell area]
+    if {!$dont_use && $other < $area && $other > $best_area} {
+      set best $name
+      set best_area $other
+    }
+  }
+  return $best
+}
+
+# Give each cell with slack the next smaller size
+proc downsize {fixed margin max_slew} {
+  set changes {}
+  foreach cell [get_cells *] {
+    set master [get_property $cell ref_name]
+    if {[dict exists $fixed [get_full_name $cell]]} continue
+    set target [smaller_size $master]
+    if {$target ne ""} {
+      lappend changes [list $cell [cell_slack $cell] $target]
+    }
+  }
+  set kept [change_cells_by_slack $changes $margin $max_slew]
+  puts [format "leakage: %d of %d cells downsized" $kept [llength $changes]]
+  return $kept
+}
+
+# Take back the downsized cells that drive a net over its slew or capacitance limit
+proc undo_limit_misses {before} {
+  with_output_to_variable text {
+    report_check_types -max_slew -max_capacitance -violators
+  }
+  set undone 0
+  foreach line [split $text "\n"] {
+    if {![regexp {^\s*(\S+)\s.*\(VIOLATED\)\s*$} $line -> name]} continue
+    foreach driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects [get_pins -quiet $name]] \
+        -filter "direction == output"] {
+      set cell [get_cells -of_objects $driver]
+      set old [lindex [dict get $before [[sta::sta_to_db_inst $cell] getName]] 0]
+      if {[footprint $old] ne [footprint [get_property $cell ref_name]]} {
+        replace_cell $cell $old
+        incr undone
+      }
+    }
+  }
+  puts "leakage: $undone downsized cells taken back for slew or capacitance"
+}
