@@ -119,8 +119,11 @@ $(BUILD)/%/5_route.odb: $(BUILD)/%/4_cts.odb flow/%/route.tcl flow/report_modes.
 $(BUILD)/%/6_final.odb: $(BUILD)/%/5_route.odb flow/%/final.tcl flow/report_modes.tcl $(PNR_DEPENDS)
 	set -o pipefail; LEVEL=$* $(PNR) flow/$*/final.tcl 2>&1 | tee $(@D)/6_final.log
 
+$(BUILD)/%/6_1_power.odb: $(BUILD)/%/6_final.odb flow/%/power.tcl flow/leakage.tcl flow/report_modes.tcl $(PNR_DEPENDS)
+	set -o pipefail; LEVEL=$* $(PNR) flow/$*/power.tcl 2>&1 | tee $(@D)/6_1_power.log
+
 # The ECO round rewrites 6_final.def, .v and the SPEF files, which sign-off and the views read.
-$(BUILD)/%/7_eco.odb: $(BUILD)/%/6_final.odb flow/%/eco.tcl flow/report_modes.tcl $(PNR_DEPENDS)
+$(BUILD)/%/7_eco.odb: $(BUILD)/%/6_1_power.odb flow/%/eco.tcl flow/report_modes.tcl $(PNR_DEPENDS)
 	set -o pipefail; LEVEL=$* $(PNR) flow/$*/eco.tcl 2>&1 | tee $(@D)/7_eco.log
 
 # Stream the final layout
@@ -164,4 +167,4 @@ versions:
 
 .PHONY: versions
 .PRECIOUS: $(BUILD)/%/1_synth.v $(BUILD)/%/2_floorplan.odb $(BUILD)/%/3_1_global_place.odb $(BUILD)/%/3_place.odb \
-  $(BUILD)/%/4_cts.odb $(BUILD)/%/5_route.odb $(BUILD)/%/6_final.odb $(BUILD)/%/7_eco.odb
+  $(BUILD)/%/4_cts.odb $(BUILD)/%/5_route.odb $(BUILD)/%/6_final.odb $(BUILD)/%/6_1_power.odb $(BUILD)/%/7_eco.odb

@@ -13,7 +13,7 @@ $(BUILD)/elgafar_lpm/6_final.gds: $(BUILD)/elgafar_lpm/7_eco.odb $(BUILD)/lpm_re
 # round before wrote, and repairs what misses. Round 0 writes the routed layout's DEF, and a round that finds
 # nothing to repair, or the round after the last, writes the outputs. The command reads build/elgafar_lpm/6_final.def,
 # as its configuration names it, so the stage stops when BUILD is another folder. A failed extraction fails the stage.
-$(BUILD)/elgafar_lpm/7_eco.odb: $(BUILD)/elgafar_lpm/6_final.odb flow/elgafar_lpm/eco.tcl flow/elgafar_lpm/hold_repair.tcl \
+$(BUILD)/elgafar_lpm/7_eco.odb: $(BUILD)/elgafar_lpm/6_1_power.odb flow/elgafar_lpm/eco.tcl flow/elgafar_lpm/hold_repair.tcl \
   flow/report_modes.tcl flow/common.tcl \
   $$(SDC_FUNC) $$(SDC_FILES) flow/elgafar_lpm/settings.mk flow/elgafar_lpm/read_design.tcl signoff/elgafar_lpm.toml
 	@test "$$(realpath $(BUILD))" = "$$(realpath build)" || \
