@@ -4,7 +4,9 @@ source flow/lpm_replica/read_design.tcl
 source flow/report_modes.tcl
 set ::clock_cells 1
 read_stage 3_place
-read_lef [setting CLOCK_LEF]
+if {[info exists ::env(CLOCK_LEF)]} {
+  read_lef [setting CLOCK_LEF]
+}
 set_routing_layers -signal [setting MIN_ROUTING_LAYER]-[setting MAX_ROUTING_LAYER] \
   -clock [setting MIN_CLOCK_LAYER]-[setting MAX_ROUTING_LAYER]
 set block [ord::get_db_block]
@@ -29,7 +31,6 @@ puts "cts: [llength $sram_clocks] SRAM clock pins taken off [$clock_net getName]
 set spare_flops [unclock_spare_flops]
 
 # Build the register tree
-# The tree's SLVT buffers are kept from every other step, which may not use SLVT cells.
 unset_dont_use [get_lib_cells [concat [setting CTS_ROOT_BUFFER] [setting CTS_BUFFERS]]]
 clock_tree_synthesis -root_buf [setting CTS_ROOT_BUFFER] -buf_list [setting CTS_BUFFERS] \
   -max_skew [setting CTS_MAX_SKEW] -max_slew [setting CTS_MAX_SLEW]

@@ -65,31 +65,28 @@ $(replica): export SPARE_CELLS = NAND2x1_ASAP7_75t_R NOR2x1_ASAP7_75t_R INVx1_AS
 $(replica): export TIE_LOW = TIELOx1_ASAP7_75t_R
 
 # Clock tree
-# The SRAM clock pins are hung on the register tree after it is built. Tree buffers are SLVT, which
-# took about 45 ps off the LVT tree's latency, and the slew aim leaves room under the 60 ps that
-# sign-off allows at the clock pins at TT.
+# The SRAM clock pins are hung on the register tree after it is built. Tree buffers are LVT, which leak
+# about a sixth of the SLVT ones that the tree had before and add about 20 ps to its latency at SS. The
+# two largest sizes shorten the trunk from the pin in the south-west corner, and the slew aim leaves room
+# under the 60 ps that sign-off allows at the clock pins at TT.
 $(replica): export CLOCK_PORT = clk_core
 $(replica): export SRAM_CLOCK_PIN = clk
 $(replica): export MIN_CLOCK_LAYER = M4
-$(replica): export CLOCK_VT = SL
-$(replica): export CLOCK_LEF = $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
-$(replica): export CLOCK_LIBS_SS = $(LIB_DIR)/asap7sc7p5t_INVBUF_SLVT_SS_nldm_220122.lib.gz
-$(replica): export CLOCK_LIBS_TT = $(LIB_DIR)/asap7sc7p5t_INVBUF_SLVT_TT_nldm_220122.lib.gz
-$(replica): export CLOCK_LIBS_FF = $(LIB_DIR)/asap7sc7p5t_INVBUF_SLVT_FF_nldm_220122.lib.gz
-$(replica): export CTS_ROOT_BUFFER = BUFx12_ASAP7_75t_SL
-$(replica): export CTS_BUFFERS = BUFx12_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL
+$(replica): export CTS_ROOT_BUFFER = BUFx24_ASAP7_75t_L
+$(replica): export CTS_BUFFERS = BUFx24_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4f_ASAP7_75t_L
 $(replica): export CTS_MAX_SKEW = 30
 $(replica): export CTS_MAX_SLEW = 60
 # Spare flops hang on the functional leaves after the tree is built. A flop with no functional register of its
 # clock within reach keeps a leaf of its own, because a longer wire from a shared leaf breaks the clock slew limit
 # (about 80 um gave 60 ps at TT). A gated leaf costs extra distance, each spare flop already on a leaf too, a leaf
-# carries a few at most, and it gets the strongest buffer where the slew estimate at SS is over the limit.
+# carries a few at most, and it gets the strongest buffer where the slew estimate at SS is over the limit. With
+# LVT leaves a spare flop on a gated leaf was the latest sink, so a gated leaf costs more than an ungated one.
 $(replica): export SPARE_LEAF_REACH = 70
-$(replica): export SPARE_LEAF_GATED_PENALTY = 20
+$(replica): export SPARE_LEAF_GATED_PENALTY = 60
 $(replica): export SPARE_LEAF_PENALTY = 10
 $(replica): export SPARE_LEAF_MOST = 4
 $(replica): export SPARE_LEAF_SLEW = 55
-$(replica): export SPARE_LEAF_BUFFER = BUFx12_ASAP7_75t_SL
+$(replica): export SPARE_LEAF_BUFFER = BUFx24_ASAP7_75t_L
 $(replica): export LEAF_WINDOW = 10
 
 # Timing repair
@@ -100,8 +97,7 @@ $(replica): export HOLD_MARGIN = 10
 # Global routing keeps only 10% of the tracks in hand, because the SRAM nets in the channels between
 # the hash ways need nearly all of theirs.
 $(replica): export ROUTING_ADJUSTMENT = 0.1
-$(replica): export FILL_CELLS = FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L \
-  FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
+$(replica): export FILL_CELLS = FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
 $(replica): export RCX_RULES = $(PLATFORM_DIR)/rcx_patterns.rules
 
 # Leakage recovery
