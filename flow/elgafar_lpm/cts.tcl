@@ -296,6 +296,87 @@ puts [format "cts: replica pins %.1f to %.1f ps, spread %.1f ps; replica interna
   [tcl::mathfunc::min {*}$pin_latencies] [tcl::mathfunc::max {*}$pin_latencies] \
   [expr {[tcl::mathfunc::max {*}$pin_latencies] - [tcl::mathfunc::min {*}$pin_latencies]}] $internal $target]
 
+# Collect the buffers of the tree below a clock net, behind its clock gates too
+proc tree_buffers {net} {
+  set found {}
+  set queue [list $net]
+  for {set index 0} {$index < [llength $queue]} {incr index} {
+    foreach iterm [[lindex $queue $index] getITerms] {
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {![$iterm isInputSignal]} continue
+      if {[string match BUF* $master]} {
+        lappend found $inst
+        lappend queue [[$inst findITerm Y] getNet]
+      } elseif {[string match ICG* $master] && [[$iterm getMTerm] getName] eq "CLK"} {
+        lappend queue [[$inst findITerm GCLK] getNet]
+      }
+    }
+  }
+  return $found
+}
+
+# Give cells the masters of another flavor and return the cells changed
+proc swap_flavor {insts from to} {
+  set changed {}
+  foreach inst $insts {
+    set name [[$inst getMaster] getName]
+    if {![string match *_$from $name]} continue
+    $inst swapMaster [[ord::get_db] findMaster [string range $name 0 end-[string length $from]]$to]
+    lappend changed $inst
+  }
+  return $changed
+}
+
+# Give the LVT masters back to the cells whose loads see a slew over a limit, and return the cells kept
+proc keep_sharp {insts limit} {
+  set kept {}
+  foreach inst $insts {
+    set worst 0
+    foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+      if {[$iterm isInputSignal]} {
+        set worst [expr {max($worst, [get_property [get_pins [$iterm getName]] slew_max_rise])}]
+      }
+    }
+    if {$worst > $limit} {
+      swap_flavor [list $inst] R L
+    } else {
+      lappend kept $inst
+    }
+  }
+  return $kept
+}
+
+# Build the early taps' leaf trees of RVT cells
+# A tap buffer and its leaf tree take their RVT twins, which leak about a seventh as much, where the tap's flops
+# then still reach the target no later than LEAF_RVT_LATE. A cell whose loads would see a slew over SPARE_LEAF_SLEW
+# keeps its LVT master. The delay chain added below makes up the rest, and late taps keep their LVT trees.
+set slew_limit [setting SPARE_LEAF_SLEW]
+set rvt_cells 0
+dict for {key net} $taps {
+  set tap [[$net getFirstOutput] getInst]
+  set changed [swap_flavor [concat [list $tap] [tree_buffers $net]] L R]
+  estimate_parasitics -placement
+  set changed [keep_sharp $changed $slew_limit]
+  estimate_parasitics -placement
+  set late [expr {[dict get [tap_latencies] $key] - $target}]
+  if {$late > [setting LEAF_RVT_LATE]} {
+    swap_flavor $changed R L
+    puts [format "cts: tap %s keeps LVT, with RVT it was %+.1f ps from the target" $key $late]
+  } else {
+    puts [format "cts: tap %s takes RVT in %d cells, %+.1f ps from the target" $key [llength $changed] $late]
+    incr rvt_cells [llength $changed]
+  }
+}
+
+# Build the pclk tree of RVT cells
+# pclk has no latency target, and its 10 ns period leaves wide margin.
+set changed [swap_flavor [tree_buffers [[$block findBTerm pclk] getNet]] L R]
+estimate_parasitics -placement
+set changed [keep_sharp $changed $slew_limit]
+estimate_parasitics -placement
+puts "cts: $rvt_cells clk_core tap and leaf cells and [llength $changed] pclk tree cells take RVT"
+
 # Delay each tap to the flop target
 # Buffers go in one at a time ahead of the tap buffer, until the mean latency of the tap's flops is within half a
 # buffer's delay of the target. The tap buffer keeps driving the leaf tree, whose root can lie far off at the die

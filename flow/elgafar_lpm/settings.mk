@@ -72,8 +72,9 @@ $(top): private MAX_ROUTING_LAYER = M7
 
 # Clock trees
 # The trunk and the H-tree have an inverter at least every 120 um on M6 and M7. The top's flops hang on taps that
-# are delayed by chains of small buffers to the replicas' flop latency. The chains use the tree's own flavor, so
-# that they scale with it from SS to FF.
+# are delayed by chains of small buffers to the replicas' flop latency. The chains stay LVT like the replicas' trees,
+# so that they scale with them from SS to FF. Leaf trees whose taps reach the target early enough, and the pclk
+# tree, take RVT cells once they are built, at most LEAF_RVT_LATE ps past the target.
 $(top): private CLOCK_TREE_CELL = INVx13_ASAP7_75t_L
 $(top): private CLOCK_TAP_CELL = BUFx12f_ASAP7_75t_L
 $(top): private CLOCK_DELAY_BUFFER = BUFx2_ASAP7_75t_L
@@ -90,6 +91,7 @@ $(top): private SPARE_LEAF_PENALTY = 10
 $(top): private SPARE_LEAF_MOST = 4
 $(top): private SPARE_LEAF_SLEW = 55
 $(top): private SPARE_LEAF_BUFFER = BUFx12f_ASAP7_75t_L
+$(top): private LEAF_RVT_LATE = 0
 $(top): private HOLD_MARGIN = 10
 $(top): private HOLD_BUFFER_PERCENT = 80
 # Hold repair after the tree uses the slowest hold cell alone: HB4xp67 gives about 37 ps at FF, so a pclk path's
