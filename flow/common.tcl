@@ -264,6 +264,117 @@ proc functional_clock_points {} {
   return $found
 }
 
+# Pull the spare flops that no leaf can reach toward the registers of their clock
+# A spare flop with no functional register of its clock within SPARE_LEAF_REACH um steps toward the nearest one,
+# 1 um at a time, until it lies SPARE_LEAF_PULL um closer than that, as long as every cell that has no other spare
+# flop within SPARE_REACH um keeps this one SPARE_PULL_MARGIN um inside reach. The flops move one after another,
+# each against the others' new places. The caller legalizes them.
+proc pull_spare_flops {} {
+  set block [ord::get_db_block]
+  set registers [functional_clock_points]
+  set leaf_reach [dbu [setting SPARE_LEAF_REACH]]
+  set goal [expr {$leaf_reach - [dbu [setting SPARE_LEAF_PULL]]}]
+  set reach [expr {[dbu [setting SPARE_REACH]] - [dbu 1]}]
+  set step [dbu 1]
+  set margin [dbu [setting SPARE_PULL_MARGIN]]
+
+  # Collect the cells and the spare flops
+  set cells {}
+  set flops [dict create]
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} continue
+    set box [$inst getBBox]
+    set point [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    if {![string match spare_* [$inst getName]]} {
+      lappend cells $point
+    } elseif {[$master isSequential]} {
+      dict set flops [$inst getName] [list $inst $point]
+    }
+  }
+
+  # Pull each far flop
+  set moved 0
+  set left 0
+  dict for {name flop} $flops {
+    lassign $flop inst point
+    lassign $point x y
+    set root [clock_root [[$inst findITerm CLK] getNet]]
+    set port [lindex $root 0]
+    set target ""
+    set nearest inf
+    if {[dict exists $registers $port]} {
+      foreach leaf [dict get $registers $port] {
+        lassign $leaf net cost points
+        if {$cost >= $leaf_reach} continue
+        foreach register $points {
+          set here [expr {abs([lindex $register 0] - $x) + abs([lindex $register 1] - $y)}]
+          if {$here < $nearest} {
+            set nearest $here
+            set target $register
+          }
+        }
+      }
+    }
+    if {$nearest <= $leaf_reach || $target eq ""} continue
+
+    # Find the cells that only this flop reaches
+    # Cells a little beyond reach count too, and all must stay a margin inside it, so that the cells that repair
+    # adds later beside them still find the flop.
+    set held {}
+    foreach cell $cells {
+      lassign $cell cell_x cell_y
+      if {hypot($cell_x - $x, $cell_y - $y) > $reach + $margin} continue
+      set other 0
+      dict for {other_name other_flop} $flops {
+        if {$other_name eq $name} continue
+        lassign [lindex $other_flop 1] other_x other_y
+        if {hypot($cell_x - $other_x, $cell_y - $other_y) <= $reach} {
+          set other 1
+          break
+        }
+      }
+      if {!$other} {
+        lappend held $cell
+      }
+    }
+
+    # Step toward the target while they stay in reach
+    lassign $target target_x target_y
+    set start_x $x
+    set start_y $y
+    while {abs($target_x - $x) + abs($target_y - $y) > $goal} {
+      set length [expr {hypot($target_x - $x, $target_y - $y)}]
+      set next_x [expr {$x + ($target_x - $x) * $step / $length}]
+      set next_y [expr {$y + ($target_y - $y) * $step / $length}]
+      set fits 1
+      foreach cell $held {
+        if {hypot([lindex $cell 0] - $next_x, [lindex $cell 1] - $next_y) > $reach - $margin} {
+          set fits 0
+          break
+        }
+      }
+      if {!$fits} break
+      set x $next_x
+      set y $next_y
+    }
+    if {$x == $start_x && $y == $start_y} {
+      incr left
+      continue
+    }
+    set box [$inst getBBox]
+    $inst setLocation [expr {round($x) - [$box getDX] / 2}] [expr {round($y) - [$box getDY] / 2}]
+    $inst setPlacementStatus PLACED
+    dict set flops $name [list $inst [list $x $y]]
+    incr moved
+    if {abs($target_x - $x) + abs($target_y - $y) > $leaf_reach} {
+      incr left
+    }
+  }
+  puts "spares: $moved spare flops pulled toward the registers of their clock, $left still beyond reach of one"
+  return $moved
+}
+
 # Take the spare flops that a leaf can reach off their clock nets and return them
 # The tree builder then clusters the functional registers alone. A spare flop counts as in reach when a functional
 # register of its clock lies within SPARE_LEAF_REACH um, on a gated net only where the gate's penalty is below that.

@@ -221,6 +221,11 @@ foreach net [concat $trunk_nets $tree_nets] {
 }
 set_routing_layers -signal [setting MIN_ROUTING_LAYER]-[setting MAX_ROUTING_LAYER] -clock [setting CLOCK_TRUNK_LAYERS]
 
+# Pull the far spare flops toward the registers
+if {[pull_spare_flops]} {
+  detailed_placement
+}
+
 # Take the spare flops off the taps and pclk for the tree builder
 set spare_flops [unclock_spare_flops]
 

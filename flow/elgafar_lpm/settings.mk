@@ -83,9 +83,12 @@ $(top): private CLOCK_TRUNK_LAYERS = M6-M7
 $(top): private CTS_BUFFERS = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 $(top): private CTS_CLUSTER_SIZE = 24
 $(top): private CTS_CLUSTER_DIAMETER = 40
-# Spare flops hang on the functional leaves after the leaf trees are built, as in the replica. The pclk spare
-# flops stay off gated leaves, since the B0 status bit needs a free-running one.
+# Spare flops hang on the functional leaves after the leaf trees are built, as in the replica, and are pulled
+# toward the registers first. The pclk spare flops stay off gated leaves, since the B0 status bit needs a
+# free-running one. A group that a later stage adds steps its flop toward the leaf's registers too.
 $(top): private SPARE_LEAF_REACH = 70
+$(top): private SPARE_LEAF_PULL = 10
+$(top): private SPARE_PULL_MARGIN = 5
 $(top): private SPARE_LEAF_GATED_PENALTY = 1000
 $(top): private SPARE_LEAF_PENALTY = 10
 $(top): private SPARE_LEAF_MOST = 4

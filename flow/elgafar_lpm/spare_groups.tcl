@@ -77,50 +77,51 @@ proc add_spare_group {name x y clock scan_enable} {
   return $flop
 }
 
-# List the top's cells that have no full spare group within reach
+# List the top's cells that lack a spare of some kind within reach
+# Each kind of spare cell counts on its own, because a group's flop may have been pulled toward the registers.
 proc uncovered_cells {} {
   set block [ord::get_db_block]
   set reach [dbu [setting SPARE_REACH]]
-  set groups [dict create]
-  foreach inst [$block getInsts] {
-    if {[regexp {^(spare_[a-z]*\d+)_} [$inst getName] -> group]} {
-      set box [$inst getBBox]
-      dict lappend groups $group [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-    }
-  }
   set tile [expr {2 * $reach}]
   set tiles [dict create]
-  dict for {group members} $groups {
-    lassign [lindex $members 0] x y
-    dict lappend tiles [list [expr {$x / $tile}] [expr {$y / $tile}]] $members
-  }
-  set uncovered {}
+  set kinds {}
   foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {[$master isBlock] || [$master getType] eq "CORE_WELLTAP" || [string match spare_* [$inst getName]]} continue
+    if {![string match spare_* [$inst getName]]} continue
+    set kind [regsub {x.*$} [[$inst getMaster] getName] {}]
+    if {$kind eq "TIELO"} continue
     set box [$inst getBBox]
     set x [expr {([$box xMin] + [$box xMax]) / 2}]
     set y [expr {([$box yMin] + [$box yMax]) / 2}]
-    set covered 0
-    foreach dx {-1 0 1} {
-      foreach dy {-1 0 1} {
-        set key [list [expr {$x / $tile + $dx}] [expr {$y / $tile + $dy}]]
-        if {$covered || ![dict exists $tiles $key]} continue
-        foreach members [dict get $tiles $key] {
-          set far 0
-          foreach member $members {
-            lassign $member member_x member_y
-            set far [expr {max($far, hypot($member_x - $x, $member_y - $y))}]
-          }
-          if {$far <= $reach} {
-            set covered 1
-            break
+    dict lappend tiles [list $kind [expr {$x / $tile}] [expr {$y / $tile}]] [list $x $y]
+    lappend kinds $kind
+  }
+  set kinds [lsort -unique $kinds]
+  set uncovered {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]] ||
+        [string match spare_* [$inst getName]]} continue
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    foreach kind $kinds {
+      set covered 0
+      foreach dx {-1 0 1} {
+        foreach dy {-1 0 1} {
+          set key [list $kind [expr {$x / $tile + $dx}] [expr {$y / $tile + $dy}]]
+          if {$covered || ![dict exists $tiles $key]} continue
+          foreach point [dict get $tiles $key] {
+            if {hypot([lindex $point 0] - $x, [lindex $point 1] - $y) <= $reach} {
+              set covered 1
+              break
+            }
           }
         }
       }
-    }
-    if {!$covered} {
-      lappend uncovered $inst
+      if {!$covered} {
+        lappend uncovered $inst
+        break
+      }
     }
   }
   return $uncovered
@@ -152,12 +153,14 @@ proc hop_start {inst} {
   return ""
 }
 
-# Splice a spare flop into the chain right after the nearest flop on the same clock net
+# Splice a spare flop into the chain right after the nearest flop on the same clock net, or on the net given
 # The spare flop takes that flop's output, and the hop to the next chain flop, with the hold buffers that repair put
 # on it, now starts at the spare flop. Both hops then stay as short as the distance between the two neighbours.
-proc splice_spare_flop {flop} {
+proc splice_spare_flop {flop {clock_net ""}} {
   set block [ord::get_db_block]
-  set clock_net [[$flop findITerm CLK] getNet]
+  if {$clock_net eq ""} {
+    set clock_net [[$flop findITerm CLK] getNet]
+  }
   set box [$flop getBBox]
   set best ""
   set best_distance 0
@@ -199,12 +202,38 @@ proc ungated_clock {inst} {
   return 0
 }
 
+# Give a spare flop a leaf of its own, driven beside it from the input of its leaf's driver
+proc own_spare_leaf {flop leaf} {
+  set block [ord::get_db_block]
+  set driver [[$leaf getFirstOutput] getInst]
+  set name [$flop getName]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster [lindex [setting CTS_BUFFERS] 0]] clkbuf_$name]
+  set net [odb::dbNet_create $block clknet_$name]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect [[$driver findITerm A] getNet]
+  [$buffer findITerm Y] connect $net
+  [$flop findITerm CLK] disconnect
+  [$flop findITerm CLK] connect $net
+  lassign [$flop getLocation] x y
+  $buffer setOrient [$flop getOrient]
+  $buffer setLocation [expr {$x - [[$buffer getMaster] getWidth]}] $y
+  $buffer setPlacementStatus PLACED
+  if {[$flop getGroup] ne "NULL"} {
+    [$flop getGroup] addInst $buffer
+  }
+  global_connect
+}
+
 # Add a spare group at a point and splice its flop into a chain
-# The flop takes the clock net and scan enable of the nearest scan flop whose clock no gate stops, and joins the
-# chain of the nearest flop on that net.
+# The flop takes the clock net and scan enable of the nearest functional scan flop whose clock no gate stops, and
+# joins the chain of the nearest flop on that net. Once the leaf trees stand, a flop more than SPARE_LEAF_REACH um
+# from that scan flop steps toward it, 1 um at a time, while the point stays within SPARE_REACH less
+# SPARE_PULL_MARGIN um. A flop that still can't reach it gets a leaf of its own, because a wire that long from the
+# shared leaf broke the clock slew limit.
 proc add_spare_group_near {name x y flops} {
   set nearest ""
   foreach inst $flops {
+    if {[string match spare_* [$inst getName]]} continue
     set other [$inst getBBox]
     set distance [expr {abs([$other xMin] - $x) + abs([$other yMin] - $y)}]
     if {$nearest eq "" || $distance < $nearest_distance} {
@@ -212,7 +241,41 @@ proc add_spare_group_near {name x y flops} {
       set nearest_distance $distance
     }
   }
-  splice_spare_flop [add_spare_group $name $x $y [[$nearest findITerm CLK] getNet] [[$nearest findITerm SE] getNet]]
+  set leaf [[$nearest findITerm CLK] getNet]
+  set flop [add_spare_group $name $x $y $leaf [[$nearest findITerm SE] getNet]]
+  if {![info exists ::clock_tree_built]} {
+    splice_spare_flop $flop
+    return
+  }
+
+  # Step the flop toward the scan flop
+  set leaf_reach [dbu [setting SPARE_LEAF_REACH]]
+  set goal [expr {$leaf_reach - [dbu [setting SPARE_LEAF_PULL]]}]
+  set reach [expr {[dbu [setting SPARE_REACH]] - [dbu [setting SPARE_PULL_MARGIN]]}]
+  set box [$nearest getBBox]
+  set target_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set target_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set box [$flop getBBox]
+  set flop_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set flop_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  if {abs($target_x - $flop_x) + abs($target_y - $flop_y) > $leaf_reach} {
+    while {abs($target_x - $flop_x) + abs($target_y - $flop_y) > $goal} {
+      set length [expr {hypot($target_x - $flop_x, $target_y - $flop_y)}]
+      set next_x [expr {$flop_x + ($target_x - $flop_x) * [dbu 1] / $length}]
+      set next_y [expr {$flop_y + ($target_y - $flop_y) * [dbu 1] / $length}]
+      if {hypot($next_x - $x, $next_y - $y) > $reach} break
+      set flop_x $next_x
+      set flop_y $next_y
+    }
+    $flop setLocation [expr {round($flop_x) - [$box getDX] / 2}] [expr {round($flop_y) - [$box getDY] / 2}]
+    set distance [expr {abs($target_x - $flop_x) + abs($target_y - $flop_y)}]
+    if {$distance > $leaf_reach} {
+      own_spare_leaf $flop $leaf
+    }
+    puts [format "spares: %s stands %.1f um from %s%s" [$flop getName] [microns $distance] [$nearest getName] \
+      [expr {$distance > $leaf_reach ? ", beyond reach of its leaf, so it gets a leaf of its own" : ""}]]
+  }
+  splice_spare_flop $flop $leaf
 }
 
 # List the scan flops whose clock no gate stops

@@ -27,6 +27,11 @@ foreach inst [$block getInsts] {
 }
 puts "cts: [llength $sram_clocks] SRAM clock pins taken off [$clock_net getName]"
 
+# Pull the far spare flops toward the registers
+if {[pull_spare_flops]} {
+  detailed_placement
+}
+
 # Take the spare flops off the clock for the tree builder
 set spare_flops [unclock_spare_flops]
 

@@ -77,11 +77,14 @@ $(replica): export CTS_BUFFERS = BUFx24_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx12_A
 $(replica): export CTS_MAX_SKEW = 30
 $(replica): export CTS_MAX_SLEW = 60
 # Spare flops hang on the functional leaves after the tree is built. A flop with no functional register of its
-# clock within reach keeps a leaf of its own, because a longer wire from a shared leaf breaks the clock slew limit
-# (about 80 um gave 60 ps at TT). A gated leaf costs extra distance, each spare flop already on a leaf too, a leaf
-# carries a few at most, and it gets the strongest buffer where the slew estimate at SS is over the limit. With
-# LVT leaves a spare flop on a gated leaf was the latest sink, so a gated leaf costs more than an ungated one.
+# clock within reach is first pulled toward one as far as the cells it serves allow, and keeps a leaf of its own
+# where it still can't reach one, because a longer wire from a shared leaf breaks the clock slew limit (about
+# 80 um gave 60 ps at TT). A gated leaf costs extra distance, each spare flop already on a leaf too, a leaf carries
+# a few at most, and it gets the strongest buffer where the slew estimate at SS is over the limit. With LVT leaves
+# a spare flop on a gated leaf was the latest sink, so a gated leaf costs more than an ungated one.
 $(replica): export SPARE_LEAF_REACH = 70
+$(replica): export SPARE_LEAF_PULL = 10
+$(replica): export SPARE_PULL_MARGIN = 5
 $(replica): export SPARE_LEAF_GATED_PENALTY = 60
 $(replica): export SPARE_LEAF_PENALTY = 10
 $(replica): export SPARE_LEAF_MOST = 4
