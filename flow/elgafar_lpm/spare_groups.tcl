@@ -289,6 +289,102 @@ proc free_clock_flops {} {
   return $flops
 }
 
+# Move a spare flop of a leaf without registers to a point that lacks only a spare flop
+# Such a flop counts against the leaf rule already, so moving it costs nothing there, where a new group would add
+# one more. The nearest one moves, 1 um at a time, until the point lies SPARE_REACH less SPARE_PULL_MARGIN um from
+# it, as long as every cell that no other spare flop reaches stays as close as it was or within that distance.
+# A locked flop stays. Returns whether one moved.
+proc borrow_spare_flop {x y} {
+  set block [ord::get_db_block]
+  set reach [dbu [setting SPARE_REACH]]
+  set inner [expr {$reach - [dbu [setting SPARE_PULL_MARGIN]]}]
+
+  # Check that only the flop is missing, and list the flops on leaves without registers
+  set kinds [dict create]
+  set others {}
+  set candidates {}
+  set cells {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} continue
+    set box [$inst getBBox]
+    set point [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    if {![string match spare_* [$inst getName]]} {
+      lappend cells $point
+      continue
+    }
+    set kind [regsub {x.*$} [$master getName] {}]
+    if {hypot([lindex $point 0] - $x, [lindex $point 1] - $y) <= $reach} {
+      dict set kinds $kind 1
+    }
+    if {![$master isSequential]} continue
+    lappend others [list $inst {*}$point]
+    set alone 1
+    foreach iterm [[[$inst findITerm CLK] getNet] getITerms] {
+      if {[functional_clock_pin $iterm]} {
+        set alone 0
+        break
+      }
+    }
+    if {$alone && [$inst getPlacementStatus] eq "PLACED"} {
+      lappend candidates [list [expr {hypot([lindex $point 0] - $x, [lindex $point 1] - $y)}] $inst {*}$point]
+    }
+  }
+  foreach kind {NAND2 NOR2 INV AO22} {
+    if {![dict exists $kinds $kind]} {
+      return 0
+    }
+  }
+
+  # Move the nearest flop that can reach the point
+  foreach candidate [lsort -real -index 0 $candidates] {
+    lassign $candidate distance inst flop_x flop_y
+    if {$distance > 3 * $reach} break
+    set held {}
+    foreach cell $cells {
+      lassign $cell cell_x cell_y
+      set here [expr {hypot($cell_x - $flop_x, $cell_y - $flop_y)}]
+      if {$here > $reach} continue
+      set other 0
+      foreach flop $others {
+        lassign $flop other_inst other_x other_y
+        if {$other_inst ne $inst && hypot($cell_x - $other_x, $cell_y - $other_y) <= $reach} {
+          set other 1
+          break
+        }
+      }
+      if {!$other} {
+        lappend held [list $cell_x $cell_y [expr {max($here, $inner)}]]
+      }
+    }
+    set start_x $flop_x
+    set start_y $flop_y
+    while {hypot($x - $flop_x, $y - $flop_y) > $inner} {
+      set length [expr {hypot($x - $flop_x, $y - $flop_y)}]
+      set next_x [expr {$flop_x + ($x - $flop_x) * [dbu 1] / $length}]
+      set next_y [expr {$flop_y + ($y - $flop_y) * [dbu 1] / $length}]
+      set fits 1
+      foreach cell $held {
+        lassign $cell cell_x cell_y limit
+        if {hypot($cell_x - $next_x, $cell_y - $next_y) > $limit} {
+          set fits 0
+          break
+        }
+      }
+      if {!$fits} break
+      set flop_x $next_x
+      set flop_y $next_y
+    }
+    if {hypot($x - $flop_x, $y - $flop_y) > $inner} continue
+    set box [$inst getBBox]
+    $inst setLocation [expr {round($flop_x) - [$box getDX] / 2}] [expr {round($flop_y) - [$box getDY] / 2}]
+    puts [format "spares: %s moved %.1f um toward a cell that lacks a spare flop" [$inst getName] \
+      [microns [expr {hypot($flop_x - $start_x, $flop_y - $start_y)}]]]
+    return 1
+  }
+  return 0
+}
+
 # Give the first group number that is free under a prefix
 # A stage that adds groups more than once, such as the ECO stage in each round, goes on from the last number.
 proc next_spare_index {prefix} {
@@ -302,7 +398,8 @@ proc next_spare_index {prefix} {
 }
 
 # Add spare groups where later steps put cells beyond reach
-# Each new group stands at an uncovered cell. Legalizing can push a cell out of reach again, so this is done a few
+# Where a cell lacks only a spare flop, a flop of a leaf without registers is moved to it if one can be. Otherwise
+# each new group stands at an uncovered cell. Legalizing can push a cell out of reach again, so this is done a few
 # rounds. The new groups' names start with the prefix.
 proc add_spares_in_reach {prefix} {
   set flops [free_clock_flops]
@@ -313,9 +410,12 @@ proc add_spares_in_reach {prefix} {
     if {![llength $uncovered]} break
     while {[llength $uncovered]} {
       set box [[lindex $uncovered 0] getBBox]
-      add_spare_group_near $prefix[expr {$first + $added}] [expr {([$box xMin] + [$box xMax]) / 2}] \
-        [expr {([$box yMin] + [$box yMax]) / 2}] $flops
-      incr added
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+      if {![borrow_spare_flop $x $y]} {
+        add_spare_group_near $prefix[expr {$first + $added}] $x $y $flops
+        incr added
+      }
       set uncovered [uncovered_cells]
     }
     detailed_placement
