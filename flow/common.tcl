@@ -264,13 +264,51 @@ proc functional_clock_points {} {
   return $found
 }
 
+# Give the distance from a point to the nearest functional register of a clock, and that register's place
+# Leaves whose cost is the reach or more are passed over. With no such register the distance is inf.
+proc nearest_register {registers port x y reach} {
+  set nearest inf
+  set target ""
+  if {[dict exists $registers $port]} {
+    foreach leaf [dict get $registers $port] {
+      lassign $leaf net cost points
+      if {$cost >= $reach} continue
+      foreach point $points {
+        set here [expr {abs([lindex $point 0] - $x) + abs([lindex $point 1] - $y)}]
+        if {$here < $nearest} {
+          set nearest $here
+          set target $point
+        }
+      }
+    }
+  }
+  list $nearest $target
+}
+
+# List the centres of the placed cells that are not spares, and each spare cell with its centre
+proc cell_centres {} {
+  set cells {}
+  set spares {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} continue
+    set box [$inst getBBox]
+    set point [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    if {[string match spare_* [$inst getName]]} {
+      lappend spares [list $inst $point]
+    } else {
+      lappend cells $point
+    }
+  }
+  list $cells $spares
+}
+
 # Pull the spare flops that no leaf can reach toward the registers of their clock
 # A spare flop with no functional register of its clock within SPARE_LEAF_REACH um steps toward the nearest one,
 # 1 um at a time, until it lies SPARE_LEAF_PULL um closer than that, as long as every cell that has no other spare
 # flop within SPARE_REACH um keeps this one SPARE_PULL_MARGIN um inside reach. The flops move one after another,
 # each against the others' new places. The caller legalizes them.
 proc pull_spare_flops {} {
-  set block [ord::get_db_block]
   set registers [functional_clock_points]
   set leaf_reach [dbu [setting SPARE_LEAF_REACH]]
   set goal [expr {$leaf_reach - [dbu [setting SPARE_LEAF_PULL]]}]
@@ -279,17 +317,12 @@ proc pull_spare_flops {} {
   set margin [dbu [setting SPARE_PULL_MARGIN]]
 
   # Collect the cells and the spare flops
-  set cells {}
+  lassign [cell_centres] cells spares
   set flops [dict create]
-  foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {[$master isBlock] || [regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} continue
-    set box [$inst getBBox]
-    set point [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-    if {![string match spare_* [$inst getName]]} {
-      lappend cells $point
-    } elseif {[$master isSequential]} {
-      dict set flops [$inst getName] [list $inst $point]
+  foreach spare $spares {
+    set inst [lindex $spare 0]
+    if {[[$inst getMaster] isSequential]} {
+      dict set flops [$inst getName] $spare
     }
   }
 
@@ -299,23 +332,8 @@ proc pull_spare_flops {} {
   dict for {name flop} $flops {
     lassign $flop inst point
     lassign $point x y
-    set root [clock_root [[$inst findITerm CLK] getNet]]
-    set port [lindex $root 0]
-    set target ""
-    set nearest inf
-    if {[dict exists $registers $port]} {
-      foreach leaf [dict get $registers $port] {
-        lassign $leaf net cost points
-        if {$cost >= $leaf_reach} continue
-        foreach register $points {
-          set here [expr {abs([lindex $register 0] - $x) + abs([lindex $register 1] - $y)}]
-          if {$here < $nearest} {
-            set nearest $here
-            set target $register
-          }
-        }
-      }
-    }
+    set port [lindex [clock_root [[$inst findITerm CLK] getNet]] 0]
+    lassign [nearest_register $registers $port $x $y $leaf_reach] nearest target
     if {$nearest <= $leaf_reach || $target eq ""} continue
 
     # Find the cells that only this flop reaches
@@ -395,16 +413,7 @@ proc unclock_spare_flops {} {
     }
     set port [lindex $root 0]
     lassign [$pin getAvgXY] found x y
-    set nearest inf
-    if {[dict exists $registers $port]} {
-      foreach leaf [dict get $registers $port] {
-        lassign $leaf other cost points
-        if {$cost >= $reach} continue
-        foreach point $points {
-          set nearest [expr {min($nearest, abs([lindex $point 0] - $x) + abs([lindex $point 1] - $y))}]
-        }
-      }
-    }
+    set nearest [lindex [nearest_register $registers $port $x $y $reach] 0]
     if {$nearest > $reach} {
       lappend kept [$inst getName]
       continue

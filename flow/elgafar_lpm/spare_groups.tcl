@@ -295,7 +295,6 @@ proc free_clock_flops {} {
 # it, as long as every cell that no other spare flop reaches stays as close as it was or within that distance.
 # A locked flop stays. Returns whether one moved.
 proc borrow_spare_flop {x y} {
-  set block [ord::get_db_block]
   set reach [dbu [setting SPARE_REACH]]
   set inner [expr {$reach - [dbu [setting SPARE_PULL_MARGIN]]}]
 
@@ -303,16 +302,10 @@ proc borrow_spare_flop {x y} {
   set kinds [dict create]
   set others {}
   set candidates {}
-  set cells {}
-  foreach inst [$block getInsts] {
+  lassign [cell_centres] cells spares
+  foreach spare $spares {
+    lassign $spare inst point
     set master [$inst getMaster]
-    if {[$master isBlock] || [regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} continue
-    set box [$inst getBBox]
-    set point [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-    if {![string match spare_* [$inst getName]]} {
-      lappend cells $point
-      continue
-    }
     set kind [regsub {x.*$} [$master getName] {}]
     if {hypot([lindex $point 0] - $x, [lindex $point 1] - $y) <= $reach} {
       dict set kinds $kind 1
