@@ -22,7 +22,7 @@ RESET_X_DIR ?= $(CHECK_BUILD)/checks/reset_x
 include tools/checks_sim.mk
 
 .PHONY: checks checks-b0 checks-bad check-scan check-scan-replica check-scan-top check-flat-timing \
-  check-flat-timing-estimate check-vt check-floorplan check-spares check-ir check-leakage report-power
+  check-flat-timing-estimate check-vt check-floorplan check-spares check-ir check-leakage report-power check-hold
 
 checks: check-scan check-reset-x check-flat-timing check-vt check-floorplan check-spares check-ir
 
@@ -106,6 +106,11 @@ report-power:
 	set -o pipefail; python3 tests/cell_mix.py $(CHECK_FLAGS) --stage $(CHECK_STAGE) $(POWER_TAKEN) --out $(POWER_DIR) \
 	  | tee $(POWER_DIR)/cell_mix.txt
 
+# Hold cells of the top by cause
+# HOLD_LAUNCHERS names a file for the pclk registers that launch one-way paths alone.
+check-hold:
+	python3 tests/hold_buffers.py --build $(BUILD) --stage $(CHECK_STAGE) $(if $(HOLD_LAUNCHERS),--launchers $(HOLD_LAUNCHERS))
+
 # Endpoint slack after routing, the layout tool's on its own parasitics against sign-off's
 # The layout tool also times the layout on sign-off's SPEF, which shows what the timers alone differ by. The top's
 # own parasitics are those of its final stage, which its ECO stage replaces with sign-off's, so the top is compared
@@ -145,10 +150,10 @@ test $$status -ne 0 && grep -q '^CHECK $(strip $(2)) FAIL\( on [A-Z][0-9]\)\?: .
 endef
 
 .PHONY: check-scan-bad check-scan-b0-bad check-reset-x-bad check-flat-timing-bad check-vt-bad check-floorplan-bad \
-  check-spares-bad check-ir-bad check-route-slack-bad check-leakage-bad report-power-bad
+  check-spares-bad check-ir-bad check-route-slack-bad check-leakage-bad report-power-bad check-hold-bad
 
 checks-bad: check-scan-bad check-scan-b0-bad check-reset-x-bad check-flat-timing-bad check-vt-bad check-floorplan-bad \
-  check-spares-bad check-ir-bad check-leakage-bad report-power-bad
+  check-spares-bad check-ir-bad check-leakage-bad report-power-bad check-hold-bad
 
 # Hold one replica flop out of shift: its scan enable is tied low, which the chain trace can't see
 TIE_SCAN_ENABLE = s/(SDFHx\d_ASAP7_75t_\w+ [^;]*?\.SE\()([^)]*)\)/++$$count == 1000 ? "$${1}1\x27b0)" : "$$1$$2)"/ge
@@ -260,6 +265,20 @@ report-power-bad:
 	printf 'instance\tcell\tinternal_w\tswitching_w\tleakage_w\ttotal_w\n' > $(BAD)/power_instances.tsv
 	$(call must_fail,python3 tests/cell_mix.py $(CHECK_FLAGS) --stage $(BAD_STAGE) --level lpm_replica \
 	  --power lpm_replica=$(BAD)/power_instances.tsv --out $(BAD)/power,cell_mix,missing from the power table)
+
+# Cut the outputs of the top's hold cells whose names end in 7, then end the top's layout halfway through its nets
+HOLD_BAD_DEF = $(BUILD)/elgafar_lpm/$(BAD_STAGE).def
+
+check-hold-bad:
+	mkdir -p $(BAD)
+	perl -pe 's/\(\s*hold\d*7\s+Y\s*\)//g' $(HOLD_BAD_DEF) > $(BAD)/elgafar_lpm_hold_open.def
+	! cmp -s $(HOLD_BAD_DEF) $(BAD)/elgafar_lpm_hold_open.def
+	$(call must_fail,python3 tests/hold_buffers.py --build $(BUILD) --stage $(BAD_STAGE) \
+	  --def $(BAD)/elgafar_lpm_hold_open.def,hold_buffers,is not a connected buffer,hold_buffers_open)
+	awk '/^NETS / { start = NR; count = $$2 } start && /^[ \t]*- / { nets++ } \
+	  start && nets > count / 2 && /;[ \t]*$$/ { print; exit } { print }' $(HOLD_BAD_DEF) > $(BAD)/elgafar_lpm_hold_cut.def
+	$(call must_fail,python3 tests/hold_buffers.py --build $(BUILD) --stage $(BAD_STAGE) \
+	  --def $(BAD)/elgafar_lpm_hold_cut.def,hold_buffers,were read,hold_buffers_cut)
 
 # Cut the replica's setup report after its first half
 check-route-slack-bad: $(BUILD)/lpm_replica/route_slack.txt
