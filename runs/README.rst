@@ -292,9 +292,81 @@ The records beside this table explain the runs that decided something.
      - 0
      - 2,396 um2
      - ``release11.rst``
+   * - replica, key allowance
+     - 24bbb8f
+     - ECO round
+     - +94.2 ps
+     - 0
+     - +12.2 ps (FF)
+     - not recorded
+     - 0
+     - 2,196 um2
+     - ``hold_causes.rst``
+   * - top A0, key allowance
+     - 24bbb8f
+     - final stage, no ECO stage
+     - +52.3 ps
+     - 0
+     - +11.3 ps (FF)
+     - not recorded
+     - 0
+     - 2,332 um2
+     - ``hold_causes.rst``
+   * - replica, key allowance 25 ps (trial)
+     - 24bbb8f
+     - ECO round
+     - +87.7 ps
+     - 0
+     - +12.9 ps (FF)
+     - not recorded
+     - 0
+     - 2,190 um2
+     - ``hold_causes.rst``
+   * - top A0 on that replica (trial)
+     - 24bbb8f
+     - final stage, no ECO stage
+     - +32.2 ps
+     - 0
+     - +11.4 ps (FF)
+     - not recorded
+     - 0
+     - 2,365 um2
+     - ``hold_causes.rst``
+   * - replica, key allowance with HB4xp67 (trial)
+     - 24bbb8f
+     - ECO round
+     - +59.2 ps
+     - 0
+     - +12.4 ps (FF)
+     - not recorded
+     - 0
+     - 2,191 um2
+     - ``hold_causes.rst``
+   * - top A0 on that replica (trial)
+     - 24bbb8f
+     - final stage, no ECO stage
+     - -8.4 ps
+     - -76.3 ps
+     - +11.3 ps (FF)
+     - not recorded
+     - not recorded
+     - not recorded
+     - ``hold_causes.rst``
+   * - top A0, pclk launch delay (trial)
+     - de72245
+     - final stage, no ECO stage
+     - +43.0 ps
+     - 0
+     - +10.8 ps (FF)
+     - not recorded
+     - 0
+     - 2,330 um2
+     - ``hold_causes.rst``
 
 Cell area counts placed standard cells without taps, end caps and macros.
 The "copy" rows ran the committed flow in a copy of the checkout with
 ``HASH_WAYS`` changed, and were not kept. The "trial" rows ran their change in
 a copy of the checkout before the commit named, which holds it. The clean-run
-and release-run rows give the sign-off command's slacks.
+and release-run rows give the sign-off command's slacks. The trials of
+``hold_causes.rst`` ran a change on top of the commit named, which that record
+describes.
