@@ -66,14 +66,14 @@ $(replica): export TIE_LOW = TIELOx1_ASAP7_75t_R
 
 # Clock tree
 # The SRAM clock pins are hung on the register tree after it is built. Tree buffers are LVT, which leak
-# about a sixth of the SLVT ones that the tree had before and add about 20 ps to its latency at SS. The
-# two largest sizes shorten the trunk from the pin in the south-west corner, and the slew aim leaves room
-# under the 60 ps that sign-off allows at the clock pins at TT.
+# about a sixth of the SLVT ones that the tree had before and add about 20 ps to its latency at SS. BUFx24 and
+# BUFx16f took no latency off the tree and raised its power by a tenth, so the sizes stop at BUFx12. The slew aim
+# leaves room under the 60 ps that sign-off allows at the clock pins at TT.
 $(replica): export CLOCK_PORT = clk_core
 $(replica): export SRAM_CLOCK_PIN = clk
 $(replica): export MIN_CLOCK_LAYER = M4
-$(replica): export CTS_ROOT_BUFFER = BUFx24_ASAP7_75t_L
-$(replica): export CTS_BUFFERS = BUFx24_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4f_ASAP7_75t_L
+$(replica): export CTS_ROOT_BUFFER = BUFx12_ASAP7_75t_L
+$(replica): export CTS_BUFFERS = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4f_ASAP7_75t_L
 $(replica): export CTS_MAX_SKEW = 30
 $(replica): export CTS_MAX_SLEW = 60
 # Spare flops hang on the functional leaves after the tree is built. A flop with no functional register of its
@@ -89,7 +89,7 @@ $(replica): export SPARE_LEAF_GATED_PENALTY = 60
 $(replica): export SPARE_LEAF_PENALTY = 10
 $(replica): export SPARE_LEAF_MOST = 4
 $(replica): export SPARE_LEAF_SLEW = 55
-$(replica): export SPARE_LEAF_BUFFER = BUFx24_ASAP7_75t_L
+$(replica): export SPARE_LEAF_BUFFER = BUFx12_ASAP7_75t_L
 $(replica): export LEAF_WINDOW = 10
 
 # Timing repair
