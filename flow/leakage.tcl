@@ -97,6 +97,19 @@ proc swap_flavor {fixed flavor margin max_slew} {
   puts [format "leakage: %d of %d cells moved to flavor %s" $kept [llength $changes] $flavor]
 }
 
+# Give hold cells that repair sized up the hold cell's master again
+# Setup repair makes a hold cell faster where its path was short of setup, which a later repair may have made up for.
+proc restore_hold_cells {fixed master margin max_slew} {
+  set changes {}
+  foreach cell [get_cells hold*] {
+    if {[dict exists $fixed [get_full_name $cell]] || [get_property $cell ref_name] eq $master} continue
+    lappend changes [list $cell [cell_slack $cell] $master]
+  }
+  set kept [change_cells_by_slack $changes $margin $max_slew]
+  puts [format "leakage: %d of %d hold cells given %s again" $kept [llength $changes] $master]
+  return $kept
+}
+
 # Give the next smaller size of a cell in its flavor, or nothing
 # Sizes of one function share the name up to the drive strength and have the same pins. Cells that the flow may not
 # use are never taken.

@@ -17,11 +17,13 @@ read_spef $results/6_1_power_input.spef
 set before [eco_places]
 puts [format "leakage: setup %.1f ps, hold %.1f ps before" [worst_slack -max] [worst_slack -min]]
 
-# Move cells to RVT and downsize them where slack allows
+# Move cells to RVT, give hold cells back their master and downsize cells where slack allows
 # B0's status bit lands on pclk paths, whose slack is far above any margin here, so no end keeps its fan-in.
 set fixed [fixed_cells {}]
 swap_flavor $fixed R [setting LEAKAGE_SETUP_MARGIN] [setting LEAKAGE_MAX_SLEW]
-set downsized [downsize $fixed [setting LEAKAGE_SETUP_MARGIN] [setting LEAKAGE_MAX_SLEW]]
+set restored [restore_hold_cells $fixed [setting HOLD_BUFFER_CELLS] [setting LEAKAGE_SETUP_MARGIN] \
+  [setting LEAKAGE_MAX_SLEW]]
+set downsized [expr {$restored + [downsize $fixed [setting LEAKAGE_SETUP_MARGIN] [setting LEAKAGE_MAX_SLEW]]}]
 undo_limit_misses $before
 puts [format "leakage: setup %.1f ps, hold %.1f ps after" [worst_slack -max] [worst_slack -min]]
 
