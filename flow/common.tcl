@@ -27,10 +27,14 @@ proc read_libraries {{corner SS}} {
 }
 
 # Read the functional constraints as sign-off reads them
+# The make include may name a file of the layout tool's own settings, which goes in with them.
 proc read_constraints {} {
   set_mode func
   read_checked_sdc [setting SDC_FUNC]
   source flow/parasitics.tcl
+  if {[info exists ::env(LAYOUT_TOOL_TCL)]} {
+    source $::env(LAYOUT_TOOL_TCL)
+  }
   set_dont_use [setting DONT_USE]
   foreach pattern [setting KEEP_NAMES] {
     set_dont_touch [get_nets -quiet $pattern]
