@@ -30,6 +30,9 @@ export TT_LIBS = $(call corner_libs,TT)
 export FF_LIBS = $(call corner_libs,FF)
 export TRACKS_TCL = $(PLATFORM_DIR)/openRoad/make_tracks.tcl
 
+# Settings of the layout tool's own, which every layout stage reads with the constraints
+export LAYOUT_TOOL_TCL = tools/layout.tcl
+
 # Cells that no step may place
 # DFFHQx4 has no scan twin, scan flops come only from the layout scripts, and the
 # fractional sizes crowd the pins.
@@ -99,7 +102,7 @@ $(BUILD)/%/3_place.eq: $(BUILD)/%/3_place.odb $(BUILD)/%/1_synth.v
 
 # Layout stages
 # Each stage script lives in flow/LEVEL/ and reads the previous stage's database.
-PNR_DEPENDS = $$(SDC_FUNC) $$(SDC_FILES) flow/$$*/settings.mk flow/$$*/read_design.tcl flow/common.tcl
+PNR_DEPENDS = $$(SDC_FUNC) $$(SDC_FILES) flow/$$*/settings.mk flow/$$*/read_design.tcl flow/common.tcl $(LAYOUT_TOOL_TCL)
 
 $(BUILD)/%/2_floorplan.odb: $(BUILD)/%/1_synth.v flow/%/floorplan.tcl $$(wildcard flow/$$*/scan_replace.tcl) $(PNR_DEPENDS)
 	set -o pipefail; LEVEL=$* $(PNR) flow/$*/floorplan.tcl 2>&1 | tee $(@D)/2_floorplan.log
