@@ -354,9 +354,9 @@ proc keep_sharp {insts limit} {
 
 # Build the early taps' leaf trees of RVT cells
 # A tap buffer and its leaf tree take their RVT twins, which leak about a seventh as much, where the tap's flops
-# then still reach the target no later than LEAF_RVT_LATE. A cell whose loads would see a slew over SPARE_LEAF_SLEW
+# then still reach the target no later than LEAF_RVT_LATE. A cell whose loads would see a slew over LEAF_RVT_SLEW
 # keeps its LVT master. The delay chain added below makes up the rest, and late taps keep their LVT trees.
-set slew_limit [setting SPARE_LEAF_SLEW]
+set slew_limit [setting LEAF_RVT_SLEW]
 set rvt_cells 0
 dict for {key net} $taps {
   set tap [[$net getFirstOutput] getInst]

@@ -72,12 +72,14 @@ $(top): private MAX_ROUTING_LAYER = M7
 
 # Clock trees
 # The trunk and the H-tree have an inverter at least every 120 um on M6 and M7. The top's flops hang on taps that
-# are delayed by chains of small buffers to the replicas' flop latency. The chains stay LVT like the replicas' trees,
-# so that they scale with them from SS to FF. Leaf trees whose taps reach the target early enough, and the pclk
-# tree, take RVT cells once they are built, at most LEAF_RVT_LATE ps past the target.
+# are delayed by chains of small buffers to the replicas' flop latency. The chains are RVT, which leak a seventh of
+# LVT, and scale from SS to FF a little unlike the replicas' LVT trees (the spread over all flops at FF rose from
+# 41.8 to 42.9 ps). Leaf trees whose taps reach the target early enough, and the pclk tree, take RVT cells once they
+# are built, at most LEAF_RVT_LATE ps past the target, where their clock pins see no slew over LEAF_RVT_SLEW at SS
+# (sign-off holds them to 60 ps at TT, where slews are smaller).
 $(top): private CLOCK_TREE_CELL = INVx13_ASAP7_75t_L
 $(top): private CLOCK_TAP_CELL = BUFx12f_ASAP7_75t_L
-$(top): private CLOCK_DELAY_BUFFER = BUFx2_ASAP7_75t_L
+$(top): private CLOCK_DELAY_BUFFER = BUFx2_ASAP7_75t_R
 $(top): private CLOCK_TRUNK_STEP = 120
 $(top): private CLOCK_TRUNK_LAYERS = M6-M7
 $(top): private CTS_BUFFERS = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
@@ -95,6 +97,7 @@ $(top): private SPARE_LEAF_MOST = 4
 $(top): private SPARE_LEAF_SLEW = 55
 $(top): private SPARE_LEAF_BUFFER = BUFx12f_ASAP7_75t_L
 $(top): private LEAF_RVT_LATE = 0
+$(top): private LEAF_RVT_SLEW = 70
 $(top): private HOLD_MARGIN = 10
 $(top): private HOLD_BUFFER_PERCENT = 80
 # Hold repair after the tree uses the slowest hold cell alone: HB4xp67 gives about 37 ps at FF, so a pclk path's
