@@ -208,6 +208,25 @@ proc unroute_changed_nets {before} {
   puts "eco: [dict size $touched] nets routed again"
 }
 
+# Legalize the new and resized cells alone
+proc place_changed_cells {before} {
+  set locked [lock_unchanged $before]
+  detailed_placement
+  unlock $locked
+}
+
+# Route the nets of new, moved and resized cells again and fill the rows
+# This ends the incremental routing session that the caller began.
+proc route_changed_cells {before stage} {
+  unroute_changed_nets $before
+  global_route -end_incremental -congestion_report_file $::results/${stage}_congestion.rpt
+  detailed_route -output_drc $::results/${stage}_drc.rpt \
+    -bottom_routing_layer [setting MIN_ROUTING_LAYER] -top_routing_layer [setting MAX_ROUTING_LAYER] -verbose 1
+  filler_placement [setting FILL_CELLS]
+  global_connect
+  check_placement -verbose
+}
+
 # Give the clock port that a net reaches upright through buffers, inverters and clock gates, and whether a gate
 # lies on the way, or nothing
 # A net behind an odd count of inverters, or driven by any other cell, gives nothing.

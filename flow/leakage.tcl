@@ -174,3 +174,36 @@ proc undo_limit_misses {before} {
   }
   puts "leakage: $undone downsized cells taken back for slew or capacitance"
 }
+
+# Recover leakage on the routed layout read into this session
+# The final stage's parasitics files are written again by the ECO round, so they may be newer than its database, and
+# the layout is extracted afresh. Cells move to RVT, hold cells get the hold cell's master again where one is named,
+# and cells are downsized, wherever slack allows. A change of flavor keeps the footprint and its wires. A smaller
+# cell stays where it stood, inside its old outline, and the nets of changed footprints are routed again.
+proc recover_leakage {keep_registers hold_cell} {
+  set_cut_resistances
+  extract_parasitics -ext_model_file [setting RCX_RULES]
+  write_spef $::results/6_1_power_input.spef
+  read_spef $::results/6_1_power_input.spef
+  set before [eco_places]
+  puts [format "leakage: setup %.1f ps, hold %.1f ps before" [worst_slack -max] [worst_slack -min]]
+
+  set margin [setting LEAKAGE_SETUP_MARGIN]
+  set max_slew [setting LEAKAGE_MAX_SLEW]
+  set fixed [fixed_cells $keep_registers]
+  swap_flavor $fixed R $margin $max_slew
+  set resized 0
+  if {$hold_cell ne ""} {
+    set resized [restore_hold_cells $fixed $hold_cell $margin $max_slew]
+  }
+  incr resized [downsize $fixed $margin $max_slew]
+  undo_limit_misses $before
+  puts [format "leakage: setup %.1f ps, hold %.1f ps after" [worst_slack -max] [worst_slack -min]]
+
+  if {$resized} {
+    remove_fillers
+    global_route -start_incremental
+    place_changed_cells $before
+    route_changed_cells $before 6_1_power
+  }
+}

@@ -113,18 +113,10 @@ if {$round > 0 && $repair} {
   if {$added && [sta::worst_slack -min] < 0} {
     repair_hold_with_hold_cells
   }
-  set locked [lock_unchanged $before]
-  detailed_placement
-  unlock $locked
+  place_changed_cells $before
 
   # Route the changed nets again
-  unroute_changed_nets $before
-  global_route -end_incremental -congestion_report_file $results/7_eco_congestion.rpt
-  detailed_route -output_drc $results/7_eco_drc.rpt \
-    -bottom_routing_layer [setting MIN_ROUTING_LAYER] -top_routing_layer [setting MAX_ROUTING_LAYER] -verbose 1
-  filler_placement [setting FILL_CELLS]
-  global_connect
-  check_placement -verbose
+  route_changed_cells $before 7_eco
   check_supplies
 
   # Write the layout for the next extraction

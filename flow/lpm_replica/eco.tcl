@@ -45,16 +45,8 @@ if {$setup + $hold + $limits > 0} {
   repair_design
   repair_timing -setup -setup_margin [setting ECO_SETUP_MARGIN]
   repair_timing -hold -hold_margin [setting ECO_HOLD_MARGIN]
-  set locked [lock_unchanged $before]
-  detailed_placement
-  unlock $locked
-  unroute_changed_nets $before
-  global_route -end_incremental
-  detailed_route -output_drc $results/7_eco_drc.rpt \
-    -bottom_routing_layer [setting MIN_ROUTING_LAYER] -top_routing_layer [setting MAX_ROUTING_LAYER] -verbose 1
-  filler_placement [setting FILL_CELLS]
-  global_connect
-  check_placement -verbose
+  place_changed_cells $before
+  route_changed_cells $before 7_eco
 } else {
   puts "eco: nothing to repair, the routed layout stays as it is"
 }
