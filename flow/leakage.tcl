@@ -16,12 +16,35 @@ proc cell_slack {cell} {
   return $worst
 }
 
+# List the repeaters of the nets that a set of ports drives
+proc port_trees {ports} {
+  set found [dict create]
+  set queue [lmap port $ports { [[ord::get_db_block] findBTerm $port] getNet }]
+  for {set index 0} {$index < [llength $queue]} {incr index} {
+    foreach iterm [[lindex $queue $index] getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]] &&
+          ![dict exists $found [$inst getName]]} {
+        dict set found [$inst getName] 1
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend queue [$output getNet]
+          }
+        }
+      }
+    }
+  }
+  return $found
+}
+
 # List the cells that keep their master
 # Clock tree cells and clock gates belong to the tree's own choice of cells. Cells that the flow holds by dont_touch,
 # spares, fillers and taps stay too, and so do the paths into and out of the registers that a later stepping's
-# change lands on.
-proc fixed_cells {registers} {
+# change lands on. The repeaters of ports that the constraints hold constant stay as well, because case analysis
+# hides their slew, which sign-off still judges at every pin.
+proc fixed_cells {registers held_ports} {
   set fixed [dict create]
+  set held [port_trees $held_ports]
   if {[llength $registers]} {
     set flops [get_cells $registers]
     set cone [concat [get_fanin -to [get_pins -of_objects $flops -filter "direction == input"] -only_cells] \
@@ -41,7 +64,8 @@ proc fixed_cells {registers} {
         set clock 1
       }
     }
-    if {$clock || [$inst isDoNotTouch] || [$master getType] ne "CORE" || [string match spare* [$inst getName]]} {
+    if {$clock || [$inst isDoNotTouch] || [$master getType] ne "CORE" || [string match spare* [$inst getName]] ||
+        [dict exists $held [$inst getName]]} {
       dict set fixed [get_full_name $cell] 1
     }
   }
@@ -180,7 +204,7 @@ proc undo_limit_misses {before} {
 # the layout is extracted afresh. Cells move to RVT, hold cells get the hold cell's master again where one is named,
 # and cells are downsized, wherever slack allows. A change of flavor keeps the footprint and its wires. A smaller
 # cell stays where it stood, inside its old outline, and the nets of changed footprints are routed again.
-proc recover_leakage {keep_registers hold_cell} {
+proc recover_leakage {keep_registers held_ports hold_cell} {
   set_cut_resistances
   extract_parasitics -ext_model_file [setting RCX_RULES]
   write_spef $::results/6_1_power_input.spef
@@ -190,7 +214,7 @@ proc recover_leakage {keep_registers hold_cell} {
 
   set margin [setting LEAKAGE_SETUP_MARGIN]
   set max_slew [setting LEAKAGE_MAX_SLEW]
-  set fixed [fixed_cells $keep_registers]
+  set fixed [fixed_cells $keep_registers $held_ports]
   swap_flavor $fixed R $margin $max_slew
   set resized 0
   if {$hold_cell ne ""} {

@@ -42,13 +42,14 @@ if {[add_spares_in_reach spare_route]} {
 # Repair the scan enable and test mode trees
 # Case analysis holds both ports in both modes, which keeps repair off their nets, while sign-off judges the slew at
 # every pin they reach (0.44 ns at 41 SE pins of the APB registers against 0.32). Their constants are lifted for one
-# more repair.
+# more repair. It keeps SCAN_SLEW_MARGIN percent of the limit in hand, because no later stage sees these slews and
+# the extraction after routing put 57 SE pins 15 ps over the limit that the repair had met on global routes.
 set held_ports [get_ports {scan_en test_mode}]
 foreach mode {func shift} {
   set_mode $mode
   unset_case_analysis $held_ports
 }
-repair_design
+repair_design -slew_margin [setting SCAN_SLEW_MARGIN]
 foreach {mode value} {func 0 shift 1} {
   set_mode $mode
   set_case_analysis $value $held_ports

@@ -109,14 +109,17 @@ $(top): private HOLD_BUFFER_CELLS = HB4xp67_ASAP7_75t_R
 # over. With none held back it had no overflow, and the detailed router closed the spine.
 $(top): private ROUTING_ADJUSTMENT = 0
 $(top): private SETUP_MARGIN = 10
+$(top): private SCAN_SLEW_MARGIN = 15
 $(top): private FILL_CELLS = FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
 
 # Leakage recovery
-# The margin leaves about 20 ps after the sign-off command's extraction.
+# The margin leaves about 20 ps after the sign-off command's extraction. The repeaters of the scan enable and the
+# test mode keep their cells, since case analysis hides their slew.
 $(top): private LEAKAGE_SETUP_MARGIN = 30
 # A changed cell keeps the nets that it drives well under the kit's 320 ps slew limit, because the ECO round's
 # repair of a slew miss adds a buffer.
 $(top): private LEAKAGE_MAX_SLEW = 250
+$(top): private LEAKAGE_HELD_PORTS = scan_en test_mode
 
 # ECO
 # Each round times the sign-off command's own extraction of the routed layout, repairs what misses and routes the

@@ -10,7 +10,7 @@ set_routing_layers -signal [setting MIN_ROUTING_LAYER]-[setting MAX_ROUTING_LAYE
 # Recover leakage
 # The paths into and out of the hit registers keep their cells, so that the compare-select path keeps its reserve
 # for the B0 gate.
-recover_leakage [setting LEAKAGE_KEEP_REGISTERS] {}
+recover_leakage [setting LEAKAGE_KEEP_REGISTERS] [setting LEAKAGE_HELD_PORTS] {}
 
 # Write the layout and its parasitics
 write_db $results/6_1_power.odb

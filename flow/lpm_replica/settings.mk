@@ -105,12 +105,13 @@ $(replica): export RCX_RULES = $(PLATFORM_DIR)/rcx_patterns.rules
 
 # Leakage recovery
 # The margin leaves about 20 ps after the final extraction. The compare-select path around the hit registers keeps
-# its cells for the B0 gate.
+# its cells for the B0 gate, and the scan enable's repeaters keep theirs, since case analysis hides their slew.
 $(replica): export LEAKAGE_SETUP_MARGIN = 30
 # A changed cell keeps the nets that it drives well under the kit's 320 ps slew limit, because the ECO round's
 # repair of a slew miss adds a buffer.
 $(replica): export LEAKAGE_MAX_SLEW = 250
 $(replica): export LEAKAGE_KEEP_REGISTERS = u_select.hit_q*
+$(replica): export LEAKAGE_HELD_PORTS = scan_en
 
 # ECO round
 # Hold keeps 5 ps in hand, because hold inside a block read a few ps worse in flat timing.
