@@ -24,7 +24,7 @@ include tools/checks_sim.mk
 .PHONY: checks checks-b0 checks-bad check-scan check-scan-replica check-scan-top check-flat-timing \
   check-flat-timing-estimate check-vt check-floorplan check-spares check-ir check-leakage report-power check-hold
 
-checks: check-scan check-reset-x check-flat-timing check-vt check-floorplan check-spares check-ir
+checks: check-scan check-reset-x check-flat-timing check-vt check-floorplan check-spares check-ir check-leakage
 
 checks-b0:
 	$(MAKE) --no-print-directory -k checks CHECK_STEPPING=B0
