@@ -93,10 +93,16 @@ set write_strobe [find_net u_apb.status_write_strobe]
 set read_select [find_net u_apb.status_read_select]
 
 # Follow a net through buffers that are its only load
+# It stops ahead of the hold cells that repair put on the path, whose delay serves the A0 registers' hold
+# and would take the setup room of the B0 register, which captures half a cycle later.
 proc past_buffers {net} {
   while 1 {
     set loads [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
-    if {[llength $loads] != 1 || ![is_buffer [[lindex $loads 0] getInst]]} {
+    if {[llength $loads] != 1} {
+      return $net
+    }
+    set inst [[lindex $loads 0] getInst]
+    if {![is_buffer $inst] || [regexp {^hold[0-9]+$} [$inst getName]]} {
       return $net
     }
     set net [[lindex [signal_iterms [[lindex $loads 0] getInst] output] 0] getNet]
