@@ -135,10 +135,10 @@ proc restore_hold_cells {fixed master margin max_slew} {
 }
 
 # Give the next smaller size of a cell in its flavor, or nothing
-# Sizes of one function share the name up to the drive strength and have the same pins. Cells that the flow may not
-# use are never taken.
+# Sizes of one function share the name up to the drive strength, which is a fraction below 1 (xp33 for 0.33), and
+# have the same pins. Cells that the stage may not take are never taken.
 proc smaller_size {master} {
-  if {![regexp {^([A-Za-z0-9]+)x([0-9]+)(f?)_ASAP7_75t_(R|L|SL)$} $master -> function size fast flavor]} {
+  if {![regexp {^([A-Za-z0-9]+)x(p?[0-9]+)(f?)_ASAP7_75t_(R|L|SL)$} $master -> function size fast flavor]} {
     return ""
   }
   set best ""
@@ -146,9 +146,9 @@ proc smaller_size {master} {
   set area [get_property [lindex [get_lib_cells */$master] 0] area]
   foreach lib_cell [get_lib_cells -quiet */${function}x*_ASAP7_75t_$flavor] {
     set name [get_name $lib_cell]
-    if {![regexp "^${function}x\[0-9\]+f?_ASAP7_75t_$flavor\$" $name]} continue
+    if {![regexp "^${function}xp?\[0-9\]+f?_ASAP7_75t_$flavor\$" $name]} continue
     set dont_use 0
-    foreach pattern [setting DONT_USE] {
+    foreach pattern [setting LEAKAGE_DONT_USE] {
       if {[string match $pattern $name]} {
         set dont_use 1
       }
@@ -163,6 +163,7 @@ proc smaller_size {master} {
 }
 
 # Give each cell with slack the next smaller size
+# Each pass takes one step, so a cell can step down once a pass.
 proc downsize {fixed margin max_slew} {
   set changes {}
   foreach cell [get_cells *] {
@@ -175,6 +176,37 @@ proc downsize {fixed margin max_slew} {
   }
   set kept [change_cells_by_slack $changes $margin $max_slew]
   puts [format "leakage: %d of %d cells downsized" $kept [llength $changes]]
+  return $kept
+}
+
+# Give buffers with slack a delay cell's master
+# A delay cell is a buffer whose slow stages leak a quarter to two fifths as much as the smallest buffer, and the
+# smallest of them is smaller than that buffer too. Each buffer that is not a hold cell tries the given masters in
+# turn and keeps the first that holds its paths' margin and its nets' slew. A slower buffer only lengthens the paths
+# through it, so no hold check loses slack.
+proc delay_cell_buffers {fixed masters margin max_slew} {
+  set candidates {}
+  foreach cell [get_cells *] {
+    set name [get_full_name $cell]
+    if {[dict exists $fixed $name] || [string match hold* $name] ||
+        ![string match BUFx* [get_property $cell ref_name]]} continue
+    lappend candidates [list $cell [cell_slack $cell]]
+  }
+  set kept 0
+  foreach candidate [lsort -real -decreasing -index 1 $candidates] {
+    lassign $candidate cell slack
+    if {$slack < $margin} continue
+    set old [get_property $cell ref_name]
+    foreach master $masters {
+      replace_cell $cell $master
+      if {[cell_slack $cell] >= $margin && [driven_slew $cell] <= $max_slew} {
+        incr kept
+        break
+      }
+      replace_cell $cell $old
+    }
+  }
+  puts [format "leakage: %d of %d buffers given a delay cell's master" $kept [llength $candidates]]
   return $kept
 }
 
@@ -202,9 +234,10 @@ proc undo_limit_misses {before} {
 # Recover leakage on the routed layout read into this session
 # The final stage's parasitics files are written again by the ECO round, so they may be newer than its database, and
 # the layout is extracted afresh. Cells move to RVT, hold cells get the hold cell's master again where one is named,
-# and cells are downsized, wherever slack allows. A change of flavor keeps the footprint and its wires. A smaller
-# cell stays where it stood, inside its old outline, and the nets of changed footprints are routed again.
-proc recover_leakage {keep_registers held_ports hold_cell} {
+# cells are downsized, and buffers take a delay cell's master where a list of them is given, wherever slack allows.
+# A change of flavor keeps the footprint and its wires. A smaller cell stays where it stood, inside its old outline,
+# a wider one is legalized among the cells that stay, and the nets of changed footprints are routed again.
+proc recover_leakage {keep_registers held_ports hold_cell {delay_cells {}}} {
   set_cut_resistances
   extract_parasitics -ext_model_file [setting RCX_RULES]
   write_spef $::results/6_1_power_input.spef
@@ -220,7 +253,12 @@ proc recover_leakage {keep_registers held_ports hold_cell} {
   if {$hold_cell ne ""} {
     set resized [restore_hold_cells $fixed $hold_cell $margin $max_slew]
   }
-  incr resized [downsize $fixed $margin $max_slew]
+  for {set pass 0} {$pass < [setting LEAKAGE_DOWNSIZE_PASSES]} {incr pass} {
+    incr resized [downsize $fixed $margin $max_slew]
+  }
+  if {[llength $delay_cells]} {
+    incr resized [delay_cell_buffers $fixed $delay_cells $margin $max_slew]
+  }
   undo_limit_misses $before
   puts [format "leakage: setup %.1f ps, hold %.1f ps after" [worst_slack -max] [worst_slack -min]]
 

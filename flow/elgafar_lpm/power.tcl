@@ -10,7 +10,8 @@ set_routing_layers -signal [setting MIN_ROUTING_LAYER]-[setting MAX_ROUTING_LAYE
 # Recover leakage
 # B0's status bit lands on pclk paths, whose slack is far above any margin here, so no register keeps its paths.
 # Setup repair sized some hold cells up, and those whose paths have the slack get the hold cell again.
-recover_leakage {} [setting LEAKAGE_HELD_PORTS] [setting HOLD_BUFFER_CELLS]
+# Buffers with slack then take a delay cell's master, the lowest-leakage one first.
+recover_leakage {} [setting LEAKAGE_HELD_PORTS] [setting HOLD_BUFFER_CELLS] [setting LEAKAGE_DELAY_CELLS]
 check_supplies
 
 # Write the layout and report it

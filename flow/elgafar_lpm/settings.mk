@@ -120,6 +120,13 @@ $(top): private LEAKAGE_SETUP_MARGIN = 30
 # repair of a slew miss adds a buffer.
 $(top): private LEAKAGE_MAX_SLEW = 250
 $(top): private LEAKAGE_HELD_PORTS = scan_en test_mode
+# The stage may take the sizes below drive 1 (xp33 to xp67), which synthesis and repair leave out, and steps a cell
+# down up to three sizes. Buffers with slack then take a delay cell, from the lowest leakage to the fastest: HB4xp67
+# leaks 0.51 nW at SS and BUFx2 1.89 nW. The standard cells' leakage at SS is the specification's, at half of
+# release 1.1's (runs/leakage_recovery.rst).
+$(top): private LEAKAGE_DONT_USE = *x1p*_ASAP7* SDF* DFFHQx4*
+$(top): private LEAKAGE_DOWNSIZE_PASSES = 3
+$(top): private LEAKAGE_DELAY_CELLS = HB4xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB1xp67_ASAP7_75t_R
 
 # ECO
 # Each round times the sign-off command's own extraction of the routed layout, repairs what misses and routes the

@@ -112,6 +112,9 @@ $(replica): export LEAKAGE_SETUP_MARGIN = 30
 $(replica): export LEAKAGE_MAX_SLEW = 250
 $(replica): export LEAKAGE_KEEP_REGISTERS = u_select.hit_q*
 $(replica): export LEAKAGE_HELD_PORTS = scan_en
+# The replica keeps the flow's cells and takes one size step, which meets its leakage limit.
+$(replica): export LEAKAGE_DONT_USE = $(DONT_USE)
+$(replica): export LEAKAGE_DOWNSIZE_PASSES = 1
 
 # ECO round
 # Hold keeps 5 ps in hand, because hold inside a block read a few ps worse in flat timing.
