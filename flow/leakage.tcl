@@ -37,14 +37,44 @@ proc port_trees {ports} {
   return $found
 }
 
+# Find a port or a net by its name
+proc port_or_net {name} {
+  set object [get_ports -quiet $name]
+  if {$object eq ""} {
+    set object [get_nets -quiet $name]
+  }
+  if {$object eq ""} {
+    error "leakage: no port or net is named $name"
+  }
+  return $object
+}
+
+# List the cells on the paths into and out of named ports and nets
+proc path_cells {into out_of} {
+  set cells {}
+  foreach name $into {
+    set cells [concat $cells [get_fanin -to [port_or_net $name] -only_cells]]
+  }
+  foreach name $out_of {
+    set cells [concat $cells [get_fanout -from [port_or_net $name] -only_cells]]
+  }
+  return $cells
+}
+
 # List the cells that keep their master
 # Clock tree cells and clock gates belong to the tree's own choice of cells. Cells that the flow holds by dont_touch,
 # spares, fillers and taps stay too, and so do the paths into and out of the registers that a later stepping's
 # change lands on. The repeaters of ports that the constraints hold constant stay as well, because case analysis
 # hides their slew, which sign-off still judges at every pin.
-proc fixed_cells {registers held_ports} {
+proc fixed_cells {registers held_ports into out_of} {
   set fixed [dict create]
   set held [port_trees $held_ports]
+  if {[llength $into] || [llength $out_of]} {
+    foreach cell [path_cells $into $out_of] {
+      dict set fixed [get_full_name $cell] 1
+    }
+    puts "leakage: [dict size $fixed] cells on the paths into [llength $into] and out of [llength $out_of] ports and nets keep their masters"
+  }
   if {[llength $registers]} {
     set flops [get_cells $registers]
     set cone [concat [get_fanin -to [get_pins -of_objects $flops -filter "direction == input"] -only_cells] \
@@ -237,7 +267,7 @@ proc undo_limit_misses {before} {
 # cells are downsized, and buffers take a delay cell's master where a list of them is given, wherever slack allows.
 # A change of flavor keeps the footprint and its wires. A smaller cell stays where it stood, inside its old outline,
 # a wider one is legalized among the cells that stay, and the nets of changed footprints are routed again.
-proc recover_leakage {keep_registers held_ports hold_cell {delay_cells {}}} {
+proc recover_leakage {keep_registers held_ports hold_cell {delay_cells {}} {keep_into {}} {keep_out_of {}}} {
   set_cut_resistances
   extract_parasitics -ext_model_file [setting RCX_RULES]
   write_spef $::results/6_1_power_input.spef
@@ -247,7 +277,7 @@ proc recover_leakage {keep_registers held_ports hold_cell {delay_cells {}}} {
 
   set margin [setting LEAKAGE_SETUP_MARGIN]
   set max_slew [setting LEAKAGE_MAX_SLEW]
-  set fixed [fixed_cells $keep_registers $held_ports]
+  set fixed [fixed_cells $keep_registers $held_ports $keep_into $keep_out_of]
   swap_flavor $fixed R $margin $max_slew
   set resized 0
   if {$hold_cell ne ""} {

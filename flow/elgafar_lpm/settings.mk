@@ -120,6 +120,9 @@ $(top): private LEAKAGE_SETUP_MARGIN = 30
 # repair of a slew miss adds a buffer.
 $(top): private LEAKAGE_MAX_SLEW = 250
 $(top): private LEAKAGE_HELD_PORTS = scan_en test_mode
+# Paths that B0's change takes
+$(top): private LEAKAGE_KEEP_INTO = u_apb.push_while_full u_apb.status_write_strobe u_apb.status_read_select prdata[16]
+$(top): private LEAKAGE_KEEP_OUT_OF = pwdata[16]
 # The stage may take the sizes below drive 1 (xp33 to xp67), which synthesis and repair leave out, and steps a cell
 # down up to three sizes. Buffers with slack then take a delay cell, from the lowest leakage to the fastest: HB4xp67
 # leaks 0.51 nW at SS and BUFx2 1.89 nW. The standard cells' leakage at SS is the specification's, at half of
