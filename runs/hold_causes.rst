@@ -2,9 +2,9 @@ Top hold cells by cause
 =======================
 
 The release 1.1 top holds 4,299 hold cells. This record counts them by the
-path that each one serves, moves the hold of the replicas' key inputs into the
-replica, where it arises, and tries a later clock on the ``pclk`` registers
-that launch one-way paths alone.
+path that each one serves, and tries two cures: the hold of the replicas' key
+inputs repaired in the replica, where it arises, and a later clock on the
+``pclk`` registers that launch one-way paths alone.
 
 Counting
 --------
@@ -97,7 +97,7 @@ LVT delay chains speed up by half from SS to FF (18.8 to 9.2 ps a buffer) and
 the replica's SLVT tree by a third (230.9 to 149.6 ps). Without its hold cell
 the worst key pin would miss the top's 10 ps margin by about 27 ps.
 
-The replica now repairs its key inputs as if they arrived
+A trial made the replica repair its key inputs as if they arrived
 ``KEY_HOLD_ALLOWANCE`` (40 ps) ahead of their budget, after the clock tree, on
 global routes and in the ECO round. The constraints are read again after each
 repair, so the reports and the timing views keep the budget as written. The
@@ -108,8 +108,8 @@ hold at ``key_addr[15]`` at FF (zero slews) fell from 73.1 to 32.5 ps.
 Both levels were built from the release 1.1 layouts with 4 threads
 (``make THREADS=4 build/lpm_replica/7_eco.odb replica-views
 build/elgafar_lpm/6_final.odb``), which ran the replica from its floorplan and
-the top from synthesis. A second build of the same commit gave the same cell
-counts. The top's ECO stage, which runs the sign-off extraction, was not run,
+the top from synthesis. A second build with the same change gave the same
+cell counts. The top's ECO stage, which runs the sign-off extraction, was not run,
 so the top's figures are those of its final stage on its own extraction, as
 are the release 1.1 figures beside them (the release's ECO round found nothing
 to repair).
@@ -119,7 +119,7 @@ to repair).
 
    * - Cause
      - Release 1.1
-     - Key allowance 40 ps (24bbb8f)
+     - Key allowance 40 ps (trial)
      - Key allowance 25 ps (trial)
      - Launch delay trial
    * - ``pclk`` loop
@@ -173,7 +173,7 @@ movement is on the result outputs (312 to 541 cells).
 
    * - Figure
      - Release 1.1
-     - Key allowance (24bbb8f)
+     - Key allowance 40 ps (trial)
      - Source
    * - top setup, hold, func SS
      - +39.6 ps, +34.2 ps
@@ -222,8 +222,8 @@ pays for the move with 135 cells and 12.7 um2 a copy, 1,080 cells and
 The replica's small buffers give about 11 ps each at FF, so the 26 ps or so
 that a key path lacks takes three of them.
 
-A trial with ``KEY_HOLD_ALLOWANCE`` at 25 ps, on the same commit with the
-replica built again from its clock tree, also left no hold cell on a key pin
+A trial with ``KEY_HOLD_ALLOWANCE`` at 25 ps, with the replica built
+again from its clock tree, also left no hold cell on a key pin
 at the top. The worst key pin kept +16.6 ps of hold at FF and +104.4 ps of
 setup at SS, and the replica grew by 70 cells and 7.6 um2 a copy. The
 derivation above leaves only 2.6 ps over the top's repair margin at 25 ps, so
@@ -251,8 +251,64 @@ at FF, and the APB port registers, whose clocks stayed as they were, moved by
 the same against it. The one-way cells launched by these registers alone fell
 from 67 to 42, but the synchronizers sit in chain 5, and the scan hops into
 them took 44 hold cells. The trial ended with 55 more hold cells and 28 delay
-cells than the build before it. Its flow change is held in a commit of its
-own, so that it can be left out.
+cells than the build before it. Its flow change was not kept.
+
+Release 1.2
+-----------
+
+Neither trial went into the flow. The release 1.2 flow builds the replica's
+tree in LVT and the top's delay chains in RVT, leaves the router's noise
+cures out and gives the hold cells their master again in the leakage stage.
+``make check-hold`` on the release run's top (commit 9aeaf7e, record
+"Release 1.2") counts the same as on the whole run of commit 8e248d0:
+
+.. list-table:: Hold cells of the top by cause, release runs
+   :header-rows: 1
+
+   * - Cause
+     - Release 1.1 (c81731e)
+     - Release 1.2 (9aeaf7e)
+   * - ``pclk`` loop
+     - 1,257
+     - 1,195
+   * - ``pclk`` one-way
+     - 1,390
+     - 1,155
+   * - APB port
+     - 781
+     - 634
+   * - key input
+     - 360
+     - 360
+   * - ``clk_core`` port or register
+     - 451
+     - 367
+   * - scan hop
+     - 60
+     - 98
+   * - crossing
+     - 0
+     - 0
+   * - all hold cells
+     - 4,299
+     - 3,809: 3,806 HB4xp67 and 3 BUFx2
+
+The 5,963 one-way ``pclk`` paths with hold cells start at 161 registers, 12
+of them on no loop and no APB port path, as in release 1.1. Each cause that
+the targets name stays, for these reasons:
+
+* Key inputs, 360 cells. The hold that the replica views ask for arises in
+  the replica's key budget, which counts the launch from the replica's own
+  reference register, while the top launches the key from its register
+  about 45 ps earlier against the replica's clock pin at FF. Curing it in
+  the replica took 1,080 cells and 101 um2 over the eight copies, against
+  360 HB4xp67 of 36.7 um2 at the top, so the cure at the top is the cheaper
+  in area and in leakage, and it stays there.
+* One-way ``pclk`` paths, 1,155 cells. Most are launched by the APB data
+  word, target and row registers, whose clock the APB port budgets hold near
+  the mean ``pclk`` arrival. A later clock on the other 12 launching
+  registers took the ``pclk`` insertion over 600 ps and added more hold cells
+  on the scan hops into them than it saved.
 
 What stays
 ----------

@@ -74,6 +74,12 @@ the last two the new prices as well.
      - 48.6 ps
      - 68.9 ps, 5 pins over
      - top fail
+   * - 6: as 4 at both levels, late groups' flops stepped toward their leaf
+     - 1 of 62
+     - 18 of 139
+     - 58.1 ps
+     - 45.0 ps
+     - pass
 
 Attempt 1 put the replica's south-west flops ten to a leaf, and the long wires
 overloaded those leaves. Attempt 2 spread them, but at the top the far flops
@@ -110,10 +116,25 @@ repair had put out of the pulled flops' reach: their flops take the leaf of
 the nearest functional scan flop, and ``spare_leaf4_sdfhx1_6`` sat far enough
 out on its leaf for 68.9 ps of slew at TT.
 
-The flow keeps attempt 3. What is left stands in ``signoff/pending`` with the
-count of the release run (``runs/release11.rst``). The flops that remain lie
-more than 70 um from every register of their clock, because the cells they
-serve lie that far out. Attempts 4 and 5 showed that most of them can be
-pulled within reach of a leaf. Before the pull can replace attempt 3, the
-groups that later stages add must hang their flops within reach of a leaf as
-well, or the pull must keep room for the cells that repair adds.
+Release 1.1 kept attempt 3. Attempts 4 and 5 showed that most of the far
+flops can be pulled within reach of a leaf, and that the groups which later
+stages add must then hang their flops within reach of a leaf as well.
+
+Attempt 6 is the flow of release 1.2 (commits b529027, 7387bef and 0cfba7a),
+and its figures are those of the release 1.2 run (``runs/release12.rst``),
+which built both levels from the floorplan and signed them off whole. It
+pulls the far flops at both levels as attempt 4 did. A group that a later top
+stage adds steps its flop toward the scan flop whose leaf it takes, and gets
+a leaf of its own only where it still can't reach one, so no spare flop hangs
+at the end of a long wire from a shared leaf. A flop that already stands on a
+leaf without registers moves, where the cells that it alone serves allow, to
+a group that lacks one, ahead of any new group. Both levels passed sign-off
+whole, the clocks group included. The replica's worst clock slew at TT rose
+from 48.6 to 58.1 ps, within the 60 ps limit, and the top's farthest cell
+from a spare scan flop lies 24.9 um away, within the 25 um reach. The top
+now has 139 spare groups, 5.15% of its cell area, against 133 and 4.45%.
+
+The flops that still keep a leaf of their own, 1 in the replica and 18 at
+the top, stand in ``signoff/pending`` with this count. They lie more than
+70 um from every register of their clock, because the cells that they serve
+lie that far out.
