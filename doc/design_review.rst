@@ -7,7 +7,8 @@ and the architecture alone, by working concrete cases through it and
 recomputing its budgets. Every finding came with a failing case, and the
 specification contains its fix. A later change to the architecture is
 reviewed the same way, and DR-18 to DR-29 come from the review of the B0
-stepping's plan.
+stepping's plan. P12-1 to P12-5 come from the review of the plan for release
+1.2, the recovery of power and area.
 
 The status column gives the result of the covering test or run, with the
 commit it ran on, or says that it has not run yet.
@@ -329,3 +330,56 @@ commit it ran on, or says that it has not run yet.
        hash ways.
      - review of the documents
      - done
+   * - P12-1, no room left for B0's gate
+     - Cells moved to the lowest-leakage flavor wherever slack allows leave
+       the compare-select path near zero slack, so B0's gate no longer fits
+       and B0 can't be made from spares alone.
+     - serious
+     - The paths that B0's changes take keep the 40 ps of setup slack at SS
+       that the specification reserves: the replica's leakage stage leaves
+       the cells on the paths into and out of the hit registers as they
+       are, and the top's B0 change lands on ``pclk`` paths.
+     - the B0 ECO run on the new A0, and sign-off of B0
+     - B0 made from 26 spare cells and signed off at both levels at 9aeaf7e;
+       the replica keeps the hit registers' paths, but the top's B0 paths
+       keep only +11.4 and +19.1 ps, open (``runs/release12.rst``)
+   * - P12-2, loops need their hold cells
+     - Register feedback loops on ``pclk`` need the full 300 ps of hold and
+       can't be helped by clock skew, so halving the top's hold cells is out
+       of reach.
+     - serious
+     - Hold cells are counted by cause; only one-way paths and the key inputs
+       are targets, and the loops stay.
+     - the hold-cell count by cause before and after, in the release record
+     - counted at c81731e and 9aeaf7e (``runs/hold_causes.rst``); the
+       one-way and key-input cells stay, each with its reason
+   * - P12-3, latency in the constraints
+     - A later launching clock written as a latency in the constraints would
+       ease hold without changing the layout.
+     - serious
+     - Any offset is delay built into the tree on the launching leaves; the
+       constraints stay as they are.
+     - sign-off's clocks and timing groups; a diff of the constraints
+     - the constraints under ``flow/sdc`` and ``signoff/`` are unchanged from
+       c81731e to 9aeaf7e; the launch delay trial built its delay into the
+       tree and was not kept; clocks and slack pass at 9aeaf7e
+   * - P12-4, power corner and IR drop
+     - Setting sign-off's power corner to SS to read leakage there would also
+       raise the power that the IR drop check uses, with the top at 1.99% of
+       its 2.5%.
+     - serious
+     - Sign-off's power corner stays typical; leakage at SS comes from an own
+       script over the SS Liberty views.
+     - the own leakage script, seen to fail once on a bad input
+     - ``make check-leakage-bad`` passed at 9aeaf7e; the power corner is
+       typical
+   * - P12-5, one session is too short
+     - Baseline, recovery stages and a release run with its bars take more
+       than one session's six hours.
+     - serious
+     - Each lands separately; the release bars may run in a later session on
+       the same build.
+     - the release record's run times
+     - the baseline, each recovery stage and the release run landed in
+       commits of their own; the release run took 113 minutes, and its
+       release bars are left to a later session on the same build

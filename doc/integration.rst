@@ -10,13 +10,14 @@ and the broadcast tree on the spine between the rows. It is closed for
 0.63 V, 100 C). Signals use M1 to M7, and M8 and M9 carry only power. What
 you see at the ports and registers is given in the Elgafar-LPM interface.
 
-Both levels of both steppings are signed off: the release 1.1 run (``make
-signoff`` from a clean checkout of commit c81731e) ended SIGNOFF PASS at the
+Both levels of both steppings are signed off: the release 1.2 run (``make
+signoff`` from a clean checkout of commit 9aeaf7e) ended SIGNOFF PASS at the
 replica and the top of A0 and of B0, and the design's own checks passed on
 both steppings but for spare flops that keep a clock leaf of their own
-(record "Release 1.1"). The hand-off files of A0 and B0 were built by that
+(record "Release 1.2"). The hand-off files of A0 and B0 were built by that
 run, and the chain lengths, clock and abstract figures below are from it.
-What changed since release 1.0 is listed under `Changes since release 1.0`_.
+What changed since release 1.1 is listed under `Changes since release 1.1`_,
+and since release 1.0 under `Changes since release 1.0`_.
 
 Pins
 ====
@@ -116,19 +117,19 @@ clock pin.
      - Run
    * - ``clk_core`` insertion, port to any sink, with 5% derate and the
        port's driver
-     - 553.6 ps
+     - 591.6 ps
      - 600 ps
-     - ``make check-flat-timing`` in the release 1.1 run
+     - ``make check-flat-timing`` in the release 1.2 run
    * - skew over the replicas' and the top's flops
-     - 65.9 ps
+     - 71.7 ps
      - 100 ps
      - the same
-   * - spread between the eight replica clock pins
-     - 10.9 ps
+   * - spread between the eight replicas' clock entries
+     - 9.8 ps
      - 30 ps
-     - the same run, the ECO stage's clock report
+     - the same
 
-The registers therefore see ``clk_core`` about 415 to 520 ps after it reaches
+The registers therefore see ``clk_core`` about 450 to 560 ps after it reaches
 the pin at SS (the abstracts' clock tree paths under `Using the abstracts`_),
 and the port budgets below count from that arrival. The chip's clock
 tree must balance the block's pin against the pipelines' own flops with this
@@ -273,12 +274,12 @@ number of flops, because the kit's scan flop has only an inverting output.
      - the same for chain k
    * - 4
      - ``clk_core``
-     - 2,067
+     - 2,075
      - inverted
      - the top's own ``clk_core`` flops
    * - 5
      - ``pclk``
-     - 880
+     - 878
      - as sent
      - the top's ``pclk`` flops
 
@@ -345,21 +346,21 @@ parasitics into its instance (``read_spef -path u_replicaP``).
      - TT
      - FF
    * - ``clk_core`` minimum period
-     - 962.0 ps
-     - 684.7 ps
-     - 527.4 ps
+     - 963.3 ps
+     - 668.7 ps
+     - 508.4 ps
    * - ``pclk`` minimum period
-     - 3,107.2 ps
-     - 2,135.5 ps
-     - 1,607.5 ps
+     - 4,025.4 ps
+     - 2,728.5 ps
+     - 2,024.5 ps
    * - ``clk_core`` clock tree path, rising, 20 ps input slew, min to max
-     - 415.8 to 521.8 ps
-     - 340.0 to 420.7 ps
-     - 298.1 to 364.9 ps
+     - 449.6 to 558.0 ps
+     - 361.4 to 437.3 ps
+     - 309.8 to 373.4 ps
    * - ``pclk`` clock tree path, the same
-     - 109.1 to 243.8 ps
-     - 84.5 to 183.1 ps
-     - 69.8 to 147.7 ps
+     - 137.1 to 309.9 ps
+     - 103.4 to 222.5 ps
+     - 82.2 to 171.2 ps
 
 The minimum and maximum clock tree paths are the early and late arrivals with
 the 5% derate applied. The ``README.rst`` of each hand-off folder gives the
@@ -379,10 +380,10 @@ Note these limits of the abstracts:
 * The kit has one set of extraction rules, so the SPEF files of one level
   hold the same extraction at every corner, and the abstracts of the three
   corners differ only in the cells' and the replicas' Liberty.
-* The B0 abstracts give the A0 figures within 0.2 ps but for ``pclk``. The
+* The B0 abstracts give the A0 figures within 0.3 ps but for ``pclk``. The
   falling-edge flop of the B0 status bit has a clock tree path of its own
-  (164.0 to 179.0 ps at SS), and a half-cycle path into it sets the ``pclk``
-  minimum period at 4,084.2 ps at SS, well inside the 10 ns period.
+  (203.7 to 222.0 ps at SS), and a half-cycle path into it sets the ``pclk``
+  minimum period at 5,429.1 ps at SS, well inside the 10 ns period.
 * The SDC files name the register clock pin nearest the mean arrival as the
   reference of each port budget, so they fit only the netlists of their own
   folder.
@@ -399,9 +400,9 @@ and the cell boundary. The four paths are the variables ``XOR_A0_REPLICA``,
 ``XOR_B0_REPLICA``, ``XOR_A0_TOP`` and ``XOR_B0_TOP``, and the log is written
 to ``build/handoff/xor_base_layers.log``.
 
-In the release 1.1 run, A0 against B0 passed with no difference, in 20.2 s
-for the replica (9.0 million polygons below M1) and 92.5 s for the merged top
-(100.5 million polygons). ``make
+In the release 1.2 run, A0 against B0 passed with no difference, in 18.6 s
+for the replica (9.0 million polygons below M1) and 75.9 s for the merged top
+(100.4 million polygons). ``make
 xor-base-layers-bad`` moves one NAND2 of the replica by a site in a copy of
 its GDS and passes only when the XOR fails on it, as it did on the databases
 of commit 702ac44 with 55 differences on twelve layers.
@@ -418,6 +419,45 @@ A0 parts.
 lost to a full command FIFO. ``INFO`` reads the same in both steppings, so
 software cannot tell them apart from the registers. Both functions are
 specified in the Elgafar-LPM interface, section B0 stepping.
+
+Changes since release 1.1
+=========================
+
+Release 1.2 is the same RTL and bench as release 1.1, on a new layout of
+both levels that recovers power and area. The pins, the outline, the power
+bumps, the port budgets and the constraints are unchanged. What changed for
+you:
+
+* Power. The block draws 341.61 mW on the workload at TT, against
+  342.49 mW. The eight replicas' SRAMs, which have typical views only, are
+  most of it; the top's own cells draw 4.88 mW against 5.12 mW, and the
+  clock trees of the whole block 12.56 mW against 13.16 mW.
+* Leakage. The standard cells leak 364.1 uW at SS (100 C), eight replicas
+  and the top, against 730.7 uW, and 28.8 uW at TT against 83.3 uW. If you
+  budget leakage at SS, use these figures, since sign-off's power figures
+  are at TT.
+* Cell flavors. No cell is SLVT any more. LVT holds 350 of a replica's
+  13,861 cells, its clock tree among them, and 90 of the top's 14,947, its
+  clock trunk and H-tree among them; all other cells are RVT. The top also
+  uses the kit's drives below 1 (such as ``NOR2xp33``) and its delay cells
+  (``HB1xp67`` to ``HB4xp67``) as buffers where slack allows.
+* Output drive. 320 of the top's 359 output ports are driven by a delay cell
+  of drive 0.67, not a ``BUFx2``. Their timing holds for the 5 fF that the
+  constraints put on each output, and the timing views carry the new drive
+  strength, so keep the chip's wire at each output within that load.
+* Clock tree. The replica's tree is LVT, not SLVT, and the top's leaf and
+  ``pclk`` trees are RVT where their taps allow. The insertion rose from
+  553.6 to 591.6 ps, and the abstracts' clock tree paths grew by about
+  35 ps on ``clk_core`` (449.6 to 558.0 ps at SS) and up to 66 ps on
+  ``pclk`` (137.1 to 309.9 ps), so the chip's tree must allow for the longer
+  insertion.
+* Timing. The leakage recovery spends slack: sign-off's setup slack is
+  +25.9 ps in the replica (+82.9 ps before) and +23.2 ps at the top
+  (+25.6 ps), and hold +11.9 ps and +8.9 ps. The top's chain 4 now holds
+  2,075 flops and chain 5 878.
+* Spare cells. The top has 139 spare groups (133 before), and most far
+  spare flops were pulled to functional clock leaves: 1 spare flop in each
+  replica and 18 at the top keep a leaf of their own, against 5 and 51.
 
 Changes since release 1.0
 =========================
@@ -444,5 +484,5 @@ constraints are unchanged. What changed for you:
 * The replica's rails beside its SRAM halos are fed from both ends. The
   replica's drop stays at 0.291%.
 * The chains hold the same flops per replica; the top's chain 4 has 2,067
-  flops and chain 5 880, against 2,069 and 878.
+  flops and chain 5 880, against 2,069 and 878 in release 1.0.
 

@@ -293,7 +293,7 @@ The records beside this table explain the runs that decided something.
      - 2,396 um2
      - ``release11.rst``
    * - replica, key allowance
-     - 24bbb8f
+     - not kept
      - ECO round
      - +94.2 ps
      - 0
@@ -303,7 +303,7 @@ The records beside this table explain the runs that decided something.
      - 2,196 um2
      - ``hold_causes.rst``
    * - top A0, key allowance
-     - 24bbb8f
+     - not kept
      - final stage, no ECO stage
      - +52.3 ps
      - 0
@@ -313,7 +313,7 @@ The records beside this table explain the runs that decided something.
      - 2,332 um2
      - ``hold_causes.rst``
    * - replica, key allowance 25 ps (trial)
-     - 24bbb8f
+     - not kept
      - ECO round
      - +87.7 ps
      - 0
@@ -323,7 +323,7 @@ The records beside this table explain the runs that decided something.
      - 2,190 um2
      - ``hold_causes.rst``
    * - top A0 on that replica (trial)
-     - 24bbb8f
+     - not kept
      - final stage, no ECO stage
      - +32.2 ps
      - 0
@@ -333,7 +333,7 @@ The records beside this table explain the runs that decided something.
      - 2,365 um2
      - ``hold_causes.rst``
    * - replica, key allowance with HB4xp67 (trial)
-     - 24bbb8f
+     - not kept
      - ECO round
      - +59.2 ps
      - 0
@@ -343,7 +343,7 @@ The records beside this table explain the runs that decided something.
      - 2,191 um2
      - ``hold_causes.rst``
    * - top A0 on that replica (trial)
-     - 24bbb8f
+     - not kept
      - final stage, no ECO stage
      - -8.4 ps
      - -76.3 ps
@@ -353,7 +353,7 @@ The records beside this table explain the runs that decided something.
      - not recorded
      - ``hold_causes.rst``
    * - top A0, pclk launch delay (trial)
-     - de72245
+     - not kept
      - final stage, no ECO stage
      - +43.0 ps
      - 0
@@ -362,11 +362,121 @@ The records beside this table explain the runs that decided something.
      - 0
      - 2,330 um2
      - ``hold_causes.rst``
+   * - replica A0, whole run before the last leakage step
+     - 8e248d0
+     - GDS, sign-off PASS
+     - +25.9 ps
+     - 0
+     - +11.9 ps (FF)
+     - not recorded
+     - 0
+     - 2,175 um2
+     - ``leakage_recovery.rst``
+   * - top A0, whole run before the last leakage step
+     - 8e248d0
+     - GDS, sign-off PASS
+     - +44.6 ps
+     - 0
+     - +8.9 ps (FF)
+     - not recorded
+     - 0
+     - 2,179 um2
+     - ``leakage_recovery.rst``
+   * - top A0, delay cells and small drives, leakage stage alone (trial)
+     - 8e248d0
+     - leakage stage
+     - +23.2 ps
+     - 0
+     - +9.3 ps (FF)
+     - not recorded
+     - not recorded
+     - not recorded
+     - ``leakage_recovery.rst``
+   * - replica A0, whole run with small drives and delay cells
+     - fa6da60
+     - GDS, sign-off PASS
+     - +25.9 ps
+     - 0
+     - +11.9 ps (FF)
+     - not recorded
+     - 0
+     - 2,175 um2
+     - ``leakage_recovery.rst``
+   * - replica B0, whole run with small drives and delay cells
+     - fa6da60
+     - GDS, sign-off PASS
+     - +25.9 ps
+     - 0
+     - +11.9 ps (FF)
+     - not recorded
+     - 0
+     - 2,175 um2
+     - ``leakage_recovery.rst``
+   * - top A0, whole run with small drives and delay cells
+     - fa6da60
+     - GDS, sign-off PASS
+     - +19.4 ps
+     - 0
+     - +8.8 ps (FF)
+     - not recorded
+     - 0
+     - 2,165 um2
+     - ``leakage_recovery.rst``
+   * - top B0, whole run with small drives and delay cells
+     - fa6da60
+     - GDS, sign-off FAIL (slack)
+     - -233.9 ps
+     - -272.6 ps
+     - +8.8 ps (FF)
+     - not recorded
+     - 0
+     - 2,165 um2
+     - ``leakage_recovery.rst``
+   * - replica A0, release 1.2 run
+     - 9aeaf7e
+     - GDS, sign-off PASS
+     - +25.9 ps
+     - 0
+     - +11.9 ps (FF)
+     - not recorded
+     - 0
+     - 2,175 um2
+     - ``release12.rst``
+   * - replica B0, release 1.2 run
+     - 9aeaf7e
+     - GDS, sign-off PASS
+     - +25.9 ps
+     - 0
+     - +11.9 ps (FF)
+     - not recorded
+     - 0
+     - 2,175 um2
+     - ``release12.rst``
+   * - top A0, release 1.2 run
+     - 9aeaf7e
+     - GDS, sign-off PASS
+     - +23.2 ps
+     - 0
+     - +8.9 ps (FF)
+     - not recorded
+     - 0
+     - 2,165 um2
+     - ``release12.rst``
+   * - top B0, release 1.2 run
+     - 9aeaf7e
+     - GDS, sign-off PASS
+     - +11.4 ps
+     - 0
+     - +8.9 ps (FF)
+     - not recorded
+     - 0
+     - 2,165 um2
+     - ``release12.rst``
 
 Cell area counts placed standard cells without taps, end caps and macros.
 The "copy" rows ran the committed flow in a copy of the checkout with
 ``HASH_WAYS`` changed, and were not kept. The "trial" rows ran their change in
 a copy of the checkout before the commit named, which holds it. The clean-run
-and release-run rows give the sign-off command's slacks. The trials of
-``hold_causes.rst`` ran a change on top of the commit named, which that record
-describes.
+and release-run rows give the sign-off command's slacks. The rows of
+``hold_causes.rst`` whose commit is "not kept" ran a flow change that the
+record describes and that no commit holds; the flow was left without it.
