@@ -312,7 +312,7 @@ Targets of the recovery
      - met
    * - B0 paths keep 40 ps of setup at SS
      - B0 from spares alone, sign-off of B0
-     - replica: the hit registers' paths keep their cells; top: +11.4 ps and +19.1 ps on B0's paths
+     - replica: 306.7 ps or more on each entry's compare path, the ECO's estimate; top: +11.4 ps and +19.1 ps on B0's paths
      - met in the replica; open at the top, in ``signoff/pending``
    * - clock tree: insertion, skew, pin spread, slew
      - 600 ps, 100 ps, sign-off's clocks group
