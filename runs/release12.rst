@@ -407,10 +407,15 @@ half-cycle paths into it set B0's ``pclk`` minimum period, well inside the
 Release bars
 ------------
 
-``signoff run --release`` had not run on this build when the record was
-written. It is to run at every level on the release run's databases, one
-run at a time with its own ``--out``, as the plan allows in a later
-session.
+``signoff run --release`` then ran on the databases of the release run, in
+the same clone, one run at a time with its own ``--out``. Each compared its
+figures with the rows that the release run had just written. Both A0 levels
+passed (excerpts ``release12_bars_*.txt``), in 5 and 33 minutes::
+
+   SIGNOFF PASS lpm_replica: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS elgafar_lpm: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The B0 levels' runs had not ended when this was written.
 
 Not measured
 ------------
