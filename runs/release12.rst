@@ -409,13 +409,17 @@ Release bars
 
 ``signoff run --release`` then ran on the databases of the release run, in
 the same clone, one run at a time with its own ``--out``. Each compared its
-figures with the rows that the release run had just written. Both A0 levels
-passed (excerpts ``release12_bars_*.txt``), in 5 and 33 minutes::
+figures with the rows that the release run had just written, and each
+passed (excerpts ``release12_bars_*.txt``)::
 
    SIGNOFF PASS lpm_replica: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
    SIGNOFF PASS elgafar_lpm: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF PASS lpm_replica_b0: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS elgafar_lpm_b0: 31 passed; not applicable: antenna, rebuilt, faults
 
-The B0 levels' runs had not ended when this was written.
+They took 5, 33, 5 and 35 minutes. The project's own rows in
+``signoff/pending`` name no sign-off check, so the command judged none of
+them.
 
 Not measured
 ------------
