@@ -381,5 +381,5 @@ commit it ran on, or says that it has not run yet.
        the same build.
      - the release record's run times
      - the baseline, each recovery stage and the release run landed in
-       commits of their own; the release run took 113 minutes, and its
-       release bars are left to a later session on the same build
+       commits of their own; the release run took 113 minutes and its
+       release bars 78 minutes, landed after the run's record
