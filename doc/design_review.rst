@@ -325,9 +325,9 @@ commit it ran on, or says that it has not run yet.
        cannot tell the steppings apart. Neither document said that the
        pending change can be left out, nor that a move needs a free slot.
      - minor
-     - The interface says that the same sequence works on A0, that B0 can
-       be built without the pending change, and that moves need room in the
-       hash ways.
+     - The interface says that the same sequence works on A0, that the B0
+       of this release has the pending change, and that moves need room in
+       the hash ways.
      - review of the documents
      - done
    * - P12-1, no room left for B0's gate

@@ -394,8 +394,9 @@ Every key taken before that slot is looked up on the old row, and every key
 taken after it on the new row.
 
 At the functional clocks, once a read of ``STATUS`` that follows a push
-returns ``fifo_empty = 1``, every command pushed before has reached every
-replica, and every key taken after that read completes sees the new rows.
+returns ``fifo_empty = 1``, and no reset came between the push and the read,
+every command pushed before has reached every replica, and every key taken
+after that read completes sees the new rows.
 
 At the replica, ``bubble_valid`` is high for one cycle before the edge b that
 registers the bubble. ``key_ready`` is 0 in the cycle after edge b, so edge
@@ -435,15 +436,18 @@ that took the key.
      - 13
 
 The memories in one row of this table raise their flags in the same cycle for
-one lookup. ``err_row`` is 0 for the roots.
+one lookup. ``err_row`` is 0 for the roots. After an uncorrectable row the
+walk goes on with the row's data as stored, so the rows that it reads next are
+used and flagged as usual.
 
 At the top, the error collector adds the flags of all replicas into
 ``CORRECTED_COUNT`` and ``UNCORRECTED_COUNT`` and keeps the first uncorrected
 location in ``ERR_LOCATION``. The two counters wrap around at 2\ :sup:`32`.
 These three registers are copies, in the ``pclk`` domain, of registers in the
-``clk_core`` domain. They follow them within 8 ``pclk`` cycles at the
-functional clocks, and a rearm shows in ``ERR_LOCATION`` within the same
-time.
+``clk_core`` domain. The ``clk_core`` counters include a flag five cycles
+after the replica raises it, and the location three. The copies follow them
+within 8 ``pclk`` cycles at the functional clocks, and a rearm shows in
+``ERR_LOCATION`` within the same time.
 
 Initialization
 ==============
@@ -656,9 +660,10 @@ register that are not listed. No access other than a refused push sets
 
 Bits 0 and 1 of ``STATUS`` reflect the core's state after an APB reset, so
 ``STATUS`` reads 0x0000_0009 after both resets have ended and the replicas
-have initialized. A change of a counter caused by the first copy after an APB
-reset does not set bit 8 or 9. ``irq`` is registered in ``pclk`` and is high
-while any of ``STATUS[9:8]`` is set with its bit of ``IRQ_ENABLE``.
+have initialized. They follow the core within five ``pclk`` cycles. A change
+of a counter caused by the first copy after an APB reset does not set bit 8
+or 9. ``irq`` is registered in ``pclk`` and is high while any of
+``STATUS[9:8]`` is set with its bit of ``IRQ_ENABLE``.
 
 .. list-table:: ERR_LOCATION fields
    :header-rows: 1
@@ -838,9 +843,7 @@ table at once, so it needs a free slot in the new entry's row of some way.
 Keep some room in the hash ways for that, because a table loaded near the
 capacity that the specification gives may have no slot free.
 
-B0 gets the pending bit only once the table software that uses it is
-approved. A B0 built without it has the FIFO overflow bit alone and ignores
-the pending bit, as A0 does.
+The B0 of this release has both functions.
 
 Command FIFO overflow bit (B0 only)
 -----------------------------------

@@ -109,8 +109,9 @@ down from the parent, which is 0 at the root, and computes its run index::
 
 The run index wraps at 256 in the front trie and at 1024 in the back trie. At
 the root, level 1 and level 2, a set C[n] sends the walk on to the child row
-``CB + popcount(C[n-1:0])``, carrying ``run`` as the child's c. Level 1
-addresses use the low 7 bits. Any other slot ends the walk with ``run``, and
+``CB + popcount(C[n-1:0])``, carrying ``run`` as the child's c. The child
+row wraps at the level's rows, so level 1 uses the low 7 bits of the sum and
+levels 2 and 3 the low 8 bits. Any other slot ends the walk with ``run``, and
 level 3 ignores C. The front walk ends with the next-hop index F (8 bits) and
 the back walk with the group G (10 bits). Index 0 means no route, so next-hop
 row 0 and group 0 are reserved.
