@@ -140,9 +140,11 @@ module lpm_top_apb
   assign status_read_select = psel && !pwrite && word == STATUS;
   assign status_write_strobe = write && word == STATUS;
 
+  // Synchronize init_done under the core reset
+  // The APB reset leaves the core as it is, so it must not clear this bit.
   lpm_sync u_init_done_sync (
     .clk(pclk),
-    .rst_n(rst_n),
+    .rst_n(!core_reset),
     .d(init_done_core),
     .q(init_done)
   );

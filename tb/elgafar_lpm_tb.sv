@@ -2752,6 +2752,47 @@ module elgafar_lpm_tb;
     check_apb_registers("after a write held through presetn");
   endtask
 
+  // Read STATUS through an APB reset
+  // The read waits in its access phase and completes in the first cycle with pready high. The core runs
+  // initialized throughout, so init_done must already read 1 in that access.
+  task automatic read_status_across_apb_reset();
+    int rise;
+    int since;
+    @(negedge pclk);
+    #(3.0);
+    apb_reset_fall();
+    @(negedge pclk);
+    psel = 1'b1;
+    penable = 1'b0;
+    pwrite = 1'b0;
+    paddr = STATUS;
+    @(negedge pclk);
+    penable = 1'b1;
+    repeat (2) @(negedge pclk);
+    @(posedge pclk);
+    #(0.1);
+    presetn = 1'b1;
+    rise = pclk_count;
+
+    // Wait in the access phase
+    since = 0;
+    while (since <= 8) begin
+      @(negedge pclk);
+      since = pclk_count - rise;
+      if (pready === 1'b1)
+        break;
+    end
+    if (pready !== 1'b1 || pslverr !== 1'b0 || prdata !== 32'h0000_0009)
+      fail($sformatf("STATUS read held through presetn: pready %b, pslverr %b, prdata %08h, expected 00000009",
+                     pready, pslverr, prdata));
+    @(posedge pclk);
+    @(negedge pclk);
+    psel = 1'b0;
+    penable = 1'b0;
+    apb_edge_time = $realtime;
+    $display("[%s] STATUS read held through presetn completed %0d pclk edges after it rose", test_name, since + 1);
+  endtask
+
   // Write in the first pclk cycle in which pready is high after presetn
   // The setup phase starts after the third edge, while pready is still low.
   task automatic write_after_apb_reset(input logic [11:0] address, input logic [31:0] data);
@@ -2820,6 +2861,7 @@ module elgafar_lpm_tb;
     wait_cycles(50);
     write_across_apb_reset(IRQ_ENABLE, 32'h0000_0300);
     write_across_apb_reset(CMD_DATA0 + 12'h4, 32'h1234_5678);
+    read_status_across_apb_reset();
     write_after_apb_reset(CMD_TARGET, 32'h8000_2a04);
     wait_cycles(50);
     drop_optional_commands();
