@@ -32,6 +32,24 @@ proc count_misses {} {
   list $setup $hold [regexp -all -line {\(VIOLATED\)} $text]
 }
 
+# Repair setup with RVT cells first
+# The leakage stage left in RVT every cell that had the slack, by the flow's own parasitics. Where sign-off's
+# extraction leaves ends short, an LVT buffer leaks seven times as much as an RVT one, and unchecked the repair put
+# one ahead of each of 86 result ports. LVT cells therefore mend only what RVT cells can't. The delay cells that the
+# stage gave to buffers may be sized again.
+proc repair_with_rvt_first {} {
+  set delay_cells [get_lib_cells [lmap name [setting LEAKAGE_DELAY_CELLS] { string cat */ $name }]]
+  set lvt_cells [get_lib_cells */*_ASAP7_75t_L]
+  unset_dont_use $delay_cells
+  set_dont_use $lvt_cells
+  repair_timing -setup -setup_margin [setting ECO_SETUP_MARGIN]
+  unset_dont_use $lvt_cells
+  set_dont_use [setting DONT_USE]
+  unset_dont_use $delay_cells
+  repair_timing -setup -setup_margin [setting ECO_SETUP_MARGIN]
+  set_dont_use [setting DONT_USE]
+}
+
 if {$round == 0} {
 
   # Write the routed layout for the first extraction
@@ -89,7 +107,7 @@ if {$round > 0 && $repair} {
   global_route -start_incremental
   repair_design
   if {$setup} {
-    repair_timing -setup -setup_margin [setting ECO_SETUP_MARGIN]
+    repair_with_rvt_first
   }
 
   # Repair hold only where an end misses it
