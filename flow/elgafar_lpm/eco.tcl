@@ -26,10 +26,29 @@ proc count_misses {} {
     }
     incr hold [llength [endpoint_slacks $text]]
   }
+  set_test_ports_free 1
   with_output_to_variable text {
     report_check_types -max_slew -max_capacitance -max_fanout -violators
   }
+  set_test_ports_free 0
   list $setup $hold [regexp -all -line {\(VIOLATED\)} $text]
+}
+
+# Lift or restore the constants of the scan enable and test mode ports
+# The constants keep the timer from carrying slews along these ports' trees, while sign-off judges the slew at every
+# pin that they reach. The route stage repairs the trees on global routes, and sign-off's extraction of one layout
+# still put 30 SE pins up to 75 ps over the 320 ps limit, so each round counts and repairs them on sign-off's
+# parasitics as well.
+proc set_test_ports_free {free} {
+  set ports [get_ports {scan_en test_mode}]
+  foreach scene {func_SS func_FF shift_SS shift_FF} {
+    set_mode $scene
+    if {$free} {
+      unset_case_analysis $ports
+    } else {
+      set_case_analysis [string match shift_* $scene] $ports
+    }
+  }
 }
 
 # Repair setup with RVT cells first
@@ -105,7 +124,9 @@ if {$round > 0 && $repair} {
   set before [eco_places]
   remove_fillers
   global_route -start_incremental
+  set_test_ports_free 1
   repair_design
+  set_test_ports_free 0
   if {$setup} {
     repair_with_rvt_first
   }
