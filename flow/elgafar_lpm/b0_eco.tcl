@@ -238,9 +238,11 @@ set copy [nearest_flop $flops [list [center $falling]]]
 
 # Choose the gates nearest what they join
 set next_state [take AO22 [list [center $falling] [center [[driver $push_while_full] getInst]]]]
-set clear [take NAND2 [list [center $next_state] \
-  [center [lindex [nearest_on [list $write_strobe] [center $next_state]] 0]] \
-  [center [lindex [nearest_on [list $data] [center $next_state]] 0]]]]
+
+# Put the clear gate between the next-state gate and the write strobe's driver
+# The strobe comes out of the APB decode about 0.35 ns after pwdata[16] reaches the gate, and its half-cycle path
+# had no room for the wire that a place among all three inputs left on it (84 um, -41 ps at SS in one layout).
+set clear [take NAND2 [list [center $next_state] [center [[driver $write_strobe] getInst]]]]
 set hold [take NOR2 [list [center $next_state] [center $copy] \
   [center [lindex [nearest_on $reset [center $next_state]] 0]]]]
 set copy_gate [take NOR2 [list [center $falling] [center $copy]]]
