@@ -10,14 +10,16 @@ and the broadcast tree on the spine between the rows. It is closed for
 0.63 V, 100 C). Signals use M1 to M7, and M8 and M9 carry only power. What
 you see at the ports and registers is given in the Elgafar-LPM interface.
 
-Both levels of both steppings are signed off: the release 1.2 run (``make
-signoff`` from a clean checkout of commit 9aeaf7e) ended SIGNOFF PASS at the
-replica and the top of A0 and of B0, and the design's own checks passed on
-both steppings but for spare flops that keep a clock leaf of their own
-(record "Release 1.2"). The hand-off files of A0 and B0 were built by that
-run, and the chain lengths, clock and abstract figures below are from it.
-What changed since release 1.1 is listed under `Changes since release 1.1`_,
-and since release 1.0 under `Changes since release 1.0`_.
+Both levels of both steppings are signed off: the run of commit 1a0529d
+(``make signoff`` from a clean checkout) ended SIGNOFF PASS at the replica
+and the top of A0 and of B0, and the design's own checks passed on both
+steppings but for spare flops that keep a clock leaf of their own (record
+"STATUS.init_done across an APB reset"). The hand-off files of A0 and B0 were
+built by that run, and the chain lengths, clock and abstract figures below
+are from it.
+What changed since release 1.2 is listed under `Changes since release 1.2`_,
+since release 1.1 under `Changes since release 1.1`_, and since release 1.0
+under `Changes since release 1.0`_.
 
 Pins
 ====
@@ -117,19 +119,19 @@ clock pin.
      - Run
    * - ``clk_core`` insertion, port to any sink, with 5% derate and the
        port's driver
-     - 591.6 ps
+     - 596.4 ps
      - 600 ps
-     - ``make check-flat-timing`` in the release 1.2 run
+     - ``make check-flat-timing`` in the run of commit 1a0529d
    * - skew over the replicas' and the top's flops
-     - 71.7 ps
+     - 74.5 ps
      - 100 ps
      - the same
    * - spread between the eight replicas' clock entries
-     - 9.8 ps
+     - 11.3 ps
      - 30 ps
      - the same
 
-The registers therefore see ``clk_core`` about 450 to 560 ps after it reaches
+The registers therefore see ``clk_core`` about 450 to 565 ps after it reaches
 the pin at SS (the abstracts' clock tree paths under `Using the abstracts`_),
 and the port budgets below count from that arrival. The chip's clock
 tree must balance the block's pin against the pipelines' own flops with this
@@ -274,7 +276,7 @@ number of flops, because the kit's scan flop has only an inverting output.
      - the same for chain k
    * - 4
      - ``clk_core``
-     - 2,075
+     - 2,074
      - inverted
      - the top's own ``clk_core`` flops
    * - 5
@@ -346,21 +348,21 @@ parasitics into its instance (``read_spef -path u_replicaP``).
      - TT
      - FF
    * - ``clk_core`` minimum period
-     - 963.3 ps
-     - 668.7 ps
-     - 508.4 ps
+     - 968.5 ps
+     - 668.8 ps
+     - 511.3 ps
    * - ``pclk`` minimum period
-     - 4,025.4 ps
-     - 2,728.5 ps
-     - 2,024.5 ps
+     - 3,926.0 ps
+     - 2,654.9 ps
+     - 1,963.9 ps
    * - ``clk_core`` clock tree path, rising, 20 ps input slew, min to max
-     - 449.6 to 558.0 ps
-     - 361.4 to 437.3 ps
-     - 309.8 to 373.4 ps
+     - 451.9 to 562.5 ps
+     - 363.3 to 446.7 ps
+     - 312.1 to 383.5 ps
    * - ``pclk`` clock tree path, the same
-     - 137.1 to 309.9 ps
-     - 103.4 to 222.5 ps
-     - 82.2 to 171.2 ps
+     - 132.2 to 300.6 ps
+     - 99.0 to 215.7 ps
+     - 78.2 to 166.2 ps
 
 The minimum and maximum clock tree paths are the early and late arrivals with
 the 5% derate applied. The ``README.rst`` of each hand-off folder gives the
@@ -380,10 +382,10 @@ Note these limits of the abstracts:
 * The kit has one set of extraction rules, so the SPEF files of one level
   hold the same extraction at every corner, and the abstracts of the three
   corners differ only in the cells' and the replicas' Liberty.
-* The B0 abstracts give the A0 figures within 0.3 ps but for ``pclk``. The
+* The B0 abstracts give the A0 figures within 0.4 ps but for ``pclk``. The
   falling-edge flop of the B0 status bit has a clock tree path of its own
-  (203.7 to 222.0 ps at SS), and a half-cycle path into it sets the ``pclk``
-  minimum period at 5,429.1 ps at SS, well inside the 10 ns period.
+  (182.3 to 200.1 ps at SS), and a half-cycle path into it sets the ``pclk``
+  minimum period at 4,206.2 ps at SS, well inside the 10 ns period.
 * The SDC files name the register clock pin nearest the mean arrival as the
   reference of each port budget, so they fit only the netlists of their own
   folder.
@@ -400,9 +402,9 @@ and the cell boundary. The four paths are the variables ``XOR_A0_REPLICA``,
 ``XOR_B0_REPLICA``, ``XOR_A0_TOP`` and ``XOR_B0_TOP``, and the log is written
 to ``build/handoff/xor_base_layers.log``.
 
-In the release 1.2 run, A0 against B0 passed with no difference, in 18.6 s
-for the replica (9.0 million polygons below M1) and 75.9 s for the merged top
-(100.4 million polygons). ``make
+In the run of commit 1a0529d, A0 against B0 passed with no difference, in
+15.1 s for the replica (9.0 million polygons below M1) and 74.8 s for the
+merged top (100.4 million polygons). ``make
 xor-base-layers-bad`` moves one NAND2 of the replica by a site in a copy of
 its GDS and passes only when the XOR fails on it, as it did on the databases
 of commit 702ac44 with 55 differences on twelve layers.
@@ -419,6 +421,30 @@ A0 parts.
 lost to a full command FIFO. ``INFO`` reads the same in both steppings, so
 software cannot tell them apart from the registers. Both functions are
 specified in the Elgafar-LPM interface, section B0 stepping.
+
+Changes since release 1.2
+=========================
+
+This delivery repairs one fault of the top's RTL and lays the top out again.
+The replica's layout and views, the pins, the outline, the power bumps, the
+port budgets and the constraints are unchanged. What changed for you:
+
+* ``STATUS.init_done``. An APB reset alone no longer clears it, so the first
+  access that completes after ``presetn`` reads an initialized core as
+  initialized (0x0000_0009). In release 1.2 that access read 0x0000_0008.
+* The top's layout. It has 15,585 cells, against 14,947, and its standard
+  cells leak 28.2 uW at SS, against 28.1 uW. Sign-off's setup slack at the
+  top is +31.5 ps and hold +10.9 ps.
+* Clock and abstracts. The ``clk_core`` insertion is 596.4 ps, against
+  591.6 ps. The abstracts' clock tree paths moved by up to 10 ps, and their
+  ``pclk`` minimum period at SS fell from 4,025.4 to 3,926.0 ps
+  (see `Using the abstracts`_). Chain 4 holds 2,074 flops.
+* Output drive. 274 of the top's 361 output ports are driven by a delay
+  cell (``HB4xp67``) and 82 result ports by an RVT ``BUFx3``. Their timing
+  holds for the 5 fF that the constraints put on each output.
+* Spare cells. The top has 138 spare groups, and 20 of its spare flops keep
+  a clock leaf of their own, against 18. B0's change takes 11 spare cells at
+  the top, as before.
 
 Changes since release 1.1
 =========================

@@ -472,6 +472,86 @@ The records beside this table explain the runs that decided something.
      - 0
      - 2,165 um2
      - ``release12.rst``
+   * - top A0, first layout of the ``init_done`` repair
+     - ec9c4b9
+     - GDS, ``make check-leakage`` FAIL (29,747 nW)
+     - not signed off
+     - not signed off
+     - not signed off
+     - not recorded
+     - not recorded
+     - 2,225 um2
+     - ``status_init_done.rst``
+   * - top A0, whole run with RVT-first ECO repair
+     - 6d0eea4
+     - GDS, sign-off FAIL (electrical)
+     - +31.5 ps
+     - 0
+     - +10.9 ps (FF)
+     - not recorded
+     - 0
+     - 2,224 um2
+     - ``status_init_done.rst``
+   * - top A0, whole run with the test ports' trees in the ECO
+     - 445fc1b
+     - GDS, sign-off PASS
+     - +31.5 ps
+     - 0
+     - +10.9 ps (FF)
+     - not recorded
+     - 0
+     - 2,224 um2
+     - ``status_init_done.rst``
+   * - top B0, whole run with the test ports' trees in the ECO
+     - 445fc1b
+     - GDS, sign-off FAIL (slack)
+     - -41.1 ps
+     - -41.1 ps
+     - +10.9 ps (FF)
+     - not recorded
+     - 0
+     - 2,224 um2
+     - ``status_init_done.rst``
+   * - replica A0, ``init_done`` repair run
+     - 1a0529d
+     - GDS, sign-off PASS
+     - +25.9 ps
+     - 0
+     - +11.9 ps (FF)
+     - not recorded
+     - 0
+     - 2,175 um2
+     - ``status_init_done.rst``
+   * - replica B0, ``init_done`` repair run
+     - 1a0529d
+     - GDS, sign-off PASS
+     - +25.9 ps
+     - 0
+     - +11.9 ps (FF)
+     - not recorded
+     - 0
+     - 2,175 um2
+     - ``status_init_done.rst``
+   * - top A0, ``init_done`` repair run
+     - 1a0529d
+     - GDS, sign-off PASS
+     - +31.5 ps
+     - 0
+     - +10.9 ps (FF)
+     - not recorded
+     - 0
+     - 2,224 um2
+     - ``status_init_done.rst``
+   * - top B0, ``init_done`` repair run
+     - 1a0529d
+     - GDS, sign-off PASS
+     - +31.5 ps
+     - 0
+     - +10.9 ps (FF)
+     - not recorded
+     - 0
+     - 2,224 um2
+     - ``status_init_done.rst``
 
 Cell area counts placed standard cells without taps, end caps and macros.
 The "copy" rows ran the committed flow in a copy of the checkout with

@@ -39,3 +39,9 @@ synchronizer now takes the assertion into its clock as well as the release,
 and the key ports are gated by a registered flag of the broadcast. The
 replica's RTL did not change, so its layout and views stand. The top was
 synthesized and laid out again from the new RTL, with the same outlines.
+
+The synchronizer that brings the replicas' ``init_done`` into ``pclk`` took
+the APB reset, so the first ``STATUS`` read after an APB reset alone showed
+an initialized core as not initialized. Commit ec9c4b9 clears it with the
+core reset instead (``runs/status_init_done.rst``). The replica's RTL did not
+change, and the top was synthesized and laid out again.

@@ -3,36 +3,36 @@ elgafar_lpm,bench_latency_cycles,13
 elgafar_lpm,bench_lookups_per_cycle,8
 elgafar_lpm,bench_steady_end_ns,179106
 elgafar_lpm,bench_steady_start_ns,177106
-elgafar_lpm,cell_area_um2,2165.44
+elgafar_lpm,cell_area_um2,2223.99
 elgafar_lpm,core_area_um2,243542
 elgafar_lpm,die_area_um2,245793
 elgafar_lpm,excepted_endpoints,1817
 elgafar_lpm,exceptions,27
-elgafar_lpm,hold_slack_ns,0.008912
+elgafar_lpm,hold_slack_ns,0.010911
 elgafar_lpm,max_delays_ns,1
 elgafar_lpm,period_ns,1
-elgafar_lpm,power_mw,341.614
-elgafar_lpm,setup_slack_ns,0.02317
-elgafar_lpm,synth_cells,7073
-elgafar_lpm,timed_endpoints,15357
-elgafar_lpm,wire_length_um,283261
+elgafar_lpm,power_mw,341.63
+elgafar_lpm,setup_slack_ns,0.031532
+elgafar_lpm,synth_cells,7184
+elgafar_lpm,timed_endpoints,15355
+elgafar_lpm,wire_length_um,283804
 elgafar_lpm_b0,bench_latency_cycles,13
 elgafar_lpm_b0,bench_lookups_per_cycle,8
 elgafar_lpm_b0,bench_steady_end_ns,179106
 elgafar_lpm_b0,bench_steady_start_ns,177106
-elgafar_lpm_b0,cell_area_um2,2165.44
+elgafar_lpm_b0,cell_area_um2,2223.99
 elgafar_lpm_b0,core_area_um2,243542
 elgafar_lpm_b0,die_area_um2,245793
 elgafar_lpm_b0,excepted_endpoints,1817
 elgafar_lpm_b0,exceptions,27
-elgafar_lpm_b0,hold_slack_ns,0.008912
+elgafar_lpm_b0,hold_slack_ns,0.010911
 elgafar_lpm_b0,max_delays_ns,1
 elgafar_lpm_b0,period_ns,1
-elgafar_lpm_b0,power_mw,341.636
-elgafar_lpm_b0,setup_slack_ns,0.011369
-elgafar_lpm_b0,synth_cells,7148
-elgafar_lpm_b0,timed_endpoints,15361
-elgafar_lpm_b0,wire_length_um,283676
+elgafar_lpm_b0,power_mw,341.652
+elgafar_lpm_b0,setup_slack_ns,0.031529
+elgafar_lpm_b0,synth_cells,7193
+elgafar_lpm_b0,timed_endpoints,15359
+elgafar_lpm_b0,wire_length_um,284170
 lpm_replica,bench_latency_cycles,13
 lpm_replica,bench_lookups_per_cycle,1
 lpm_replica,bench_steady_end_ns,34422
