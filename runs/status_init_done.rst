@@ -196,11 +196,12 @@ top's leakage 313 nW under its limit.
 Not run or not checked
 ----------------------
 
-* The release bars (``signoff run --release``) were not run on this run's
-  layouts.
+* The release bars (``signoff run --release``) ran on this run's A0 top
+  alone and passed in 30 minutes (30 checks, ``init_done_bars_elgafar_lpm.txt``).
+  They were not run on B0's top. The replica's layout is release 1.2's,
+  whose bars passed.
 * ``make check-route-slack`` was not run on them.
 * The hold cells' rise against release 1.2 was not traced to a cause.
-* CI (``.ci/run``) passed in 10 minutes on a fresh clone of commit 445fc1b,
-  with an empty environment and home; commit 1a0529d changes only the B0
-  script, which CI does not run.
+* CI (``.ci/run``) passed in 16 minutes on a fresh clone of commit 8c9c5b9,
+  with an empty environment and home, beside a sign-off run.
 
