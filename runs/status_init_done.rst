@@ -196,10 +196,11 @@ top's leakage 313 nW under its limit.
 Not run or not checked
 ----------------------
 
-* The release bars (``signoff run --release``) ran on this run's A0 top
-  alone and passed in 30 minutes (30 checks, ``init_done_bars_elgafar_lpm.txt``).
-  They were not run on B0's top. The replica's layout is release 1.2's,
-  whose bars passed.
+* The release bars (``signoff run --release``) ran on this run's tops alone
+  and passed, A0 in 30 minutes (30 checks, ``init_done_bars_elgafar_lpm.txt``)
+  and B0 in 28 (31 checks, ``init_done_bars_elgafar_lpm_b0.txt``). The
+  replica's layout is release 1.2's, whose bars passed, and they were not run
+  on it again.
 * ``make check-route-slack`` was not run on them.
 * The hold cells' rise against release 1.2 was not traced to a cause.
 * CI (``.ci/run``) passed in 16 minutes on a fresh clone of commit 8c9c5b9,
