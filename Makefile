@@ -61,7 +61,7 @@ kept: $(REPLICA)/3_place.odb $(TOP_LEVEL)/1_synth.v
 	python3 tests/check_kept.py --replica $(REPLICA)/1_synth.v --replica $(REPLICA)/3_place.v --top $(TOP_LEVEL)/1_synth.v
 
 # Everything that CI runs
-ci: model-test signoff-function replica kept early
+ci: model-test signoff-function check-reset-x check-reset-walk replica kept early
 
 test: ci
 

@@ -11,20 +11,21 @@ ifeq ($(CHECK_STEPPING),A0)
 CHECK_BUILD = $(BUILD)
 else ifeq ($(CHECK_STEPPING),B0)
 CHECK_BUILD = $(BUILD)/b0
-RESET_X_RTL = $(addprefix $(B0_COPY)/,$(BENCH_RTL) $(B0_NEW_RTL))
-RESET_X_MODELS = $(addprefix $(B0_COPY)/,$(BENCH_MODELS))
+RESET_BENCH_RTL = $(addprefix $(B0_COPY)/,$(BENCH_RTL) $(B0_NEW_RTL))
+RESET_BENCH_MODELS = $(addprefix $(B0_COPY)/,$(BENCH_MODELS))
 else
 $(error CHECK_STEPPING is A0 or B0, not $(CHECK_STEPPING))
 endif
 CHECK_FLAGS = --build $(CHECK_BUILD) --stepping $(CHECK_STEPPING)
 RESET_X_DIR ?= $(CHECK_BUILD)/checks/reset_x
+RESET_WALK_DIR ?= $(CHECK_BUILD)/checks/reset_walk
 
 include tools/checks_sim.mk
 
 .PHONY: checks checks-b0 checks-bad check-scan check-scan-replica check-scan-top check-flat-timing \
   check-flat-timing-estimate check-vt check-floorplan check-spares check-ir check-leakage report-power check-hold
 
-checks: check-scan check-reset-x check-flat-timing check-vt check-floorplan check-spares check-ir check-leakage
+checks: check-scan check-reset-x check-reset-walk check-flat-timing check-vt check-floorplan check-spares check-ir check-leakage
 
 checks-b0:
 	$(MAKE) --no-print-directory -k checks CHECK_STEPPING=B0
@@ -149,10 +150,10 @@ test $$status -ne 0 && grep -q '^CHECK $(strip $(2)) FAIL\( on [A-Z][0-9]\)\?: .
   $(BAD)/$(strip $(or $(4),$(2))).log
 endef
 
-.PHONY: check-scan-bad check-scan-b0-bad check-reset-x-bad check-flat-timing-bad check-vt-bad check-floorplan-bad \
+.PHONY: check-scan-bad check-scan-b0-bad check-reset-x-bad check-reset-walk-bad check-flat-timing-bad check-vt-bad check-floorplan-bad \
   check-spares-bad check-ir-bad check-route-slack-bad check-leakage-bad report-power-bad check-hold-bad
 
-checks-bad: check-scan-bad check-scan-b0-bad check-reset-x-bad check-flat-timing-bad check-vt-bad check-floorplan-bad \
+checks-bad: check-scan-bad check-scan-b0-bad check-reset-x-bad check-reset-walk-bad check-flat-timing-bad check-vt-bad check-floorplan-bad \
   check-spares-bad check-ir-bad check-leakage-bad report-power-bad check-hold-bad
 
 # Hold one replica flop out of shift: its scan enable is tied low, which the chain trace can't see
@@ -185,8 +186,18 @@ check-reset-x-bad:
 	sed '/irq <= 1.b0;/d' rtl/lpm_top_apb.sv > $(BAD)/rtl/lpm_top_apb.sv
 	! cmp -s rtl/lpm_top_apb.sv $(BAD)/rtl/lpm_top_apb.sv
 	$(call must_fail,$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-reset-x \
-	  RESET_X_DIR=$(BAD)/reset_x RESET_X_RTL="$(patsubst rtl/lpm_top_apb.sv,$(BAD)/rtl/lpm_top_apb.sv,$(BENCH_RTL))",\
+	  RESET_X_DIR=$(BAD)/reset_x RESET_BENCH_RTL="$(patsubst rtl/lpm_top_apb.sv,$(BAD)/rtl/lpm_top_apb.sv,$(BENCH_RTL))",\
 	  reset_x,unknown control outputs)
+
+# Leave a trie level's used flag without its reset, so that a walk in flight reads on after a core reset
+check-reset-walk-bad:
+	mkdir -p $(BAD)/rtl
+	sed '/used_q <= 1.b0;/d' rtl/lpm_replica_trie_level.sv > $(BAD)/rtl/lpm_replica_trie_level.sv
+	! cmp -s rtl/lpm_replica_trie_level.sv $(BAD)/rtl/lpm_replica_trie_level.sv
+	$(call must_fail,$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-reset-walk \
+	  RESET_WALK_DIR=$(BAD)/reset_walk \
+	  RESET_BENCH_RTL="$(patsubst rtl/lpm_replica_trie_level.sv,$(BAD)/rtl/lpm_replica_trie_level.sv,$(BENCH_RTL))",\
+	  reset_walk,counted after the core reset ended)
 
 # Drop the second half of the replica's nets from its parasitics, cut a file short, then leave them out
 check-flat-timing-bad:
