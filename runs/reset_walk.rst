@@ -46,9 +46,9 @@ gives the 16 errors counted: two in each of the eight replicas. The figure
 of 16 was measured; the split into two reads was reasoned from the RTL and
 not traced in a waveform. ``check-reset-x`` fails on the same fault because
 the flag is unknown until the first edge after the release, and the unknown
-reaches the counters and ``STATUS[8]``. Until commit c48bd47 neither check
-ran in CI, only in ``make checks``; CI now runs both, which take under a
-second each.
+reaches the counters and ``STATUS[8]``. Before commit c48bd47,
+``check-reset-x`` ran only in ``make checks``, not in CI, so the fault passed
+CI. CI now runs both checks, which take under a second each.
 
 Limits of the test
 ------------------
