@@ -340,7 +340,7 @@ commit it ran on, or says that it has not run yet.
        the cells on the paths into and out of the hit registers as they
        are, and the top's B0 change lands on ``pclk`` paths.
      - the B0 ECO run on the new A0, and sign-off of B0
-     - B0 made from 26 spare cells and signed off at both levels at 1a0529d;
+     - B0 made from 26 spare cells, SIGNOFF PASS at both levels at 1a0529d;
        the replica keeps the hit registers' paths, and the top's B0 paths
        keep +79.8 and +76.1 ps, done (``runs/status_init_done.rst``)
    * - P12-2, loops need their hold cells

@@ -10,10 +10,10 @@ and the broadcast tree on the spine between the rows. It is closed for
 0.63 V, 100 C). Signals use M1 to M7, and M8 and M9 carry only power. What
 you see at the ports and registers is given in the Elgafar-LPM interface.
 
-Both levels of both steppings are signed off: the run of commit 1a0529d
-(``make signoff`` from a clean checkout) ended SIGNOFF PASS at the replica
-and the top of A0 and of B0, and the design's own checks passed on both
-steppings but for spare flops that keep a clock leaf of their own (record
+The block is not signed off, because spare flops keep clock leaves of their
+own. The run of commit 1a0529d (``make signoff`` from a clean checkout) ended
+SIGNOFF PASS at the replica and the top of A0 and of B0, and the design's own
+checks passed on both steppings but for those spare flops (record
 "STATUS.init_done across an APB reset"). The hand-off files of A0 and B0 were
 built by that run, and the chain lengths, clock and abstract figures below
 are from it.

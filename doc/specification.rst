@@ -8,8 +8,7 @@ packet pipeline, and a top level that loads the table over APB, broadcasts
 every write to all replicas and collects their error reports. Each replica
 takes one 32-bit destination address per clock and returns the next hop of
 the longest matching route 13 cycles later, so the block answers 8 G lookups/s
-at 1.0 GHz. It is built in ASAP7 and signed off at the slow corner (SS,
-0.63 V, 100 C).
+at 1.0 GHz. It is built in ASAP7 for the slow corner (SS, 0.63 V, 100 C).
 
 The ports, the registers and the outcome of every boundary case are given in
 the Elgafar-LPM interface. This document describes how the block works and how
@@ -18,8 +17,8 @@ it is laid out.
 Levels and names
 ================
 
-The block has two levels, each hardened and signed off on its own. The
-replica is hardened once and placed eight times.
+The block has two levels, each hardened and checked by the sign-off command
+on its own. The replica is hardened once and placed eight times.
 
 .. list-table::
    :header-rows: 1
