@@ -89,7 +89,7 @@ top-final: $(TOP_LEVEL)/7_eco.odb $(TOP_LEVEL)/6_final.gds
 .PHONY: top-cts top-route top-final
 
 # Whole sign-off from a clean checkout
-# Both steppings of both levels go to GDS, then each is signed off in a run of its own, the replica ahead of its top
+# Both steppings of both levels go to GDS, then each is checked by the sign-off command in a run of its own, the replica ahead of its top
 # because the top's run reads its verdict. The design's own checks of both steppings, the base-layer XOR and the
 # hand-off views of both steppings follow, the hand-off last because it reads the sign-off runs' extraction. A
 # failure is noted and the later steps still run. SIGNOFF_FLAGS=--record writes the runs' figures into

@@ -118,7 +118,7 @@ b0-gates-bad:
 	$(call must_fail,$(B0_GATES) --pair lpm_replica $(BUILD)/lpm_replica/6_final.v $(BAD)/lpm_replica_b0_gates.v,\
 	  b0_gates,lpm_replica takes [0-9]* spare cells. above 30)
 
-# Sign off both levels of B0, the replica first because the top's run reads its verdict
+# Run the sign-off command on both levels of B0, the replica first because the top's run reads its verdict
 # A failure is noted and the top's run still goes ahead.
 B0_SIGNOFF_ONLY ?=
 b0-signoff: b0-layout b0-designs

@@ -15,7 +15,7 @@ HANDOFF_LEVELS = lpm_replica elgafar_lpm
 
 # Sign-off's extraction of a level at one corner
 # Every SPEF file of the hand-off is a copy of the sign-off run's own extraction of its level and stepping, and
-# every timing view is written on it, so sign off both levels of the stepping first.
+# every timing view is written on it, so run the sign-off command on both levels of the stepping first.
 handoff_run = $(HANDOFF_SOURCE)/signoff_$(1)
 handoff_spef = $(call handoff_run,$(1))/parasitics/$(2).spef
 handoff_spefs = $(wildcard $(foreach corner,$(HANDOFF_CORNERS),$(call handoff_spef,$(1),$(corner))))

@@ -3,9 +3,9 @@ Whole sign-off from a clean checkout
 
 ``make THREADS=6 signoff SIGNOFF_FLAGS=--record`` ran on a fresh clone of
 commit e6329b5 with an empty ``build/``. It synthesized and laid out both
-levels to GDS, ECO stages included, signed off the replica and then the top,
-each in a whole run of the sign-off command, and ran ``make checks`` on the
-final layouts. It took 71 minutes and exited 0. The top's layout of this run
+levels to GDS, ECO stages included, put the replica and then the top through
+a whole run of the sign-off command each, and ran ``make checks`` on the final
+layouts. It took 71 minutes and exited 0. The top's layout of this run
 is R13.
 
 Verdicts::
@@ -78,8 +78,9 @@ HB4xp67.
 Not in this run
 ---------------
 
-* B0 was not built or signed off in this run. The B0 stages ran afterwards on
-  the same A0 databases (record "B0 ECO on the routed A0").
+* B0 was not built or put through the sign-off command in this run. The B0
+  stages ran afterwards on the same A0 databases (record "B0 ECO on the
+  routed A0").
 * The strap pairs beside the replica's SRAM halos (record "Top static IR
   drop") are not in the flow of this commit.
 * The release bars were run afterwards with ``signoff run --release`` on the

@@ -74,7 +74,7 @@ whole ``make THREADS=8 signoff`` from a fresh clone with an empty
 The build of attempt 4 failed sign-off's electrical check at the top on 57
 scan enable pins (0.335 ns against 0.32), because case analysis hid their
 slew from every stage after the scan tree's repair. Commit 7223d2a mends
-that, for 1.0 uW of leakage, and the run of commit 8e248d0 passed sign-off at
+that, for 1.0 uW of leakage, and the run of commit 8e248d0 got SIGNOFF PASS at
 every level with the top 7.2% over its limit. Attempt 5 met it.
 
 Where the top's leakage sat
@@ -203,7 +203,7 @@ A lower margin gained 89 nW between 30 and 15 ps, so the margin stays at
 30 ps. In the whole run of commit fa6da60 the stage made the same changes as
 the last trial, and its ECO round then mended one setup end and two limits
 in one round. The top's leakage at SS came to 28,103 nW, 1.4% under the
-limit, and A0 passed sign-off at both levels, the top with setup at
+limit, and A0 got SIGNOFF PASS at both levels, the top with setup at
 +19.4 ps and hold at +8.8 ps.
 
 B0's top then failed sign-off on two paths that exist only in B0::
@@ -225,7 +225,7 @@ of ``pwdata[16]``, at their masters, as the replica keeps the hit registers'
 paths: 147 cells. Run alone on the top of the fa6da60 build, the stage then
 left 28,134 nW. In the release run the top came to 28,138 nW, 1.2% under the
 limit, with sign-off's setup at +23.2 ps and hold at +8.9 ps, and every level
-of A0 and B0 passed sign-off. B0's two paths then kept +11.4 ps and +19.1 ps,
+of A0 and B0 got SIGNOFF PASS. B0's two paths then kept +11.4 ps and +19.1 ps,
 as the cells of the final stage give them (``runs/release12.rst``).
 
 In the release run's final layout, 394 of the top's 411 input port buffers

@@ -12,9 +12,9 @@ layouts, and ``flow/parasitics.tcl`` holds them for both levels.
 The "before" figures below are the release 1.0 build (commit b21817f, A0) and
 its sign-off runs. The "after" figures are commit 6bb226a with this change,
 built with 4 threads (``make replica-final replica-views``, then the top to
-``build/elgafar_lpm/6_final.odb``), each level signed off with
+``build/elgafar_lpm/6_final.odb``), each level checked with
 ``signoff run signoff/LEVEL.toml --only parasitics,slack``. As a control,
-both levels of commit 6bb226a without this change were built and signed off
+both levels of commit 6bb226a without this change were built and checked
 the same way.
 
 Comparison with sign-off's extraction
@@ -202,7 +202,7 @@ capacitance, since the same layout on sign-off's SPEF agrees at 96%. The aim
 of a few ps at most ends is therefore met for hold at both levels and for
 the top's setup, and not for the replica's setup.
 
-The new top signs off with +18.0 ps of setup slack before its ECO stage,
+Sign-off reads +18.0 ps of setup slack on the new top before its ECO stage,
 against +45.2 ps in release 1.0. Its worst ends are the replicas' key
 inputs, whose paths carry the hold cells that the replica views ask for. The
 view asks 90.7 ps of hold at ``key_addr[15]`` in release 1.0, 138.7 ps for the

@@ -2,8 +2,8 @@ Release 1.0
 ===========
 
 The release run built both steppings of both levels from a fresh clone of
-commit b21817f with an empty ``build/``, signed off each of the four in a
-whole run of the sign-off command, and ran the design's own checks, the XOR
+commit b21817f with an empty ``build/``, put each of the four through
+a whole run of the sign-off command, and ran the design's own checks, the XOR
 of the base layers and the hand-off views of A0 and B0. Every step passed.
 
 It took two calls of ``make THREADS=6 signoff``. The first, with

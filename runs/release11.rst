@@ -3,8 +3,8 @@ Release 1.1
 
 Release 1.1 is the RTL and bench of release 1.0 on a new layout of both
 levels. The release run built both steppings of both levels from a fresh
-clone of commit c81731e with an empty ``build/``, signed off each of the four
-in a whole run of the sign-off command, and ran the design's own checks on
+clone of commit c81731e with an empty ``build/``, put each of the four
+through a whole run of the sign-off command, and ran the design's own checks on
 both steppings, the XOR of the base layers and the hand-off views of A0 and
 B0. It was one call of ``make THREADS=8 signoff SIGNOFF_FLAGS=--record``,
 which took 94 minutes and exited 2 because the spare check failed on both

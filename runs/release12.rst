@@ -3,8 +3,8 @@ Release 1.2
 
 Release 1.2 is the RTL and bench of release 1.1 on a layout of both levels
 that recovers power and area. The release run built both steppings of both
-levels from a fresh clone of commit 9aeaf7e with an empty ``build/``, signed
-off each of the four in a whole run of the sign-off command, and ran the
+levels from a fresh clone of commit 9aeaf7e with an empty ``build/``, put
+each of the four through a whole run of the sign-off command, and ran the
 design's own checks on both steppings, the XOR of the base layers and the
 hand-off views of A0 and B0. It was one call of ``make THREADS=8 signoff
 SIGNOFF_FLAGS=--record``, which took 113 minutes and exited 2
@@ -344,7 +344,7 @@ B0
 B0 was made on the new A0 from spares alone: 15 spare cells in the replica
 (4 AO22 and 11 NOR2) and 11 at the top, with no cell added, removed, moved
 or resized at either level, as sign-off's ``frozen`` group and ``make
-b0-gates`` found. Both B0 levels passed sign-off whole, and B0's own checks
+b0-gates`` found. Both B0 levels got SIGNOFF PASS whole, and B0's own checks
 passed but for the spare leaves. The XOR found no difference on the 15
 layers below M1: 9.0 million polygons of the replica in 18.6 s and 100.4
 million of the merged top in 75.9 s.

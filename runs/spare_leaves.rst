@@ -122,13 +122,14 @@ stages add must then hang their flops within reach of a leaf as well.
 
 Attempt 6 is the flow of release 1.2 (commits b529027, 7387bef and 0cfba7a),
 and its figures are those of the release 1.2 run (``runs/release12.rst``),
-which built both levels from the floorplan and signed them off whole. It
+which built both levels from the floorplan and put both through whole runs
+of the sign-off command. It
 pulls the far flops at both levels as attempt 4 did. A group that a later top
 stage adds steps its flop toward the scan flop whose leaf it takes, and gets
 a leaf of its own only where it still can't reach one, so no spare flop hangs
 at the end of a long wire from a shared leaf. A flop that already stands on a
 leaf without registers moves, where the cells that it alone serves allow, to
-a group that lacks one, ahead of any new group. Both levels passed sign-off
+a group that lacks one, ahead of any new group. Both levels got SIGNOFF PASS
 whole, the clocks group included. The replica's worst clock slew at TT rose
 from 48.6 to 58.1 ps, within the 60 ps limit, and the top's farthest cell
 from a spare scan flop lies 24.9 um away, within the 25 um reach. The top

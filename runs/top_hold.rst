@@ -155,7 +155,7 @@ replicas in the functional mode::
 
 The flow reads +33.9 ps on the same path. The first build of R12, which
 differed only in the ``scan_in[5]`` hold check, read +27.0 ps on global
-routes, needed no ECO round and signed off at +53.2 ps, so these paths move
+routes, needed no ECO round and read +53.2 ps in sign-off, so these paths move
 from build to build by tens of picoseconds.
 
 Open and unchecked
